@@ -1,0 +1,595 @@
+Bing-Olivine specification
+==========================
+
+Bing-Olivine is the receive equalizer of a four-pair bonded Ethernet line
+chip. The link runs PAM-16 at 4.25 MBd on each pair and carries 50 Mb/s
+Ethernet over 1 km of cable. For every symbol the block takes one 12-bit ADC
+sample per pair from the AFE and one 4-bit transmit symbol per pair from the
+PCS. It returns four 10-bit equalized samples and four 4-bit PAM-16
+decisions with a valid strobe.
+
+The block is one flat level, ``bing_olivine``, in IHP SG13G2. eq_clk runs at
+136 MHz, 32 times the symbol rate, so every symbol has a window of exactly 32
+cycles. The datapath sits on the switched supply VDD_EQ. The register port,
+the wake sequencer, the clamps and the root clock gate sit on the always-on
+supply VDD.
+
+Ports, registers and the outcome of colliding requests are specified in the
+interface description (doc/interface.rst). This document gives the function,
+the formats, the timing of a symbol, the sequences, the floorplan and the
+budgets that verification and layout work to.
+
+Equalizer
+---------
+
+Each receive pair r (0 to 3) is equalized as::
+
+    y_r[n] = FFE_r[n] + CANC_r[n] + DFE1_r[n] + TAIL_r[n]
+
+and y_r is sliced to the nearest PAM-16 level. Every coefficient adapts by
+sign-error LMS with a right-shift step and dithered rounding.
+
+.. list-table:: Filters
+   :header-rows: 1
+
+   * - Filter
+     - Taps
+     - Storage
+     - Hardware
+   * - FFE, T-spaced
+     - 8 per pair on the pair's own ADC samples
+     - flip-flops
+     - one time-shared multiplier per pair
+   * - Echo and NEXT canceller
+     - 32 per (receive pair, transmit stream), 512 in all
+     - 8 macros
+     - 16 canceller lanes
+   * - DFE first post-cursor
+     - 4 x 4 matrix on the previous decisions of all pairs
+     - flip-flops
+     - in the combiner of each pair
+   * - DFE tail
+     - taps 2 to 17 for every (receive pair, decision pair), 256 in all
+     - 4 macros
+     - 8 DFE lanes
+   * - Transmit history
+     - 64 symbols per transmit stream
+     - 2 macros
+     - written once per symbol
+   * - Decision history
+     - 19 symbols per pair
+     - flip-flops
+     - broadcast to the DFE lanes
+
+Number formats
+~~~~~~~~~~~~~~
+
+All arithmetic is two's complement. Levels are the odd integers -15 to +15,
+and a symbol with code c (0 to 15) has the level 2c - 15. The internal sum
+y is counted in units of 2^-12 of a level step, so the level +1 is 4096.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Scale
+   * - ADC sample x_r
+     - 12 bits signed
+     - adc_sample[12r+11:12r]
+   * - FFE coefficient f_r[k]
+     - 16 bits signed
+     - 4096 maps ADC full scale to level 16
+   * - Canceller, first post-cursor and tail coefficients
+     - 16 bits signed
+     - one LSB times a level adds one LSB (2^-12) to y
+   * - y_r
+     - exact, at least 29 bits signed
+     - 2^-12 of a level step
+   * - pcs_rx_sample
+     - 10 bits signed
+     - 2^-5 of a level step
+
+Filters
+~~~~~~~
+
+Symbols are numbered n = 0, 1, 2 and so on from the first accepted adc_valid
+after a datapath reset. A sample, transmit symbol or decision with a negative
+index counts as zero (level 0).
+
+The terms of y are::
+
+    FFE_r[n]  = floor( sum_k f_r[k] * x_r[n-k] / 2^7 )            k = 0..7
+    CANC_r[n] = sum_t sum_k c_rt[k] * L(s_t[n-k])                  t = 0..3, k = 0..31
+    DFE1_r[n] = sum_p b_rp * v_p[n-1]                               p = 0..3
+    TAIL_r[n] = sum_p sum_k w_rp[k] * v_p[n-k]                      p = 0..3, k = 2..17
+
+s_t[n] is the transmit code of stream t for symbol n, L(c) = 2c - 15, and
+v_p[n] is the feedback level of pair p (see Training targets). Every product
+and sum is exact. The division by 2^7 in the FFE rounds toward minus
+infinity.
+
+Slicer and outputs
+~~~~~~~~~~~~~~~~~~
+
+The PAM-16 code is::
+
+    code_r[n] = clamp( floor(y_r[n] / 8192) + 8, 0, 15 )
+
+The outputs of symbol n are:
+
+- pcs_rx_decision[4r+3:4r] = code_r[n];
+- pcs_rx_sample[10r+9:10r] = clamp( floor(y_r[n] / 2^7), -512, 511 ).
+
+Training targets
+~~~~~~~~~~~~~~~~
+
+Sign-error LMS needs a target level T_r[n] for the error. CTRL.TARGET selects
+it, so that you can train the filters from their reset state in three phases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TARGET
+     - Phase
+     - T_r[n]
+   * - 0
+     - far end silent: the canceller learns the echo and NEXT
+     - 0
+   * - 1
+     - two-level training signal from the far end
+     - +15 if y_r[n] >= 0, else -15
+   * - 2, 3
+     - PAM-16 data
+     - 2 code_r[n] - 15
+
+The error is e_r[n] = y_r[n] - 4096 T_r[n], and only its sign
+sgn(e) (+1, 0 or -1) is used. The feedback level that the first post-cursor
+matrix and the tail see is v_r[n] = T_r[n]. The decision output always
+carries the PAM-16 code, whatever the target.
+
+At reset the FFE holds f_r[0] = 4096 and f_r[1..7] = 0, a gain of one level
+step per 128 ADC codes on the main tap. Training therefore starts from an
+equalizer that passes the received signal, and the silent phase gives the
+canceller a clean error.
+
+Adaptation
+~~~~~~~~~~
+
+Each update uses the error of two symbols earlier and the data that was
+multiplied in that symbol. In window n (n >= 2), with g = sgn(e_r[n-2]):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Coefficient
+     - u (the data of window n-2)
+     - Step s
+     - Dither d
+   * - f_r[k]
+     - x_r[n-2-k]
+     - STEP.FFE
+     - D(n, k)
+   * - c_rt[k]
+     - L(s_t[n-2-k]), or 0 for a negative index
+     - STEP.CANC
+     - D(n, a), a its window address
+   * - b_rp
+     - v_p[n-3]
+     - STEP.DFE
+     - D(n, 8 + p)
+   * - w_rp[k]
+     - v_p[n-2-k]
+     - STEP.DFE
+     - D(n, a), a its window address
+
+and the coefficient becomes::
+
+    coef = clamp( coef - ((g * u + (d mod 2^s)) >>> s), -32768, 32767 )
+
+where >>> is an arithmetic right shift. The dither makes the mean update
+exact: adding a value spread evenly over 0 to 2^s - 1 before the shift turns
+the truncation into an unbiased rounding, so a tap does not drift by half an
+LSB per symbol. With g = 0 the update is zero.
+
+D(n, j) is the state of a 16-bit linear feedback shift register in cycle j of
+window n. It holds 0xACE1 in cycle 0 of window 0 after a datapath reset and
+advances once in every window cycle (32 times per window, never between
+windows)::
+
+    next = { state[14:0], state[15] ^ state[14] ^ state[12] ^ state[3] }
+
+which has the full period of 65,535.
+
+Updates are off, and every coefficient keeps its value, in windows 0 and 1
+after a datapath reset, while CTRL.FREEZE is set, and for a filter whose
+CTRL.ADAPT bit is clear (ADAPT_DFE covers the first post-cursor matrix and
+the tail).
+
+Lanes and memories
+------------------
+
+A lane is one multiply-accumulate per cycle. In each cycle it reads one
+coefficient and one symbol, adds coefficient times level into its sum, and
+later writes the updated coefficient back to the same address through the
+macro's other port. Two lanes share one RM_IHPSG13_2P_256x32_c2_bm_bist macro,
+one half-word each (lane m even in bits 15:0), so each macro is read on port
+A and written on port B in every window cycle, at the window address j (0 to
+31). Only 32 of the 256 words are used, because port bandwidth and not depth
+sets the shape.
+
+With G = 4 lanes per pair, canceller lane (r, m) covers the taps
+k = 4i + m (i = 0 to 7) of all four transmit streams of pair r. In window
+cycle j = 8t + i it handles stream t. Canceller macro C(r, h) holds lanes
+(r, 2h) and (r, 2h + 1). DFE lane (r, m), m = 0 or 1, covers the tail taps
+k = 2 + 2i + m of decision pair p in cycle j = 8p + i, and macro D(r) holds
+both DFE lanes of pair r.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Contents
+   * - C(r, h)
+     - 8
+     - canceller coefficients of lanes (r, 2h) and (r, 2h+1)
+   * - D(r)
+     - 4
+     - tail coefficients of DFE lanes (r, 0) and (r, 1)
+   * - H0, H1
+     - 2
+     - transmit history, identical words; H0 feeds band A and H1 band B
+
+The transmit history word at address 64t + (s mod 64) holds the eight codes
+s_t[s-7..s], code s_t[s-q] in bits 4(7-q)+3:4(7-q). In cycle j = 8t + i of
+window n every canceller lane reads the word of symbol s = n - 4i, which holds
+both the symbol of its product (n - k) and that of its update (n - 2 - k).
+The word of symbol n itself (i = 0) is served from the flip-flops that build
+it and is written to both history macros later in the window. Every other
+word that a window reads was written at least four windows earlier, so no read
+meets a write to the same word. A symbol with a negative index is replaced
+by level 0 by a multiplexer, using the window count, so no word that was never
+written after the reset reaches a sum.
+
+The LANES parameter gives the number of canceller lanes. Only 16 (G = 4) is
+built. The values 12 and 20 give an odd G, which needs a macro shared across
+two pair columns and a redrawn outline, and are refused at elaboration.
+
+Macro read data is registered in the row next to the macro's pins before any
+logic, because the read access at the slow corner is 5.3 ns of the 7.35 ns
+period. Port A_DLY and B_DLY are tied high as the macro's datasheet requires,
+and the bit masks are all ones.
+
+Timing of a symbol
+------------------
+
+The window of symbol n starts in the cycle after its adc_valid. Window cycle
+j issues coefficient address j. If adc_valid of symbol n is sampled high at
+clock edge E, then pcs_rx_valid of symbol n is sampled high at edge E + 40,
+for exactly one cycle, and pcs_rx_sample and pcs_rx_decision change at that
+edge and hold until the next valid. The latency of 40 cycles covers the lane
+pipeline of five stages (address, registered read, product, accumulate and
+a spare), the two combine cycles and the output register.
+
+- adc_valid pulses must be at least 32 cycles apart. A pulse less than 32
+  cycles after the last accepted one is ignored. Longer and irregular gaps are
+  allowed, and each window then ends on its own.
+- pcs_tx_valid of symbol n comes in the same cycle as adc_valid of symbol n
+  or up to 31 cycles before it, exactly once per symbol. Its codes are staged
+  and become s_t[n] when adc_valid of symbol n is accepted. If no
+  pcs_tx_valid has been accepted since the datapath reset, s_t[n] counts as
+  level 0; if two arrive for one symbol, the later one is used.
+- The lanes hand their sums to the combiner when their last product is in,
+  not at a fixed window cycle, and the error that the updates use travels
+  with the lane pipeline. This is what keeps the two-symbol update delay exact
+  when windows run back to back.
+
+Datapath control
+~~~~~~~~~~~~~~~~
+
+CTRL, STEP and COEF_SEL are shadowed in the switched domain. The values used
+for window n, including the target of symbol n and every update made with the
+coefficients read in window n, are the register values at the clock edge that
+samples adc_valid of symbol n. A register write takes effect from the next
+whole window, never inside one.
+
+Reset
+~~~~~
+
+A datapath reset clears the lane pipelines, the window count, the
+histories, the combiners and the outputs, and loads the FFE and first
+post-cursor coefficients with their reset values. The macros are not cleared.
+In window 0 after every datapath reset, every coefficient read from a macro is
+replaced by zero through a multiplexer and zero is written back, so the
+contents of the macros before the reset never matter. The same holds after a
+memory BIST run, which ends with a datapath reset.
+
+The datapath is in reset while eq_rst_n is low, while the wake sequencer
+holds it, and while a BIST run holds it. The reset asserts asynchronously
+and is released through a two-stage synchronizer on eq_clk.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - Minimum length
+   * - eq_rst_n
+     - the datapath alone; registers, the AXI port, the wake sequencer and a
+       running BIST continue
+     - 2 eq_clk cycles
+   * - cfg_rst_n
+     - the registers, the AXI slave and the wake sequencer, which goes to
+       its off state and so also resets and powers down the datapath
+     - 2 cfg_clk cycles
+
+No port accepts a transfer while the logic behind it is in reset. adc_valid
+and pcs_tx_valid are ignored while the datapath is in reset, during the two
+cycles of its release and during a BIST run. The AXI slave holds its ready
+signals low during cfg_rst_n and for the two cfg_clk cycles of its release.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - eq_clk
+     - 7.352 ns (136 MHz)
+     - the switched domain, behind the root clock gate
+   * - cfg_clk
+     - 14.704 ns (68 MHz)
+     - registers, AXI slave, wake sequencer
+
+cfg_clk is synchronous to eq_clk, with its rising edges on every second
+eq_clk rising edge, and every path between them is timed as a synchronous
+path. The cfg_clk tree is balanced to the mean latency of the eq_clk
+registers. Scan shift runs both clocks at 25 MHz.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Held by case analysis
+     - Timed
+   * - func
+     - test_mode 0, scan_en 0
+     - everything at 136 and 68 MHz
+   * - eqoff
+     - as func, clamps closed
+     - the always-on logic, outputs held at zero
+   * - bist
+     - as func, BIST enable on
+     - the BIST engine and the macros' BIST ports at 136 MHz
+   * - shift
+     - test_mode 1, scan_en 1
+     - every scan chain at 25 MHz
+
+Every flip-flop is a scan flip-flop. Chains 0 to 15 are in the switched
+domain on eq_clk and chains 16 and 17 in the always-on domain on cfg_clk, so
+no chain crosses a domain. test_mode holds pwr_switch_en high, opens the
+clamps and the root clock gate, and drives every internally generated reset
+from its pin, so shifting through the wake sequencer and the reset
+synchronizers changes neither the supply nor any reset.
+
+Power domains
+-------------
+
+VDD_EQ is switched by a load switch on the board. VDD stays up. The always-on
+domain holds the AXI4-Lite slave, the register file, the wake sequencer, the
+clamps and the root clock gate of eq_clk. Everything else, the 14 macros
+included, is on VDD_EQ. VSS is common.
+
+Every signal that leaves the switched domain passes a clamp, scan outputs
+included. The library has no isolation cells, so a clamp is a two-input AND
+gate on VDD, instantiated through a wrapper and kept through synthesis. Only
+a clamp's data input may connect to a net driven from VDD_EQ, and every
+buffer in front of a clamp stays on VDD_EQ, so that no always-on cell has an
+unpowered input during standby. Signals into the switched domain need no
+clamp.
+
+Wake sequence
+~~~~~~~~~~~~~
+
+The wake sequencer runs on cfg_clk and is driven by pwr_on_req and pwr_good.
+Its reset state is Off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Outputs
+     - Leaves when
+   * - Off (0)
+     - switch, clock and clamps off; datapath reset
+     - pwr_on_req high and PWR_ERROR clear: to Ramp
+   * - Ramp (1)
+     - pwr_switch_en high
+     - pwr_good high: to Settle; PWR_TIMEOUT cycles without it: PWR_ERROR, to Down
+   * - Settle (2)
+     - as Ramp
+     - after PWR_SETTLE cycles: to Clock
+   * - Clock (3)
+     - eq_clk runs into the held reset
+     - after 8 cycles: to Release
+   * - Release (4)
+     - datapath reset released
+     - after 4 cycles: to On
+   * - On (5)
+     - clamps open, pwr_on_ack high
+     - pwr_on_req low, or pwr_good low (which sets PWR_ERROR): to Down
+   * - Down (6)
+     - clamps closed, datapath reset, pwr_on_ack low
+     - next cycle: to Stop
+   * - Stop (7)
+     - eq_clk stopped
+     - next cycle: to Off, which drops pwr_switch_en
+
+pwr_on_req low in Ramp to Release, and pwr_good low in Settle to Release,
+also go to Down (the latter setting PWR_ERROR). A low pwr_good in On closes
+the clamps at the next cfg_clk edge. A power-up starts only while PWR_ERROR
+is clear, so a failed supply waits for software to clear the flag.
+
+Memory BIST
+-----------
+
+Software starts the BIST by writing BIST_CTRL.START in the On state and polls
+BIST_STATUS. A start in any other state, or while a run is busy, is ignored.
+The engine lives in the switched domain, runs at eq_clk and drives all 14
+macros in parallel through their BIST ports. It is reset only by the wake
+sequencer, so eq_rst_n neither stops nor restarts a run.
+
+The march follows the two-port test of the paper "Dual-Port Static RAM
+Testing", section "Testing a Dual-Port": in each element port B writes with
+ascending addresses while port A reads with descending addresses, so the two
+ports cross at the midpoint at full speed and never meet on one word. With
+P(a) = 0x55555555 for even addresses and 0xAAAAAAAA for odd ones, and i
+counting the cycles of an element (B at address i, A at address 255 - i):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Port B writes
+     - Port A reads, expecting
+   * - M0
+     - ~P(i)
+     - nothing
+   * - M1
+     - P(i)
+     - ~P before the crossing, P after it
+   * - M2
+     - ~P(i)
+     - P before the crossing, ~P after it
+   * - M3
+     - nothing
+     - ~P
+
+Each macro has its own comparator and sticky fail flag next to its read
+register. The engine holds the datapath in reset for the whole run and keeps
+every macro enable low for at least two cycles on each side of every change
+of BIST_EN, as the macro's datasheet asks. pcs_rx_valid stays low. A run ends
+with a datapath reset of at least 4 cycles, then reports done. The always-on
+register file records the result, so that it survives a power-down: it sets
+COMPLETE and copies the 14 fail flags. A power-down during a run sets ABORTED
+instead, so a cut-short run never reads as a pass.
+
+Internal partition
+------------------
+
+The top holds two instances, u_aon on VDD and u_eq on VDD_EQ, and synthesis
+keeps both, so that domain membership can be found by query.
+
+.. list-table:: Signals between the domains
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Use
+   * - eq_clk_gated
+     - u_aon to u_eq
+     - eq_clk behind the root clock gate
+   * - seq_rst_n
+     - u_aon to u_eq
+     - datapath and BIST reset from the wake sequencer
+   * - ctrl, step, coef_sel, bist_run
+     - u_aon to u_eq
+     - register values, shadowed in u_eq
+   * - pcs_rx_valid, pcs_rx_sample, pcs_rx_decision
+     - u_eq to u_aon, clamped
+     - outputs to the PCS
+   * - coef_data, bist_done, bist_fail
+     - u_eq to u_aon, clamped
+     - register readback
+   * - scan_out[15:0]
+     - u_eq to u_aon, clamped
+     - scan outputs of chains 0 to 15
+
+Floorplan
+---------
+
+The outline is a 4:1 rectangle at 52% utilization, macros included, between
+the AFE on the south edge and the PCS on the north edge. The 14 macros take
+1.348 mm2 (702.83 x 136.97 um each). With about 0.55 mm2 of cells the core is
+about 3.65 mm2, close to 3820 x 955 um. The floorplan script derives the
+exact size from the synthesized cell area.
+
+The block is cut into five columns of about 765 um, west to east: pair 0,
+pair 1, hub, pair 2, pair 3. Each pair column runs from its ADC pins on the
+south edge to its output pins on the north edge, so the data of one pair
+flows north inside its own column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, south to north
+     - Pair column
+     - Hub column
+   * - South band
+     - ADC input register and FFE
+     - adc_valid, window sequencer, BIST engine
+   * - Row 1
+     - macro D(r), pins north
+     - decision history
+   * - Band A
+     - DFE lanes and canceller lanes (r, 0), (r, 1)
+     - decision broadcast
+   * - Row 2
+     - macro C(r, 0), pins south
+     - macro H0, pins south
+   * - Row 3
+     - macro C(r, 1), pins north
+     - macro H1, pins north
+   * - Band B
+     - canceller lanes (r, 2), (r, 3), first post-cursor row, combiner,
+       slicer and output register
+     - transmit input register, history writer
+   * - Always-on strip
+     - clamps under the pair's output pins
+     - eq_clk pin and root clock gate
+
+Macros are placed in R0 or MX only, with the pin edge facing the lanes that
+they serve, and with channels of about 60 um between columns. The macros
+block Metal1 to Metal4, so signals cross a macro row north-south only through
+these channels, and the horizontal buses (the transmit history and the
+decision broadcast) run along bands A and B and over the macros on Metal5.
+
+The always-on strip runs along the whole north edge, about 40 um high, and
+widens at the west end into the block of the register file and the wake
+sequencer, next to the west-edge pins. It is an exclusive region. The
+register block reaches the far columns through synchronous paths of one
+eq_clk period.
+
+The macros are clocked about 0.5 ns ahead of their lanes' registers, which
+shortens the read path and eases the hold into the macros (up to 1.04 ns at
+the slow corner on B_DIN). The remaining hold is fixed with delay cells,
+which are counted in the cell budget.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 stripes and
+TopMetal1 stripes, each domain with its own stripes. TopMetal2 belongs to the
+chip. The block's supply pins are the chip's taps and nothing else: five
+VDD_EQ and five VSS taps on TopMetal1 along the horizontal centreline, and
+four VDD taps over the always-on strip.
+
+The macros dominate the power. Each read costs about 26 pJ and each write
+about 33 pJ at the typical corner, so the 12 coefficient macros draw about
+97 mW in training and the history macros 7 mW. About 6,000 scan flip-flops,
+the clock net and the logic add 40 to 55 mW, so the block draws 145 to 160 mW.
+The static drop limit of 2% applies at 1.25 times the power of the training
+workload. The sign-off check runs at the workload's own power, and static
+drop scales with the current, so its limit is 1.6%. The grid is sized for
+160 mW with margin, with at least 5% of Metal5 and 10% of TopMetal1 for each
+net.
+
+Size
+----
+
+The planned size is about 32,000 cells and 14 macros. The canceller lanes set
+the size, and each lane adds eight taps of span per pair.
