@@ -231,7 +231,7 @@ The fail flags are numbered C(r, h) = 2r + h (0 to 7), D(r) = 8 + r (8 to
 
 COEF_SEL.FILTER is 0 for the FFE (f_PAIR[TAP], TAP 0 to 7), 1 for the
 canceller (c_PAIR,SOURCE[TAP], SOURCE the transmit stream, TAP 0 to 31), 2
-for the first post-cursor matrix (b_PAIR,SOURCE) and 3 for the tail
+for the first post-cursor matrix (b_PAIR,SOURCE, TAP ignored) and 3 for the tail
 (w_PAIR,SOURCE[TAP], SOURCE the decision pair, TAP 2 to 17). A selection
 outside these ranges reads zero.
 
@@ -255,8 +255,9 @@ Colliding requests
      - COEF_DATA holds the value that the selected coefficient was given
        by the most recent completed update of a window (written back, so
        after that window's adaptation). The read never returns a mix of two
-       values. Which recent window it reflects is free within the last two;
-       after a change of COEF_SEL allow three windows.
+       values. Which recent window it reflects is free within the last two.
+       After a change of COEF_SEL or a datapath reset, COEF_DATA is free
+       until three windows have passed.
    * - BIST start during training
      - Accepted in On. The engine holds the datapath in reset, so
        pcs_rx_valid stops and training ends; the run ends with a datapath

@@ -266,11 +266,13 @@ Timing of a symbol
 
 The window of symbol n starts in the cycle after its adc_valid. Window cycle
 j issues coefficient address j. If adc_valid of symbol n is sampled high at
-clock edge E, then pcs_rx_valid of symbol n is sampled high at edge E + 40,
-for exactly one cycle, and pcs_rx_sample and pcs_rx_decision change at that
-edge and hold until the next valid. The latency of 40 cycles covers the lane
-pipeline of five stages (address, registered read, product, accumulate and
-a spare), the two combine cycles and the output register.
+clock edge E, then pcs_rx_valid, pcs_rx_sample and pcs_rx_decision of symbol
+n change after edge E + 39, so that a register of the PCS samples them
+together at edge E + 40. pcs_rx_valid is high for exactly that one cycle, and
+the sample and decision hold until the next valid. The latency covers the
+lane pipeline of five stages (hub address, column address, registered read,
+product and update, accumulate), the two combine cycles, the slicer and the
+output register.
 
 - adc_valid pulses must be at least 32 cycles apart. A pulse less than 32
   cycles after the last accepted one is ignored. Longer and irregular gaps are
@@ -514,11 +516,10 @@ Floorplan
 
 The outline is a 4:1 rectangle at 52% utilization, macros included, between
 the AFE on the south edge and the PCS on the north edge. The 14 macros take
-1.348 mm2 (702.83 x 136.97 um each). With about 0.55 mm2 of cells the core is
-about 3.65 mm2, close to 3820 x 955 um. The floorplan script derives the
-exact size from the synthesized cell area.
+1.348 mm2 (702.83 x 136.97 um each). With about 0.70 mm2 of cells the core is
+about 3.94 mm2, close to 3970 x 992 um (section Size).
 
-The block is cut into five columns of about 765 um, west to east: pair 0,
+The block is cut into five columns of about 794 um, west to east: pair 0,
 pair 1, hub, pair 2, pair 3. Each pair column runs from its ADC pins on the
 south edge to its output pins on the north edge, so the data of one pair
 flows north inside its own column.
@@ -591,5 +592,14 @@ net.
 Size
 ----
 
-The planned size is about 32,000 cells and 14 macros. The canceller lanes set
-the size, and each lane adds eight taps of span per pair.
+The plan of record had about 32,000 cells. The first synthesis of the full
+design at 16 lanes gave about 49,000 cells and 0.70 mm2 of standard cells
+(runs/ records the count), mostly lane multipliers, update logic and
+pipeline registers, so the planned size is now 49,000 cells and 14 macros.
+The canceller lanes set the size, and each lane adds eight taps of span per
+pair. Only 16 lanes give the 14 macros of the floorplan, so the lane count
+stays at 16 and the outline grows instead.
+
+With 1.348 mm2 of macros and 0.70 mm2 of cells at 52% utilization the core is
+about 3.94 mm2, or 3970 x 992 um at 4:1. The floorplan script derives the
+outline from the synthesized cell area.

@@ -1,0 +1,161 @@
+// Lane control for one band of a pair column
+
+module bo_lane_ctrl #(
+  parameter int CHANNELS = 2
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  // address bus from the hub
+  input  logic                       active,
+  input  logic [4:0]                 cycle,
+
+  // lane bus from the hub, one channel per macro of the band
+  input  logic                       bus_active,
+  input  logic [4:0]                 bus_cycle,
+  input  logic                       bus_zero,
+  input  logic                       bus_parity,
+  input  logic [14:0]                bus_dither,
+  input  logic [CHANNELS-1:0]        bus_update,
+  input  logic [CHANNELS-1:0][3:0]   bus_step,
+
+  // error signs of the pair by window parity, from the combiner
+  input  logic [1:0][1:0]            error_sign,
+
+  // readback selection and the write data of the band's macros
+  input  logic [CHANNELS-1:0]        key_enable,
+  input  logic [CHANNELS-1:0][4:0]   key_addr,
+  input  logic [CHANNELS-1:0]        key_half,
+  input  logic [CHANNELS-1:0][31:0]  snoop_data,
+  output logic [15:0]                snoop,
+
+  // macro ports, shared by the channels
+  output logic                       rd_en,
+  output logic [7:0]                 rd_addr,
+  output logic                       wr_en,
+  output logic [7:0]                 wr_addr,
+
+  // lane controls: read data stage
+  output logic                       zero,
+  output logic [CHANNELS-1:0][1:0]   sign,
+  output logic [CHANNELS-1:0][3:0]   step,
+  output logic [CHANNELS-1:0][14:0]  dither,
+
+  // accumulate and write stage
+  output logic                       first,
+
+  // sum hand-off, with the accumulator that holds the last product
+  output logic                       sum_valid
+);
+
+  logic [4:0]                read_cycle;
+  logic                      read_active;
+  logic                      data_active;
+  logic [4:0]                data_cycle;
+  logic                      data_parity;
+  logic [CHANNELS-1:0][14:0] data_dither;
+  logic [CHANNELS-1:0]       data_update;
+  logic [CHANNELS-1:0][14:0] bus_dither_masked;
+  logic [1:0][1:0]           error_copy;
+  logic [4:0]                write_cycle;
+  logic [CHANNELS-1:0]       key_enable_copy;
+  logic [CHANNELS-1:0][4:0]  key_addr_copy;
+  logic [CHANNELS-1:0]       key_half_copy;
+
+  // address stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_active <= 1'b0;
+      read_cycle  <= 5'd0;
+    end else begin
+      read_active <= active;
+      read_cycle  <= cycle;
+    end
+  end
+
+  assign rd_en   = read_active;
+  assign rd_addr = {3'b000, read_cycle};
+
+  // read data stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_active <= 1'b0;
+      data_cycle  <= 5'd0;
+      zero        <= 1'b0;
+      data_parity <= 1'b0;
+      data_dither <= '0;
+      data_update <= '0;
+      step        <= '0;
+      error_copy  <= '0;
+    end else begin
+      data_active <= bus_active;
+      data_cycle  <= bus_cycle;
+      zero        <= bus_zero;
+      data_parity <= bus_parity;
+      data_dither <= bus_dither_masked;
+      data_update <= bus_update;
+      step        <= bus_step;
+      error_copy  <= error_sign;
+    end
+  end
+
+  // Mask the dither to each channel's step on its way in, which keeps the
+  // mask off the lanes' update path.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    logic [14:0] ones;
+    assign ones                 = (15'd1 << bus_step[c]) - 15'd1;
+    assign bus_dither_masked[c] = bus_dither & ones;
+    assign dither[c]            = data_dither[c];
+    assign sign[c]              = data_update[c] ? error_copy[data_parity] : 2'b00;
+  end
+
+  // accumulate stage, which also writes the updated coefficients back
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_en       <= 1'b0;
+      write_cycle <= 5'd0;
+      first       <= 1'b0;
+    end else begin
+      wr_en       <= data_active;
+      write_cycle <= data_cycle;
+      first       <= data_active && data_cycle == 5'd0;
+    end
+  end
+
+  assign wr_addr = {3'b000, write_cycle};
+
+  // the accumulator holds the last product one stage later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= wr_en && write_cycle == 5'd31;
+    end
+  end
+
+  // capture the selected coefficient as it is written back
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      key_enable_copy <= '0;
+      key_addr_copy   <= '0;
+      key_half_copy   <= '0;
+    end else begin
+      key_enable_copy <= key_enable;
+      key_addr_copy   <= key_addr;
+      key_half_copy   <= key_half;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snoop <= 16'd0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (wr_en && key_enable_copy[c] && write_cycle == key_addr_copy[c]) begin
+          snoop <= key_half_copy[c] ? snoop_data[c][31:16] : snoop_data[c][15:0];
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,152 @@
+// Window sequencer
+
+module bo_win (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        adc_valid,
+  input  logic [5:0]  ctrl,
+  input  logic [11:0] step,
+  input  logic [10:0] coef_sel,
+
+  // hub registers, valid in window cycle j
+  output logic        start,
+  output logic        active,
+  output logic [4:0]  cycle,
+  output logic [5:0]  symbol,
+  output logic [5:0]  next_symbol,
+  output logic [10:0] coef_sel_shadow,
+
+  // one cycle behind
+  output logic [4:0]  cycle_1,
+
+  // two cycles behind, broadcast to the column-end registers
+  output logic        bus_active,
+  output logic [4:0]  bus_cycle,
+  output logic        bus_zero,
+  output logic        bus_parity,
+  output logic [2:0]  bus_update,
+  output logic [11:0] bus_step,
+  output logic [1:0]  bus_target,
+  output logic [14:0] bus_dither
+);
+
+  logic        accept;
+  logic        active_1;
+  logic        started;
+  logic [5:0]  ctrl_shadow;
+  logic [11:0] step_shadow;
+  logic        zero_window;
+  logic [15:0] lfsr;
+  logic [2:0]  update;
+
+  logic        stage_zero;
+  logic        stage_parity;
+  logic [2:0]  stage_update;
+  logic [11:0] stage_step;
+  logic [1:0]  stage_target;
+  logic [14:0] stage_dither;
+
+  // accept a symbol at least 32 cycles after the last one
+  assign accept = adc_valid & (~active | (cycle == 5'd31));
+
+  assign next_symbol = symbol + 6'd1;
+
+  // window cycle counter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start  <= 1'b0;
+      active <= 1'b0;
+      cycle  <= 5'd0;
+    end else begin
+      start <= accept;
+      if (accept) begin
+        active <= 1'b1;
+        cycle  <= 5'd0;
+      end else if (active) begin
+        active <= (cycle != 5'd31);
+        cycle  <= cycle + 5'd1;
+      end
+    end
+  end
+
+  // symbol index, so that the first window after reset is symbol 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started     <= 1'b0;
+      symbol      <= 6'd63;
+      zero_window <= 1'b0;
+    end else if (accept) begin
+      started     <= 1'b1;
+      symbol      <= next_symbol;
+      zero_window <= ~started;
+    end
+  end
+
+  // register shadows, taken at the edge that samples adc_valid
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_shadow     <= 6'd0;
+      step_shadow     <= 12'd0;
+      coef_sel_shadow <= 11'd0;
+    end else if (accept) begin
+      ctrl_shadow     <= ctrl;
+      step_shadow     <= step;
+      coef_sel_shadow <= coef_sel;
+    end
+  end
+
+  // dither LFSR, advancing in window cycles only
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lfsr <= 16'hACE1;
+    end else if (active) begin
+      lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[14] ^ lfsr[12] ^ lfsr[3]};
+    end
+  end
+
+  // Update enables ADAPT_FFE, ADAPT_CANC and ADAPT_DFE, off under FREEZE.
+  // Windows 0 and 1 need no gate here: their error signs g = sgn(e[-2]) and
+  // sgn(e[-1]) come from the reset error slots and are zero.
+  assign update = ctrl_shadow[2:0] & {3{~ctrl_shadow[3]}};
+
+  // delay the window state by two cycles for the broadcast
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_1     <= 1'b0;
+      cycle_1      <= 5'd0;
+      stage_zero   <= 1'b0;
+      stage_parity <= 1'b0;
+      stage_update <= 3'd0;
+      stage_step   <= 12'd0;
+      stage_target <= 2'd0;
+      stage_dither <= 15'd0;
+      bus_active   <= 1'b0;
+      bus_cycle    <= 5'd0;
+      bus_zero     <= 1'b0;
+      bus_parity   <= 1'b0;
+      bus_update   <= 3'd0;
+      bus_step     <= 12'd0;
+      bus_target   <= 2'd0;
+      bus_dither   <= 15'd0;
+    end else begin
+      active_1     <= active;
+      cycle_1      <= cycle;
+      stage_zero   <= zero_window;
+      stage_parity <= symbol[0];
+      stage_update <= update;
+      stage_step   <= step_shadow;
+      stage_target <= ctrl_shadow[5:4];
+      stage_dither <= lfsr[14:0];
+      bus_active   <= active_1;
+      bus_cycle    <= cycle_1;
+      bus_zero     <= stage_zero;
+      bus_parity   <= stage_parity;
+      bus_update   <= stage_update;
+      bus_step     <= stage_step;
+      bus_target   <= stage_target;
+      bus_dither   <= stage_dither;
+    end
+  end
+
+endmodule
