@@ -1,0 +1,20 @@
+# Bing-Olivine functional mode
+
+# Shared parts lie beside this file, or under constraints/ of the current
+# folder where a flow reads a copy of it.
+set constraints [file dirname [info script]]
+if {![file exists $constraints/clocks.sdc]} {
+  set constraints constraints
+}
+
+# clocks at speed
+set eq_clk_period 7.352
+set cfg_clk_period 14.704
+source $constraints/clocks.sdc
+
+# test controls
+source $constraints/mission.sdc
+
+# interfaces
+source $constraints/ports.sdc
+source $constraints/scan.sdc

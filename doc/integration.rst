@@ -1,0 +1,72 @@
+Integration notes
+=================
+
+Bing-Olivine is delivered as a hard block, ``bing_olivine``, with two supply
+domains. This page tells you how to place it in the chip and how to connect
+its supplies, clocks, resets and test ports. The views named below are built
+by ``make handoff`` into build/handoff/.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use
+   * - bing_olivine.gds
+     - layout, merged with the macros and cells
+   * - bing_olivine.lef
+     - abstract with the signal pins and the VDD, VDD_EQ and VSS pins
+   * - bing_olivine_slow.lib, bing_olivine_fast.lib, bing_olivine_typ.lib
+     - timing views, one per corner, each written in its own session
+   * - bing_olivine.v
+     - final netlist
+   * - bing_olivine_slow.spef, bing_olivine_fast.spef
+     - extracted parasitics
+   * - constraints/*.sdc
+     - the block's constraints, one file per mode
+   * - upf/bing_olivine.upf
+     - power intent
+   * - bing_olivine.pins
+     - pin order by edge
+
+Supplies
+--------
+
+The chip grid feeds the block from TopMetal2 through the block's TopMetal1
+taps: five VDD_EQ and five VSS taps along the horizontal centreline and four
+VDD taps over the always-on strip along the north edge. The block uses no
+TopMetal2 of its own. VDD_EQ comes from the board's load switch, which
+pwr_switch_en controls. VSS is common to both domains.
+
+The static drop limit of 2% at 1.25 times the training power is shared
+between the block and the chip, because the drops of the levels add. The
+block's own grid takes 1.6% at the training power.
+
+Clocks and resets
+-----------------
+
+eq_clk (136 MHz) and cfg_clk (68 MHz) must come from one source, with every
+cfg_clk rising edge on an eq_clk rising edge, because every path between them
+is timed as synchronous. The block's cfg_clk tree is balanced to the mean
+latency of its eq_clk registers, so give both clock pins the same insertion
+delay at the chip level. eq_rst_n and cfg_rst_n are asynchronous, active low,
+and are synchronized inside the block.
+
+Power sequencing
+----------------
+
+The block sequences its own switched domain. Drive pwr_on_req from the chip's
+power manager, connect pwr_switch_en to the load switch and pwr_good back from
+it, and wait for pwr_on_ack before sending symbols. While VDD_EQ is off, every
+output of the block that comes from the switched domain is held at zero.
+
+Test
+----
+
+Hold test_mode at 0 in the mission modes. In scan shift, test_mode holds
+pwr_switch_en high, opens the clamps and the root clock gate and takes every
+internal reset from its pin. The 18 scan chains run at 25 MHz: chains 0 to 15
+in the switched domain on eq_clk and chains 16 and 17 in the always-on domain
+on cfg_clk.

@@ -1,0 +1,314 @@
+# Supply domains
+
+# The always-on domain is the two groups of the regions aon_strip and
+# aon_block: u_aon and the buffers that the flow adds on its nets. Every
+# other cell is on VDD_EQ.
+namespace eval domains {
+  proc always_on { inst } {
+    set group [$inst getGroup]
+    return [expr { $group ne "NULL" && [string match aon_* [$group getName]] }]
+  }
+
+  # The always-on group of most of a cell's neighbours, the register block
+  # where none has one
+  proc always_on_group { inst } {
+    set count [dict create aon_block 0 aon_strip 0]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$iterm isSpecial] } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if { [$other getInst] ne $inst && [always_on [$other getInst]] } {
+          dict incr count [[[$other getInst] getGroup] getName]
+        }
+      }
+    }
+    set name [expr { [dict get $count aon_strip] > [dict get $count aon_block] ? "aon_strip" : "aon_block" }]
+    return [[ord::get_db_block] findGroup $name]
+  }
+
+  # Move a load pin onto another net. Cells kept as instantiated (clamps,
+  # the clock gate) refuse the move, so their flag is lifted for it.
+  proc move_load { iterm net } {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+  }
+
+  # Mark the cells of the synthesized netlist, so that the cells that the
+  # flow adds later can be told from them whatever their names. Tie cells
+  # go by the pins that they tie, so they stay unmarked.
+  proc mark_synthesized {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { ![string match sg13g2_tie* [[$inst getMaster] getName]] } {
+        odb::dbBoolProperty_create $inst synthesized 1
+      }
+    }
+  }
+
+  proc added { inst } {
+    return [expr { [odb::dbBoolProperty_find $inst synthesized] eq "NULL" }]
+  }
+
+  # Put each cell that the flow added into the domain that its nets need.
+  # A cell fed from VDD_EQ must be on VDD_EQ, or an always-on input would
+  # hang on a switched driver when VDD_EQ is off; this keeps the buffers in
+  # front of a clamp on VDD_EQ. Otherwise a cell that drives an always-on
+  # input (other than a clamp's data pin) or an output port must be
+  # always-on. Every other cell goes on VDD_EQ, beside its loads. The repairs
+  # put new buffers into the group of their loads, so a cell in the
+  # always-on group is judged too.
+  proc assign_added_cells {} {
+    set block [ord::get_db_block]
+    set added {}
+    foreach inst [$block getInsts] {
+      if { [added $inst] && ![[$inst getMaster] isBlock] } {
+        lappend added $inst
+        set fed_switched([$inst getName]) 0
+        set needs_always_on([$inst getName]) 0
+      }
+    }
+
+    # Forward from switched drivers
+    set changed 1
+    while { $changed } {
+      set changed 0
+      foreach inst $added {
+        set name [$inst getName]
+        if { $fed_switched($name) } {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net eq "NULL" || [$iterm isSpecial] || ![$iterm isInputSignal] || [$net getFirstOutput] eq "NULL" } {
+            continue
+          }
+          set driver [[$net getFirstOutput] getInst]
+          set driver_name [$driver getName]
+          if { [info exists fed_switched($driver_name)] ? $fed_switched($driver_name) : ![always_on $driver] } {
+            set fed_switched($name) 1
+            set changed 1
+          }
+        }
+      }
+    }
+
+    # Backward from always-on inputs and output ports
+    set changed 1
+    while { $changed } {
+      set changed 0
+      foreach inst $added {
+        set name [$inst getName]
+        if { $needs_always_on($name) } {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net eq "NULL" || [$iterm isSpecial] || ![$iterm isOutputSignal] } {
+            continue
+          }
+          set needed [expr { [$net getBTermCount] > 0 }]
+          foreach load [$net getITerms] {
+            set load_inst [$load getInst]
+            set load_name [$load_inst getName]
+            if { ![$load isInputSignal] || $load_inst eq $inst } {
+              continue
+            }
+            if { [info exists needs_always_on($load_name)] } {
+              set needed [expr { $needed || ($needs_always_on($load_name) && !$fed_switched($load_name)) }]
+            } elseif { [always_on $load_inst] && !([string match u_aon/u_clamp_* $load_name] && [[$load getMTerm] getName] eq "A") } {
+              set needed 1
+            }
+          }
+          if { $needed } {
+            set needs_always_on($name) 1
+            set changed 1
+          }
+        }
+      }
+    }
+
+    set moved 0
+    set conflicts 0
+    foreach inst $added {
+      set name [$inst getName]
+      set aon [expr { $needs_always_on($name) && !$fed_switched($name) }]
+      if { $needs_always_on($name) && $fed_switched($name) } {
+        incr conflicts
+        utl::warn FLW 941 "$name is fed from VDD_EQ but drives always-on inputs."
+      }
+      set in_group [always_on $inst]
+      if { $aon && !$in_group } {
+        set group [always_on_group $inst]
+        if { [$inst getGroup] ne "NULL" } {
+          [$inst getGroup] removeInst $inst
+        }
+        $group addInst $inst
+        incr moved
+      } elseif { !$aon && $in_group } {
+        [$inst getGroup] removeInst $inst
+        incr moved
+      }
+    }
+    puts "domains: [llength $added] cells added by the flow, $moved moved between domains, $conflicts fed across"
+  }
+
+  # Join the supply pins of every cell to its domain's nets. The grid's
+  # rules cover the two modules by name; this also covers the cells that
+  # the flow added, which no rule names.
+  proc connect_supplies {} {
+    set block [ord::get_db_block]
+    global_connect
+    set vdd    [$block findNet VDD]
+    set vdd_eq [$block findNet VDD_EQ]
+    set vss    [$block findNet VSS]
+    set count [dict create VDD 0 VDD_EQ 0]
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] isBlock] } {
+        continue
+      }
+      set power [expr { [always_on $inst] ? $vdd : $vdd_eq }]
+      foreach iterm [$inst getITerms] {
+        switch [[$iterm getMTerm] getSigType] {
+          POWER  { set net $power }
+          GROUND { set net $vss }
+          default { continue }
+        }
+        if { [$iterm getNet] ne $net } {
+          set kept [$inst isDoNotTouch]
+          $inst setDoNotTouch 0
+          $iterm connect $net
+          $inst setDoNotTouch $kept
+        }
+      }
+      dict incr count [$power getName]
+    }
+    puts "domains: [dict get $count VDD] cells on VDD, [dict get $count VDD_EQ] on VDD_EQ"
+  }
+
+  # Buffer every data port in the domain of the cells that it serves: an
+  # input that feeds both domains gets one buffer in each, so that no net
+  # joins an always-on pin to a switched driver. Clock ports are left to
+  # the clock tree, constant outputs and ports that drive nothing yet (the
+  # scan inputs) are left as they are.
+  proc buffer_ports { master_name } {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+    set count 0
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if { [$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] in $clock_ports } {
+        continue
+      }
+      set stem [regsub -all {[][]} [$bterm getName] _]
+      if { [$bterm getIoType] eq "INPUT" } {
+        set loads [dict create]
+        foreach iterm [$net getITerms] {
+          if { [$iterm isInputSignal] } {
+            dict lappend loads [expr { [always_on [$iterm getInst]] ? "aon" : "eq" }] $iterm
+          }
+        }
+        dict for { domain iterms } $loads {
+          set buffer [odb::dbInst_create $block $master port_${stem}_$domain]
+          set buffered [odb::dbNet_create $block port_${stem}_$domain]
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm X] connect $buffered
+          foreach iterm $iterms {
+            move_load $iterm $buffered
+          }
+          if { $domain eq "aon" } {
+            [always_on_group $buffer] addInst $buffer
+          }
+          incr count
+        }
+      } else {
+        set driver [$net getFirstOutput]
+        if { $driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+          continue
+        }
+        set buffer [odb::dbInst_create $block $master port_$stem]
+        set buffered [odb::dbNet_create $block port_$stem]
+        $bterm disconnect
+        $bterm connect $buffered
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+        if { [always_on [$driver getInst]] } {
+          [always_on_group $buffer] addInst $buffer
+        }
+        incr count
+      }
+    }
+    puts "domains: $count port buffers"
+  }
+
+  # Put each switched cell that lies in no band into the band whose cells it
+  # alone serves: its driver and its loads that lie in bands all lie in one,
+  # a macro counting as the band of its wrapper. Repeated until nothing
+  # changes, so that chains of buffers follow their loads.
+  proc join_bands {} {
+    set block [ord::get_db_block]
+    set wrapper_band [dict create]
+    foreach group [$block getGroups] {
+      if { [string match aon_* [$group getName]] } {
+        continue
+      }
+      foreach inst [$group getInsts] {
+        dict set wrapper_band [file dirname [$inst getName]] $group
+      }
+    }
+    set free {}
+    foreach inst [$block getInsts] {
+      if { [$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] } {
+        lappend free $inst
+      }
+    }
+    set joined 0
+    set changed 1
+    while { $changed } {
+      set changed 0
+      set still_free {}
+      foreach inst $free {
+        set bands {}
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net eq "NULL" || [$iterm isSpecial] } {
+            continue
+          }
+          foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if { $other_inst eq $inst || [$other isOutputSignal] == [$iterm isOutputSignal] } {
+              continue
+            }
+            set group [$other_inst getGroup]
+            if { [[$other_inst getMaster] isBlock] } {
+              set parent [file dirname [$other_inst getName]]
+              set group [expr { [dict exists $wrapper_band $parent] ? [dict get $wrapper_band $parent] : "NULL" }]
+            }
+            if { $group ne "NULL" && $group ni $bands } {
+              lappend bands $group
+            }
+          }
+        }
+        if { [llength $bands] == 1 && ![string match aon_* [[lindex $bands 0] getName]] } {
+          [lindex $bands 0] addInst $inst
+          incr joined
+          set changed 1
+        } else {
+          lappend still_free $inst
+        }
+      }
+      set free $still_free
+    }
+    puts "domains: $joined cells joined the band they serve, [llength $free] left free"
+  }
+}

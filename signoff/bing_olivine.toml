@@ -1,0 +1,82 @@
+include = "signoff/bing_olivine.limits.toml"
+design = "design.json"
+
+related_clocks = [["eq_clk", "cfg_clk"]]
+
+[files]
+synth = "build/bing_olivine/synth.v"
+def = "build/bing_olivine/final.def"
+gds = "build/bing_olivine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "eqoff"
+sdc = ["constraints/eqoff.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; test_mode opens the clamps and the root clock gate"
+
+[[crossing]]
+scheme = "reset"
+from = ["eq_rst_n", "cfg_rst_n"]
+modes = ["func", "eqoff", "bist"]
+reason = "asynchronous reset pins, released through two-stage synchronizers in their own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["eq_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so each pin resets its domain's registers directly and is held inactive while the chains shift"
+
+# Budgets for the modes that the specification leaves open: the functional
+# ports keep theirs during shift, and the scan ports keep a quarter of the
+# period at speed.
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "pcs_tx_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "pcs_rx_*"
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 7.4]
+output_ns = [0.0, 7.4]
+
+[[timing.port]]
+name = "pwr_*"
+modes = ["shift"]
+input_ns = [0.0, 7.4]
+output_ns = [0.0, 7.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "eqoff", "bist"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]

@@ -1,0 +1,3 @@
+# Settings that route signals on TopMetal2
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
