@@ -247,10 +247,12 @@ Colliding requests
      - The slave serves one transfer at a time and the write first. The read
        is accepted after the write response and returns the new value.
    * - Register write against the datapath reading it
-     - CTRL, STEP and COEF_SEL are sampled once per symbol, at the edge that
-       samples adc_valid. A write whose register update (the edge at which
-       WREADY is high) is at or before that edge applies to that whole
-       window; a later write applies from the next window.
+     - CTRL, STEP and COEF_SEL are sampled once per symbol, by the edge that
+       samples adc_valid, which takes the values from before that edge. A
+       register is updated at the edge of its write handshake (WVALID and
+       WREADY both high). A write updated before the sampling edge applies to
+       that whole window; one updated at that edge or later applies from the
+       next window.
    * - Readback of a coefficient being updated
      - COEF_DATA holds the value that the selected coefficient was given
        by the most recent completed update of a window (written back, so

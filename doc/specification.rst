@@ -292,9 +292,9 @@ Datapath control
 
 CTRL, STEP and COEF_SEL are shadowed in the switched domain. The values used
 for window n, including the target of symbol n and every update made with the
-coefficients read in window n, are the register values at the clock edge that
-samples adc_valid of symbol n. A register write takes effect from the next
-whole window, never inside one.
+coefficients read in window n, are those that the edge sampling adc_valid of
+symbol n captures, that is the register values from before that edge. A
+register write takes effect from the next whole window, never inside one.
 
 Reset
 ~~~~~
