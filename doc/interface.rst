@@ -272,7 +272,11 @@ Colliding requests
    * - eq_rst_n during BIST
      - The run continues unchanged.
    * - adc_valid during reset, during power-up or during BIST
-     - Ignored.
+     - Ignored while the datapath is held in reset. In a power-up the reset
+       is released in the Release state, four cfg_clk cycles before
+       pwr_on_ack, and adc_valid is accepted from the third eq_clk cycle
+       after the release; the outputs of such a symbol stay clamped until
+       On. Send symbols after pwr_on_ack.
    * - adc_valid less than 32 cycles after the last accepted one
      - Ignored.
    * - pcs_tx_valid twice for one symbol
