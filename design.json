@@ -47,9 +47,36 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "bo_tb",
+    "files": [
+      "tb/bo_sram_fault_pkg.sv",
+      "tb/bo_model_pkg.sv",
+      "tb/bo_channel_pkg.sv",
+      "tb/bo_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/channel_1km.hex"
+    ],
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload",
+      "+test=regs",
+      "+test=bist",
+      "+test=resets",
+      "+test=txsweep",
+      "+test=irregular",
+      "+test=saturate",
+      "+test=power",
+      "+test=shadow",
+      "+test=converge",
+      "+test=soak +seed=1",
+      "+test=soak +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/bo_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],

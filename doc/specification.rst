@@ -149,7 +149,8 @@ matrix and the tail see is v_r[n] = T_r[n]. The decision output always
 carries the PAM-16 code, whatever the target.
 
 At reset the FFE holds f_r[0] = 4096 and f_r[1..7] = 0, a gain of one level
-step per 128 ADC codes on the main tap. Training therefore starts from an
+step per 128 ADC codes on the main tap, and every first post-cursor
+coefficient b_rp is 0. Training therefore starts from an
 equalizer that passes the received signal, and the silent phase gives the
 canceller a clean error.
 
@@ -281,7 +282,8 @@ output register.
   or up to 31 cycles before it, exactly once per symbol. Its codes are staged
   and become s_t[n] when adc_valid of symbol n is accepted. If no
   pcs_tx_valid has been accepted since the datapath reset, s_t[n] counts as
-  level 0; if two arrive for one symbol, the later one is used.
+  level 0; if two arrive for one symbol, the later one is used, and a symbol
+  without one of its own reuses the codes last staged.
 - The lanes hand their sums to the combiner when their last product is in,
   not at a fixed window cycle, and the error that the updates use travels
   with the lane pipeline. This is what keeps the two-symbol update delay exact

@@ -26,6 +26,12 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,1973 @@
+// Bing-Olivine top-level testbench
+
+`timescale 1ns/1ps
+
+module bo_tb;
+
+  import bo_model_pkg::*;
+  import bo_channel_pkg::*;
+
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_CTRL        = 12'h004;
+  localparam logic [11:0] ADDR_STEP        = 12'h008;
+  localparam logic [11:0] ADDR_STATUS      = 12'h00C;
+  localparam logic [11:0] ADDR_PWR_SETTLE  = 12'h010;
+  localparam logic [11:0] ADDR_PWR_TIMEOUT = 12'h014;
+  localparam logic [11:0] ADDR_BIST_CTRL   = 12'h020;
+  localparam logic [11:0] ADDR_BIST_STATUS = 12'h024;
+  localparam logic [11:0] ADDR_BIST_FAIL   = 12'h028;
+  localparam logic [11:0] ADDR_COEF_SEL    = 12'h030;
+  localparam logic [11:0] ADDR_COEF_DATA   = 12'h034;
+
+  localparam int LATENCY = 40;
+  localparam int STATE_ON = 5;
+
+  // design ports
+  logic        eq_clk = 1'b0;
+  logic        eq_rst_n;
+  logic        cfg_clk = 1'b0;
+  logic        cfg_rst_n;
+  logic        adc_valid;
+  logic [47:0] adc_sample;
+  logic        pcs_tx_valid;
+  logic [15:0] pcs_tx_symbol;
+  logic        pcs_rx_valid;
+  logic [39:0] pcs_rx_sample;
+  logic [15:0] pcs_rx_decision;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        pwr_on_req;
+  logic        pwr_good;
+  logic        pwr_switch_en;
+  logic        pwr_on_ack;
+  logic        test_mode;
+  logic        scan_en;
+  logic [17:0] scan_in;
+  logic [17:0] scan_out;
+
+  bing_olivine dut (.*);
+
+  // clocks: cfg_clk rises on every second rising edge of eq_clk
+  real period_ns = 7.352;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.352;
+    forever begin
+      #(period_ns / 2.0);
+      eq_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #(period_ns / 2.0);
+      eq_clk = 1'b0;
+    end
+  end
+
+  // Outputs are taken three quarters into each eq_clk cycle, after every
+  // input driven at the falling edge has settled, so that the monitor sees
+  // exactly what a register at the next rising edge would sample.
+  logic        cap_valid = 1'b0;
+  logic [39:0] cap_sample = '0;
+  logic [15:0] cap_decision = '0;
+  logic        cap_awready = 1'b0;
+  logic        cap_wready = 1'b0;
+  logic        cap_bvalid = 1'b0;
+  logic [1:0]  cap_bresp = '0;
+  logic        cap_arready = 1'b0;
+  logic        cap_rvalid = 1'b0;
+  logic [31:0] cap_rdata = '0;
+  logic [1:0]  cap_rresp = '0;
+  logic        cap_ack = 1'b0;
+  logic        cap_switch = 1'b0;
+  logic [17:0] cap_scan = '0;
+
+  // The macro checks run only while the sequencer is On: a power-down cuts a
+  // BIST run without regard to the datasheet's rules, and that is harmless
+  // because the macros lose their supply.
+  bit checks_armed = 1'b0;
+
+  always @(negedge eq_clk) begin
+    #(period_ns / 4.0);
+    cap_valid = pcs_rx_valid;
+    cap_sample = pcs_rx_sample;
+    cap_decision = pcs_rx_decision;
+    cap_awready = s_axi_awready;
+    cap_wready = s_axi_wready;
+    cap_bvalid = s_axi_bvalid;
+    cap_bresp = s_axi_bresp;
+    cap_arready = s_axi_arready;
+    cap_rvalid = s_axi_rvalid;
+    cap_rdata = s_axi_rdata;
+    cap_rresp = s_axi_rresp;
+    cap_ack = pwr_on_ack;
+    cap_switch = pwr_switch_en;
+    cap_scan = scan_out;
+    bo_sram_fault_pkg::checks_on = checks_armed && pwr_on_ack;
+  end
+
+  bit trace = 1'b0;
+
+  // reporting
+  string test;
+  int seed = 1;
+  longint watchdog_cycles = 400000;
+  int errors = 0;
+  longint cycle = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) $display("%t ERROR at eq_clk edge %0d: %s", $time, cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("%t %s: %s", $time, test, text);
+  endfunction
+
+  // load switch: pwr_good follows pwr_switch_en after a ramp
+  int  switch_ramp = 12;
+  bit  switch_dead = 1'b0;
+  bit  switch_fault = 1'b0;
+  int  switch_count = 0;
+
+  always @(negedge eq_clk) begin
+    if (cfg_clk) begin
+      if (!pwr_switch_en) switch_count = 0;
+      else if (switch_count < 1000000) switch_count++;
+      pwr_good = pwr_switch_en && !switch_dead && !switch_fault && switch_count >= switch_ramp;
+    end
+  end
+
+  // reference model state
+  bo_model model = new();
+
+  typedef struct {
+    longint      due;
+    longint      index;
+    logic [39:0] sample;
+    logic [15:0] decision;
+    int          far_end [PAIRS];
+    bit          optional;
+  } expected_t;
+
+  expected_t pending [$];
+
+  // register values as the datapath must see them
+  logic [5:0]  reg_ctrl;
+  logic [11:0] reg_step;
+  logic [10:0] reg_coef_sel;
+  bit          aw_have;
+  bit          w_have;
+  logic [11:0] aw_addr;
+  logic [31:0] w_data;
+  int          written_slot = -1;
+  longint      write_edge = -1;
+
+  // datapath acceptance
+  int          release_count = 0;
+  bit          bist_hold = 1'b0;
+  bit          bist_hold_seen = 1'b0;
+  bit          model_clear = 1'b0;
+  longint      last_accept = -1000;
+  longint      accepted = 0;
+  bit          staged_valid = 1'b0;
+  logic [15:0] staged_codes;
+  logic [39:0] held_sample = '0;
+  logic [15:0] held_decision = '0;
+  bit          held_loose = 1'b0;
+
+  // edges of the power handshake
+  bit          good_last = 1'b0;
+  bit          ack_last = 1'b0;
+  bit          switch_last = 1'b0;
+  longint      good_rise_edge = -1;
+  longint      ack_rise_edge = -1;
+  longint      ack_fall_edge = -1;
+  longint      switch_rise_edge = -1;
+  longint      switch_fall_edge = -1;
+  bit          clamp_check_off = 1'b0;
+  bit          first_read_pending = 1'b0;
+
+  // figures
+  longint      valid_first = -1;
+  longint      valid_last = -1;
+  longint      valid_count = 0;
+  longint      outputs_checked = 0;
+
+  // error statistics on the outputs against the far-end levels
+  bit          stats_on = 1'b0;
+  real         stats_square [PAIRS];
+  longint      stats_wrong;
+  longint      stats_count;
+
+  // write offsets within a window, per shadowed register
+  bit          offset_seen [3][32];
+
+  // far-end levels of the pulse on adc_valid, for the statistics
+  int          adc_far [PAIRS];
+
+  function automatic void registers_reset();
+    reg_ctrl = 6'h07;
+    reg_step = 12'hAAC;
+    reg_coef_sel = 11'h000;
+    aw_have = 1'b0;
+    w_have = 1'b0;
+  endfunction
+
+  function automatic void stats_clear();
+    for (int r = 0; r < PAIRS; r++) stats_square[r] = 0.0;
+    stats_wrong = 0;
+    stats_count = 0;
+  endfunction
+
+  function automatic real stats_rms_all();
+    real sum;
+    sum = 0.0;
+    for (int r = 0; r < PAIRS; r++) sum += stats_square[r];
+    return (stats_count == 0) ? 0.0 : $sqrt(sum / real'(PAIRS * stats_count));
+  endfunction
+
+  // Cut every symbol still in flight: it may or may not come out
+  function automatic void expect_cut();
+    foreach (pending[i]) pending[i].optional = 1'b1;
+    held_loose = 1'b1;
+  endfunction
+
+  function automatic void datapath_reset(bit strict);
+    if (!model_clear) begin
+      model.reset();
+      model_clear = 1'b1;
+    end
+    if (strict) begin
+      pending.delete();
+      held_sample = '0;
+      held_decision = '0;
+      held_loose = 1'b0;
+    end
+    else begin
+      expect_cut();
+    end
+    staged_valid = 1'b0;
+    last_accept = -1000;
+  endfunction
+
+  // Register write seen on the bus
+  function automatic void apply_write(logic [11:0] address, logic [31:0] data);
+    int slot;
+    slot = -1;
+    case (address & 12'hFFC)
+      ADDR_CTRL: begin
+        reg_ctrl = data[5:0];
+        slot = 0;
+      end
+      ADDR_STEP: begin
+        reg_step = data[11:0];
+        slot = 1;
+      end
+      ADDR_COEF_SEL: begin
+        reg_coef_sel = data[10:0];
+        slot = 2;
+      end
+      default: ;
+    endcase
+    written_slot = slot;
+    write_edge = cycle;
+    if (trace) note($sformatf("write %h = %h at edge %0d", address, data, cycle));
+  endfunction
+
+  // Note how far into its window a shadowed register was written
+  function automatic void record_offset();
+    int offset;
+    offset = int'(cycle - last_accept);
+    if (written_slot >= 0 && offset >= 0 && offset < 32) offset_seen[written_slot][offset] = 1'b1;
+    written_slot = -1;
+  endfunction
+
+  // Snoop the AXI port at a cfg_clk edge
+  function automatic void snoop_axi();
+    if (s_axi_awvalid && cap_awready) begin
+      aw_addr = s_axi_awaddr;
+      aw_have = 1'b1;
+    end
+    if (s_axi_wvalid && cap_wready) begin
+      w_data = s_axi_wdata;
+      w_have = 1'b1;
+    end
+    if (aw_have && w_have) begin
+      apply_write(aw_addr, w_data);
+      aw_have = 1'b0;
+      w_have = 1'b0;
+    end
+    if (cap_bvalid && s_axi_bready && cap_bresp != 2'b00) fail($sformatf("write response %0d, not OKAY", cap_bresp));
+    if (cap_rvalid && s_axi_rready && cap_rresp != 2'b00) fail($sformatf("read response %0d, not OKAY", cap_rresp));
+  endfunction
+
+  // Take one accepted symbol through the model
+  function automatic void accept_symbol();
+    int adc [PAIRS];
+    int tx [PAIRS];
+    expected_t item;
+    for (int r = 0; r < PAIRS; r++) begin
+      adc[r] = int'($signed(adc_sample[12*r +: 12]));
+      tx[r] = staged_valid ? 2 * int'(staged_codes[4*r +: 4]) - 15 : 0;
+    end
+    model_clear = 1'b0;
+    item.index = model.n;
+    model.symbol(adc, tx, reg_ctrl, reg_step);
+    item.due = cycle + LATENCY;
+    item.sample = model.rx_sample;
+    item.decision = model.rx_decision;
+    item.far_end = adc_far;
+    item.optional = 1'b0;
+    pending.push_back(item);
+    last_accept = cycle;
+    accepted++;
+    if (trace) note($sformatf("symbol %0d at edge %0d, ctrl %h step %h", item.index, cycle, reg_ctrl, reg_step));
+  endfunction
+
+  function automatic void collect(expected_t item);
+    int level;
+    int code;
+    if (!stats_on) return;
+    for (int r = 0; r < PAIRS; r++) begin
+      level = int'($signed(cap_sample[10*r +: 10]));
+      code = int'(cap_decision[4*r +: 4]);
+      stats_square[r] += (real'(level) / 32.0 - real'(item.far_end[r])) ** 2;
+      if (2 * code - 15 != item.far_end[r]) stats_wrong++;
+    end
+    stats_count++;
+  endfunction
+
+  // Compare the outputs taken before this edge
+  function automatic void check_outputs();
+    while (pending.size() > 0 && pending[0].due < cycle) begin
+      if (!pending[0].optional) fail($sformatf("pcs_rx_valid of symbol %0d missing at edge %0d", pending[0].index, pending[0].due));
+      void'(pending.pop_front());
+    end
+    if (cap_valid) begin
+      if (pending.size() > 0 && pending[0].due == cycle) begin
+        if (cap_sample !== pending[0].sample || cap_decision !== pending[0].decision)
+          fail($sformatf("symbol %0d mismatch: sample %h decision %h, model %h %h", pending[0].index,
+                         cap_sample, cap_decision, pending[0].sample, pending[0].decision));
+        collect(pending[0]);
+        void'(pending.pop_front());
+        outputs_checked++;
+      end
+      else begin
+        fail("pcs_rx_valid with no symbol due");
+      end
+      held_sample = cap_sample;
+      held_decision = cap_decision;
+      if (valid_first < 0) valid_first = cycle;
+      valid_last = cycle;
+      valid_count++;
+    end
+    else begin
+      if (pending.size() > 0 && pending[0].due == cycle) begin
+        if (!pending[0].optional) fail($sformatf("pcs_rx_valid of symbol %0d missing", pending[0].index));
+        void'(pending.pop_front());
+      end
+      if (cap_sample !== held_sample || cap_decision !== held_decision) begin
+        if (held_loose && cap_sample == '0 && cap_decision == '0) begin
+          held_sample = '0;
+          held_decision = '0;
+          held_loose = 1'b0;
+        end
+        else begin
+          fail($sformatf("outputs changed without pcs_rx_valid: %h %h, held %h %h", cap_sample, cap_decision,
+                         held_sample, held_decision));
+          held_sample = cap_sample;
+          held_decision = cap_decision;
+        end
+      end
+    end
+    if (!clamp_check_off && !cap_ack && (cap_valid !== 1'b0 || cap_sample !== '0 || cap_decision !== '0 || cap_scan[15:0] !== '0))
+      fail("outputs not held at zero while the wake sequencer is not On");
+  endfunction
+
+  // Monitor at every rising edge of eq_clk
+  always @(posedge eq_clk) begin
+    bit ready;
+    cycle++;
+
+    if (!cfg_rst_n) registers_reset();
+
+    // datapath resets
+    if (!eq_rst_n) release_count = 0;
+    else if (release_count < 3) release_count++;
+    if (!cfg_rst_n || !cap_ack || !eq_rst_n) begin
+      datapath_reset(1'b1);
+    end
+    else if (bist_hold && !bist_hold_seen) begin
+      datapath_reset(1'b0);
+    end
+    else if (!bist_hold && bist_hold_seen) begin
+      datapath_reset(1'b0);
+    end
+    bist_hold_seen = bist_hold;
+
+    // power handshake edges
+    if (cfg_clk) begin
+      if (pwr_good && !good_last) good_rise_edge = cycle;
+      good_last = pwr_good;
+    end
+    if (cap_ack && !ack_last) ack_rise_edge = cycle;
+    if (!cap_ack && ack_last) ack_fall_edge = cycle;
+    ack_last = cap_ack;
+    if (cap_switch && !switch_last) switch_rise_edge = cycle;
+    if (!cap_switch && switch_last) switch_fall_edge = cycle;
+    switch_last = cap_switch;
+
+    // inputs the datapath accepts at this edge
+    ready = cfg_rst_n && cap_ack && eq_rst_n && release_count >= 3 && !bist_hold;
+    if (ready && pcs_tx_valid) begin
+      staged_codes = pcs_tx_symbol;
+      staged_valid = 1'b1;
+    end
+    if (ready && adc_valid && cycle - last_accept >= 32) accept_symbol();
+
+    // The edge that takes a symbol takes the register values from before
+    // it, so a write at the same edge applies from the next window.
+    if (cfg_rst_n && cfg_clk) snoop_axi();
+    record_offset();
+
+    if (checks_armed) check_outputs();
+  end
+
+  // ---------------------------------------------------------------------
+  // symbol source
+
+  bit       source_on = 1'b0;
+  int       source_phase = 2;
+  int       gap_min = 32;
+  int       gap_max = 32;
+  int       lead_min = 0;
+  int       lead_max = 31;
+  int       early_percent = 0;
+  int       double_percent = 0;
+  bit       adc_fixed_on = 1'b0;
+  int       adc_fixed [PAIRS];
+  int       tx_fixed = -1;
+  longint   next_adc = 0;
+  longint   next_tx = 0;
+  longint   next_early = -1;
+  longint   next_double = -1;
+  logic [15:0] next_codes;
+  logic [15:0] double_codes;
+  logic [47:0] next_sample;
+  int       next_far [PAIRS];
+  bo_channel channel;
+  bo_random  stimulus;
+
+  // Prepare the symbol whose adc_valid falls at edge at
+  function automatic void plan_symbol(longint at, longint after);
+    int far_end [PAIRS];
+    int levels [PAIRS];
+    int adc [PAIRS];
+    int lead;
+    for (int r = 0; r < PAIRS; r++) begin
+      int code;
+      code = (tx_fixed >= 0) ? tx_fixed : stimulus.range(0, 15);
+      next_codes[4*r +: 4] = code[3:0];
+      levels[r] = 2 * code - 15;
+      case (source_phase)
+        0: far_end[r] = 0;
+        1: far_end[r] = stimulus.range(0, 1) ? 15 : -15;
+        default: far_end[r] = 2 * stimulus.range(0, 15) - 15;
+      endcase
+    end
+    channel.step(far_end, levels, adc);
+    for (int r = 0; r < PAIRS; r++) begin
+      if (adc_fixed_on) adc[r] = adc_fixed[r];
+      next_sample[12*r +: 12] = adc[r][11:0];
+      next_far[r] = far_end[r];
+    end
+    next_adc = at;
+    lead = stimulus.range(lead_min, lead_max);
+    next_tx = (at - lead > after) ? at - lead : after + 1;
+    next_early = -1;
+    if (early_percent > 0 && stimulus.range(0, 99) < early_percent)
+      next_early = after + stimulus.range(1, 31);
+    if (next_early >= at) next_early = -1;
+    next_double = -1;
+    if (double_percent > 0 && next_tx < at && stimulus.range(0, 99) < double_percent) begin
+      next_double = next_tx;
+      next_tx = next_tx + stimulus.range(1, int'(at - next_tx));
+      double_codes = 16'(stimulus.next());
+    end
+  endfunction
+
+  // single pulses placed by a test, whether or not the source runs
+  longint   force_adc_edge = -1;
+  longint   force_adc_second = -1;
+  longint   force_tx_edge = -1;
+
+  always @(negedge eq_clk) begin
+    longint edge_next;
+    adc_valid = 1'b0;
+    pcs_tx_valid = 1'b0;
+    edge_next = cycle + 1;
+    if (edge_next == force_tx_edge) begin
+      pcs_tx_valid = 1'b1;
+      pcs_tx_symbol = 16'(stimulus.next());
+    end
+    if (edge_next == force_adc_edge || edge_next == force_adc_second) begin
+      adc_valid = 1'b1;
+      adc_sample = {16'(stimulus.next()), 32'(stimulus.next())};
+      adc_far = '{0, 0, 0, 0};
+    end
+    if (source_on) begin
+      if (edge_next == next_double) begin
+        pcs_tx_valid = 1'b1;
+        pcs_tx_symbol = double_codes;
+      end
+      if (edge_next == next_tx) begin
+        pcs_tx_valid = 1'b1;
+        pcs_tx_symbol = next_codes;
+      end
+      if (edge_next == next_early) begin
+        adc_valid = 1'b1;
+        adc_sample = 48'(stimulus.next()) ^ {stimulus.next(), 16'h0};
+      end
+      if (edge_next == next_adc) begin
+        adc_valid = 1'b1;
+        adc_sample = next_sample;
+        adc_far = next_far;
+        plan_symbol(edge_next + stimulus.range(gap_min, gap_max), edge_next);
+      end
+    end
+  end
+
+  task automatic source_start(int phase, int delay = 8);
+    @(negedge eq_clk);
+    source_phase = phase;
+    plan_symbol(cycle + 1 + delay, cycle);
+    source_on = 1'b1;
+  endtask
+
+  task automatic source_stop();
+    @(negedge eq_clk);
+    source_on = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // waiting
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge eq_clk);
+  endtask
+
+  // Step to the falling edge of eq_clk that follows a rising edge of cfg_clk
+  task automatic cfg_step();
+    do @(negedge eq_clk); while (cfg_clk !== 1'b1);
+  endtask
+
+  task automatic wait_symbols(longint count);
+    longint target;
+    longint guard;
+    target = accepted + count;
+    guard = 0;
+    while (accepted < target) begin
+      @(negedge eq_clk);
+      if (++guard > 200 * count + 2000) begin
+        fail($sformatf("symbols stopped: %0d of %0d accepted", accepted - target + count, count));
+        return;
+      end
+    end
+  endtask
+
+  // Let every symbol in flight come out
+  task automatic drain();
+    wait_cycles(LATENCY + 8);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // AXI4-Lite master
+
+  int     axi_ready_delay = 0;
+  longint axi_b_edge;
+  longint axi_ar_edge;
+  longint axi_ar_symbols;
+  longint axi_r_symbols;
+
+  task automatic axi_idle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = 4'hF;
+    s_axi_araddr = '0;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+  endtask
+
+  // One write, one read, or both issued in the same cycle
+  task automatic axi_access(bit do_write, logic [11:0] write_address, logic [31:0] write_data, logic [3:0] strobe,
+                            bit do_read, logic [11:0] read_address, output logic [31:0] read_data);
+    bit b_done;
+    bit r_done;
+    bit b_seen;
+    bit r_seen;
+    int b_wait;
+    int r_wait;
+    int guard;
+    b_seen = 1'b0;
+    r_seen = 1'b0;
+    b_wait = axi_ready_delay;
+    r_wait = axi_ready_delay;
+    if (axi_ready_delay > 0) begin
+      s_axi_bready = 1'b0;
+      s_axi_rready = 1'b0;
+    end
+    b_done = !do_write;
+    r_done = !do_read;
+    read_data = '0;
+    cfg_step();
+    if (do_write) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = write_address;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = write_data;
+      s_axi_wstrb = strobe;
+    end
+    if (do_read) begin
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = read_address;
+    end
+    guard = 0;
+    while (!(b_done && r_done)) begin
+      cfg_step();
+      if (!cfg_rst_n) begin
+        axi_idle();
+        return;
+      end
+      if (s_axi_awvalid && cap_awready) s_axi_awvalid = 1'b0;
+      if (s_axi_wvalid && cap_wready) s_axi_wvalid = 1'b0;
+      if (!b_done && cap_bvalid && s_axi_bready) begin
+        b_done = 1'b1;
+        axi_b_edge = cycle;
+      end
+      else if (!b_done && cap_bvalid) begin
+        b_seen = 1'b1;
+        if (--b_wait <= 0) s_axi_bready = 1'b1;
+      end
+      else if (!b_done && b_seen) begin
+        fail("BVALID fell before the response was taken");
+      end
+      if (s_axi_arvalid && cap_arready) begin
+        s_axi_arvalid = 1'b0;
+        axi_ar_edge = cycle;
+        axi_ar_symbols = model.n;
+      end
+      if (!r_done && cap_rvalid && s_axi_rready) begin
+        r_done = 1'b1;
+        read_data = cap_rdata;
+        axi_r_symbols = model.n;
+      end
+      else if (!r_done && cap_rvalid) begin
+        if (r_seen && cap_rdata !== read_data) fail("RDATA changed while RVALID waited");
+        r_seen = 1'b1;
+        read_data = cap_rdata;
+        if (--r_wait <= 0) s_axi_rready = 1'b1;
+      end
+      else if (!r_done && r_seen) begin
+        fail("RVALID fell before the data was taken");
+      end
+      if (++guard > 100) begin
+        fail($sformatf("AXI transfer to %h / %h got no response", write_address, read_address));
+        axi_idle();
+        return;
+      end
+    end
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+  endtask
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    logic [31:0] unused;
+    axi_access(1'b1, address, data, strobe, 1'b0, '0, unused);
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data);
+    axi_access(1'b0, '0, '0, 4'hF, 1'b1, address, data);
+  endtask
+
+  task automatic expect_read(logic [11:0] address, logic [31:0] value, logic [31:0] mask = 32'hFFFFFFFF);
+    logic [31:0] data;
+    axi_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, value, mask));
+  endtask
+
+  longint      write_latency = 0;
+  logic [31:0] unused_data;
+
+  // Write so that the handshake falls on a given cfg_clk edge, with the
+  // slave's latency measured on a write just before
+  task automatic axi_write_at(logic [11:0] address, logic [31:0] data, longint target);
+    if (cycle > target - write_latency - 2) begin
+      fail($sformatf("write to %h cannot reach edge %0d", address, target));
+      return;
+    end
+    while (cycle < target - write_latency - 2) @(negedge eq_clk);
+    axi_write(address, data);
+    if (write_edge != target) fail($sformatf("write to %h landed at edge %0d, not %0d", address, write_edge, target));
+  endtask
+
+  task automatic measure_write_latency();
+    longint issued;
+    cfg_step();
+    issued = cycle;
+    axi_access(1'b1, ADDR_PWR_SETTLE, 32'h4, 4'hF, 1'b0, '0, unused_data);
+    write_latency = write_edge - issued - 2;
+    note($sformatf("write handshake %0d cycles after the write is issued", write_latency + 2));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // power and resets
+
+  task automatic wait_ack(bit level, int limit, string what);
+    int guard;
+    guard = 0;
+    while (cap_ack !== level) begin
+      @(negedge eq_clk);
+      if (++guard > limit) begin
+        fail($sformatf("pwr_on_ack did not become %0d %s", level, what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic power_up(int settle = 4);
+    axi_write(ADDR_PWR_SETTLE, settle);
+    cfg_step();
+    pwr_on_req = 1'b1;
+    wait_ack(1'b1, 2 * (switch_ramp + settle + 64) + 200, "after pwr_on_req");
+    wait_cycles(4);
+  endtask
+
+  task automatic power_down();
+    longint dropped;
+    expect_cut();
+    cfg_step();
+    pwr_on_req = 1'b0;
+    dropped = cycle;
+    wait_ack(1'b0, 16, "after pwr_on_req fell");
+    wait_cycles(8);
+    if (cap_switch !== 1'b0) fail("pwr_switch_en still high after power-down");
+    if (ack_fall_edge - dropped > 5) fail($sformatf("pwr_on_ack fell %0d cycles after pwr_on_req", ack_fall_edge - dropped));
+    if (switch_fall_edge - ack_fall_edge != 4)
+      fail($sformatf("pwr_switch_en fell %0d eq_clk cycles after pwr_on_ack, not two cfg_clk cycles", switch_fall_edge - ack_fall_edge));
+  endtask
+
+  task automatic start();
+    eq_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    axi_idle();
+    adc_valid = 1'b0;
+    adc_sample = '0;
+    pcs_tx_valid = 1'b0;
+    pcs_tx_symbol = '0;
+    pwr_on_req = 1'b0;
+    pwr_good = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    registers_reset();
+    for (int i = 0; i < 3; i++)
+      for (int j = 0; j < 32; j++) offset_seen[i][j] = 1'b0;
+    stats_clear();
+    wait_cycles(6);
+    cfg_rst_n = 1'b1;
+    eq_rst_n = 1'b1;
+    wait_cycles(6);
+    checks_armed = 1'b1;
+
+    // The BIST engine keeps the macros idle for two cycles on each side of a
+    // change of BIST_EN, one more than the datasheet asks.
+    bo_sram_fault_pkg::bist_guard = 2;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // coefficient readback
+
+  function automatic logic [10:0] selection(int pair, int filter, int source, int tap);
+    return {5'(tap), 2'(source), 2'(filter), 2'(pair)};
+  endfunction
+
+  // Read a coefficient and compare it with the values of the last windows
+  task automatic check_coef(logic [10:0] sel, bit quiet = 1'b1);
+    logic [31:0] data;
+    longint first;
+    longint last;
+    bit found;
+    axi_write(ADDR_COEF_SEL, 32'(sel));
+    wait_symbols(4);
+    axi_read(ADDR_COEF_DATA, data);
+    first = axi_ar_symbols - 3;
+    last = axi_r_symbols - 1;
+    if (first < 0) first = 0;
+    found = 1'b0;
+    for (longint m = first; m <= last; m++)
+      if (m > model.n - 5 && data === 32'($signed(16'(model.coef_after(m, sel))))) found = 1'b1;
+    if (!found)
+      fail($sformatf("COEF_DATA for selection %h reads %h, model %0d after window %0d", sel, data,
+                     model.coef_after(last, sel), last));
+    else if (!quiet)
+      note($sformatf("COEF_DATA selection %h reads %0d", sel, $signed(data)));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // BIST helpers
+
+  logic [31:0] bist_status;
+  longint      bist_start_edge;
+  longint      bist_length;
+
+  // Write START; the datapath is held from here on
+  task automatic bist_start();
+    expect_cut();
+    axi_write(ADDR_BIST_CTRL, 32'h1);
+    bist_hold = 1'b1;
+    bist_start_edge = cycle;
+  endtask
+
+  // Poll BIST_STATUS until BUSY clears
+  task automatic bist_wait();
+    int polls;
+    polls = 0;
+    do begin
+      axi_read(ADDR_BIST_STATUS, bist_status);
+      if (++polls > 1000) begin
+        fail("BIST did not finish");
+        return;
+      end
+    end while (bist_status[0]);
+    bist_length = cycle - bist_start_edge;
+  endtask
+
+  // Collect the result and let the datapath go
+  task automatic bist_finish(output logic [31:0] status, output logic [31:0] flags);
+    bist_wait();
+    status = bist_status;
+    axi_read(ADDR_BIST_FAIL, flags);
+    wait_cycles(16);
+    bist_hold = 1'b0;
+  endtask
+
+  task automatic bist_run(output logic [31:0] status, output logic [31:0] flags);
+    bist_start();
+    bist_finish(status, flags);
+  endtask
+
+  // Check the logged BIST accesses against the march: in each of M0 to M2
+  // port B writes ~P, P, ~P at ascending addresses, and in each of M1 to M3
+  // port A reads at descending addresses, crossing B's writes of M1 and M2
+  // in the same cycles.
+  function automatic void check_march();
+    int macros;
+    macros = bo_sram_fault_pkg::instances.size();
+    for (int m = 0; m < macros; m++) begin
+      bo_sram_fault_pkg::bist_access_t writes [$];
+      bo_sram_fault_pkg::bist_access_t reads [$];
+      int wrong;
+      wrong = 0;
+      foreach (bo_sram_fault_pkg::bist_log[i]) begin
+        if (bo_sram_fault_pkg::bist_log[i].macro_index != m) continue;
+        if (bo_sram_fault_pkg::bist_log[i].write && bo_sram_fault_pkg::bist_log[i].port_b) writes.push_back(bo_sram_fault_pkg::bist_log[i]);
+        else if (!bo_sram_fault_pkg::bist_log[i].write && !bo_sram_fault_pkg::bist_log[i].port_b) reads.push_back(bo_sram_fault_pkg::bist_log[i]);
+        else wrong++;
+      end
+      if (wrong > 0) fail($sformatf("macro %0d: %0d BIST accesses on the wrong port", m, wrong));
+      if (writes.size() != 3 * 256 || reads.size() != 3 * 256) begin
+        fail($sformatf("macro %0d: %0d BIST writes and %0d reads, not 768 each", m, writes.size(), reads.size()));
+        continue;
+      end
+      for (int e = 0; e < 3; e++)
+        for (int i = 0; i < 256; i++) begin
+          logic [31:0] pattern;
+          pattern = i[0] ? 32'hAAAAAAAA : 32'h55555555;
+          if (e != 1) pattern = ~pattern;
+          if (writes[256 * e + i].address != i || writes[256 * e + i].data !== pattern) wrong++;
+          if (reads[256 * e + i].address != 255 - i) wrong++;
+          if (e > 0 && reads[256 * (e - 1) + i].stamp != writes[256 * e + i].stamp) wrong++;
+        end
+      if (wrong > 0) fail($sformatf("macro %0d: %0d BIST accesses off the march", m, wrong));
+    end
+    bo_sram_fault_pkg::bist_log.delete();
+  endfunction
+
+  // Fail flag of a macro from its instance path. The wrappers are named as
+  // in the floorplan: u_ram_c<r><h> for C(r, h), u_ram_d<r> for D(r), and
+  // u_ram_h0 and u_ram_h1 for the transmit history.
+  function automatic int flag_of(string path);
+    string name;
+    for (int i = 0; i + 8 <= path.len(); i++) begin
+      name = path.substr(i, i + 7);
+      if (name.substr(0, 6) == "u_ram_c" && i + 9 <= path.len()) begin
+        name = path.substr(i, i + 8);
+        if (name[7] >= "0" && name[7] <= "3" && name[8] >= "0" && name[8] <= "1")
+          return 2 * (name[7] - "0") + (name[8] - "0");
+      end
+      if (name.substr(0, 6) == "u_ram_d" && name[7] >= "0" && name[7] <= "3") return 8 + (name[7] - "0");
+      if (name == "u_ram_h0") return 12;
+      if (name == "u_ram_h1") return 13;
+    end
+    return -1;
+  endfunction
+
+  function automatic string macro_name(int flag);
+    if (flag < 8) return $sformatf("u_ram_c%0d%0d", flag / 2, flag % 2);
+    if (flag < 12) return $sformatf("u_ram_d%0d", flag - 8);
+    return $sformatf("u_ram_h%0d", flag - 12);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // tests
+
+  // Sustained training on all pairs with every tap adapting
+  task automatic test_workload();
+    real spacing;
+    watchdog_cycles = 60000;
+    power_up();
+    note("far end silent, canceller learning");
+    axi_write(ADDR_CTRL, 32'h02);
+    axi_write(ADDR_STEP, 32'h000);
+    source_start(0);
+    wait_symbols(100);
+    note("two-level training, every filter adapting");
+    source_phase = 1;
+    axi_write(ADDR_CTRL, 32'h17);
+    axi_write(ADDR_STEP, 32'h114);
+    wait_symbols(200);
+    note("PAM-16 data, every tap adapting");
+    source_phase = 2;
+    axi_write(ADDR_CTRL, 32'h27);
+    axi_write(ADDR_STEP, 32'h336);
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    wait_symbols(600);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    source_stop();
+    drain();
+    if (valid_count < 2) begin
+      fail("no outputs to measure");
+      return;
+    end
+    spacing = real'(valid_last - valid_first) / real'(valid_count - 1);
+    note($sformatf("%0d outputs, mean spacing %0.3f cycles", valid_count, spacing));
+    $display("FIGURE cycles_per_symbol %0.3f", spacing);
+  endtask
+
+  // Every register: reset values, access types, unmapped addresses and collisions
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [11:0] unmapped [8];
+    watchdog_cycles = 30000;
+
+    note("reset values");
+    expect_read(ADDR_ID, 32'h424F0100);
+    expect_read(ADDR_CTRL, 32'h00000007);
+    expect_read(ADDR_STEP, 32'h00000AAC);
+    expect_read(ADDR_STATUS, 32'h00000000);
+    expect_read(ADDR_PWR_SETTLE, 32'h00000040);
+    expect_read(ADDR_PWR_TIMEOUT, 32'h00001000);
+    expect_read(ADDR_BIST_CTRL, 32'h00000000);
+    expect_read(ADDR_BIST_STATUS, 32'h00000000);
+    expect_read(ADDR_BIST_FAIL, 32'h00000000);
+    expect_read(ADDR_COEF_SEL, 32'h00000000);
+    expect_read(ADDR_COEF_DATA, 32'h00000000);
+
+    note("writable bits");
+    axi_write(ADDR_CTRL, 32'hFFFFFFFF);
+    expect_read(ADDR_CTRL, 32'h0000003F);
+    axi_write(ADDR_STEP, 32'hFFFFFFFF);
+    expect_read(ADDR_STEP, 32'h00000FFF);
+    axi_write(ADDR_PWR_SETTLE, 32'hFFFFFFFF);
+    expect_read(ADDR_PWR_SETTLE, 32'h0000FFFF);
+    axi_write(ADDR_PWR_TIMEOUT, 32'hFFFFFFFF);
+    expect_read(ADDR_PWR_TIMEOUT, 32'h0000FFFF);
+    axi_write(ADDR_COEF_SEL, 32'hFFFFFFFF);
+    expect_read(ADDR_COEF_SEL, 32'h000007FF);
+    axi_write(ADDR_CTRL, 32'h00000000);
+    expect_read(ADDR_CTRL, 32'h00000000);
+    axi_write(ADDR_STEP, 32'h00000123);
+    expect_read(ADDR_STEP, 32'h00000123);
+    axi_write(ADDR_PWR_SETTLE, 32'h0000A5C3);
+    expect_read(ADDR_PWR_SETTLE, 32'h0000A5C3);
+    axi_write(ADDR_PWR_TIMEOUT, 32'h00003C5A);
+    expect_read(ADDR_PWR_TIMEOUT, 32'h00003C5A);
+    axi_write(ADDR_COEF_SEL, 32'h00000555);
+    expect_read(ADDR_COEF_SEL, 32'h00000555);
+
+    note("write strobes are ignored");
+    axi_write(ADDR_CTRL, 32'h00000015, 4'h0);
+    expect_read(ADDR_CTRL, 32'h00000015);
+    axi_write(ADDR_STEP, 32'h00000ABC, 4'h2);
+    expect_read(ADDR_STEP, 32'h00000ABC);
+
+    note("read-only and write-only registers");
+    axi_write(ADDR_ID, 32'h00000000);
+    expect_read(ADDR_ID, 32'h424F0100);
+    axi_write(ADDR_STATUS, 32'hFFFFFFEF);
+    expect_read(ADDR_STATUS, 32'h00000000);
+    axi_write(ADDR_BIST_STATUS, 32'hFFFFFFFF);
+    expect_read(ADDR_BIST_STATUS, 32'h00000000);
+    axi_write(ADDR_BIST_FAIL, 32'hFFFFFFFF);
+    expect_read(ADDR_BIST_FAIL, 32'h00000000);
+    axi_write(ADDR_COEF_DATA, 32'hFFFFFFFF);
+    expect_read(ADDR_COEF_DATA, 32'h00000000);
+    note("BIST start while Off is ignored");
+    axi_write(ADDR_BIST_CTRL, 32'h00000001);
+    wait_cycles(40);
+    expect_read(ADDR_BIST_STATUS, 32'h00000000);
+    expect_read(ADDR_BIST_CTRL, 32'h00000000);
+
+    note("unmapped addresses");
+    unmapped = '{12'h018, 12'h01C, 12'h02C, 12'h038, 12'h03C, 12'h100, 12'h7FC, 12'hFFC};
+    foreach (unmapped[i]) begin
+      axi_write(unmapped[i], 32'hFFFFFFFF);
+      expect_read(unmapped[i], 32'h00000000);
+    end
+    expect_read(ADDR_ID, 32'h424F0100);
+    expect_read(ADDR_CTRL, 32'h00000015);
+    expect_read(ADDR_STEP, 32'h00000ABC);
+    expect_read(ADDR_STATUS, 32'h00000000);
+    expect_read(ADDR_PWR_SETTLE, 32'h0000A5C3);
+    expect_read(ADDR_PWR_TIMEOUT, 32'h00003C5A);
+    expect_read(ADDR_BIST_STATUS, 32'h00000000);
+    expect_read(ADDR_COEF_SEL, 32'h00000555);
+
+    note("the two low address bits are ignored");
+    axi_write(ADDR_CTRL | 12'h3, 32'h00000025);
+    expect_read(ADDR_CTRL | 12'h1, 32'h00000025);
+    axi_write(ADDR_PWR_SETTLE | 12'h2, 32'h00000077);
+    expect_read(ADDR_PWR_SETTLE | 12'h3, 32'h00000077);
+    expect_read(ADDR_ID | 12'h2, 32'h424F0100);
+    axi_write(ADDR_CTRL, 32'h00000015);
+    axi_write(ADDR_PWR_SETTLE, 32'h0000A5C3);
+
+    note("write and read of one register in one cycle");
+    axi_access(1'b1, ADDR_PWR_SETTLE, 32'h00001234, 4'hF, 1'b1, ADDR_PWR_SETTLE, data);
+    if (data !== 32'h00001234) fail($sformatf("read beside a write returned %h, not the new value", data));
+    if (axi_ar_edge < axi_b_edge) fail("read accepted before the write response");
+    axi_access(1'b1, ADDR_CTRL, 32'h0000002A, 4'hF, 1'b1, ADDR_CTRL, data);
+    if (data !== 32'h0000002A) fail($sformatf("CTRL read beside a write returned %h", data));
+    if (axi_ar_edge < axi_b_edge) fail("CTRL read accepted before the write response");
+
+    note("slow response acceptance");
+    axi_ready_delay = 3;
+    axi_write(ADDR_STEP, 32'h00000456);
+    expect_read(ADDR_STEP, 32'h00000456);
+    axi_ready_delay = 0;
+
+    note("registers while On");
+    axi_write(ADDR_CTRL, 32'h00000007);
+    axi_write(ADDR_STEP, 32'h00000AAC);
+    power_up();
+    expect_read(ADDR_STATUS, 32'h0000000D);
+    axi_write(ADDR_STATUS, 32'hFFFFFFEF);
+    expect_read(ADDR_STATUS, 32'h0000000D);
+    source_start(2);
+    wait_symbols(8);
+    note("coefficient readback, in and out of range");
+    check_coef(selection(0, FILTER_FFE, 0, 0), 1'b0);
+    check_coef(selection(1, FILTER_FFE, 0, 7));
+    check_coef(selection(2, FILTER_FFE, 0, 8));
+    check_coef(selection(3, FILTER_CANC, 2, 31));
+    check_coef(selection(0, FILTER_CANC, 3, 0));
+    check_coef(selection(1, FILTER_DFE1, 3, 0));
+    check_coef(selection(2, FILTER_TAIL, 1, 2));
+    check_coef(selection(3, FILTER_TAIL, 0, 17));
+    check_coef(selection(0, FILTER_TAIL, 2, 1));
+    check_coef(selection(1, FILTER_TAIL, 3, 18));
+    check_coef(selection(2, FILTER_TAIL, 3, 31));
+    source_stop();
+    drain();
+  endtask
+
+  // Memory BIST: pass, every macro faulted, and runs cut by power, reset and training
+  task automatic test_bist();
+    logic [31:0] status;
+    logic [31:0] flags;
+    longint clean_length;
+    int flag_seen [14];
+    int flag;
+    watchdog_cycles = 200000;
+
+    note($sformatf("%0d macros", bo_sram_fault_pkg::instances.size()));
+    if (bo_sram_fault_pkg::instances.size() != 14) fail("the design does not hold 14 macros");
+    foreach (flag_seen[i]) flag_seen[i] = 0;
+    foreach (bo_sram_fault_pkg::instances[i]) begin
+      flag = flag_of(bo_sram_fault_pkg::instances[i]);
+      if (flag < 0) fail({"no fail flag is known for ", bo_sram_fault_pkg::instances[i]});
+      else flag_seen[flag]++;
+    end
+    foreach (flag_seen[i]) if (flag_seen[i] != 1) fail($sformatf("fail flag %0d belongs to %0d macros", i, flag_seen[i]));
+
+    note("start during power-up is ignored");
+    switch_ramp = 60;
+    axi_write(ADDR_PWR_SETTLE, 32'd8);
+    cfg_step();
+    pwr_on_req = 1'b1;
+    source_start(2);
+    wait_cycles(40);
+    axi_write(ADDR_BIST_CTRL, 32'h1);
+    wait_cycles(30);
+    expect_read(ADDR_BIST_STATUS, 32'h0);
+    source_stop();
+    wait_ack(1'b1, 2000, "during the first power-up");
+    switch_ramp = 12;
+    wait_cycles(8);
+    expect_read(ADDR_BIST_STATUS, 32'h0);
+    source_start(2);
+    wait_symbols(20);
+    source_stop();
+    drain();
+
+    note("clean run, with every BIST access logged");
+    bo_sram_fault_pkg::bist_logging = 1'b1;
+    bist_run(status, flags);
+    bo_sram_fault_pkg::bist_logging = 1'b0;
+    check_march();
+    clean_length = bist_length;
+    if (status[3:0] !== 4'b0010 || flags !== 32'h0) fail($sformatf("clean BIST: status %h flags %h", status, flags));
+    if (clean_length < 1024) fail($sformatf("a run of %0d cycles is too short for the march", clean_length));
+    note($sformatf("clean run seen done after %0d cycles", clean_length));
+
+    note("retrain right after the run");
+    axi_write(ADDR_CTRL, 32'h27);
+    axi_write(ADDR_STEP, 32'h224);
+    source_start(2, 1);
+    wait_symbols(60);
+
+    note("start during training, symbols offered during the run");
+    source_stop();
+    bist_start();
+    wait_cycles(16);
+    source_start(2);
+    wait_cycles(400);
+    source_stop();
+    bist_finish(status, flags);
+    if (status[3:0] !== 4'b0010 || flags !== 32'h0) fail($sformatf("BIST during training: status %h flags %h", status, flags));
+    source_start(2, 2);
+    wait_symbols(60);
+    source_stop();
+    drain();
+
+    note("a stuck cell in each macro");
+    for (int target = 0; target < 14; target++) begin
+      int address;
+      int bit_index;
+      bit value;
+      address = stimulus.range(0, 255);
+      bit_index = stimulus.range(0, 31);
+      value = stimulus.range(0, 1);
+      bo_sram_fault_pkg::plant(macro_name(target), address, bit_index, value);
+      bist_run(status, flags);
+      bo_sram_fault_pkg::clear();
+      if (status[3:0] !== 4'b1010 || flags !== (32'h1 << target))
+        fail($sformatf("fault in %s at word %0d bit %0d: status %h flags %h", macro_name(target), address, bit_index,
+                       status, flags));
+    end
+    bist_run(status, flags);
+    if (status[3:0] !== 4'b0010 || flags !== 32'h0) fail($sformatf("run after the faults: status %h flags %h", status, flags));
+
+    note("a second start while busy is ignored");
+    bist_start();
+    wait_cycles(200);
+    axi_write(ADDR_BIST_CTRL, 32'h1);
+    bist_finish(status, flags);
+    if (status[3:0] !== 4'b0010) fail($sformatf("run with a second start: status %h", status));
+    if (bist_length > clean_length + 16) fail($sformatf("the second start restarted the run: %0d cycles", bist_length));
+
+    note("eq_rst_n during the run");
+    bist_start();
+    wait_cycles(300);
+    eq_rst_n = 1'b0;
+    wait_cycles(3);
+    eq_rst_n = 1'b1;
+    bist_finish(status, flags);
+    if (status[3:0] !== 4'b0010 || flags !== 32'h0) fail($sformatf("run with eq_rst_n: status %h flags %h", status, flags));
+    if (bist_length > clean_length + 16 || bist_length < clean_length - 16)
+      fail($sformatf("eq_rst_n changed the run length: %0d cycles against %0d", bist_length, clean_length));
+    source_start(2, 3);
+    wait_symbols(40);
+    source_stop();
+    drain();
+
+    note("power-down during the run, with a fault already found");
+    bo_sram_fault_pkg::plant("u_ram_d2", 200, 5, 1'b1);
+    bist_start();
+    wait_cycles(800);
+    power_down();
+    bo_sram_fault_pkg::clear();
+    bist_hold = 1'b0;
+    expect_read(ADDR_BIST_STATUS, 32'h00000004);
+    expect_read(ADDR_BIST_FAIL, 32'h00000000);
+    power_up();
+    expect_read(ADDR_BIST_STATUS, 32'h00000004);
+
+    note("pwr_good lost during the run");
+    bist_start();
+    wait_cycles(500);
+    expect_cut();
+    switch_fault = 1'b1;
+    wait_ack(1'b0, 16, "after pwr_good fell");
+    wait_cycles(16);
+    switch_fault = 1'b0;
+    bist_hold = 1'b0;
+    expect_read(ADDR_BIST_STATUS, 32'h00000004);
+    expect_read(ADDR_STATUS, 32'h00000010);
+    axi_write(ADDR_STATUS, 32'h00000010);
+    wait_ack(1'b1, 400, "after PWR_ERROR was cleared");
+    wait_cycles(8);
+
+    note("START in the cycle that the sequencer leaves On, and one cycle later");
+    measure_write_latency();
+    for (int late = 0; late < 2; late++) begin
+      longint down;
+      logic [31:0] earlier;
+      axi_read(ADDR_BIST_STATUS, earlier);
+      cfg_step();
+      down = cycle + 2 * (write_latency / 2) + 8;
+      fork
+        axi_write_at(ADDR_BIST_CTRL, 32'h1, down + 2 * late);
+        begin
+          while (cycle < down - 2) @(negedge eq_clk);
+          expect_cut();
+          pwr_on_req = 1'b0;
+        end
+      join
+      wait_ack(1'b0, 16, "after pwr_on_req fell");
+      wait_cycles(20);
+      if (ack_fall_edge != down + 1) fail($sformatf("the sequencer left On at edge %0d, not %0d", ack_fall_edge - 1, down));
+      expect_read(ADDR_BIST_STATUS, late ? earlier : 32'h00000004);
+      power_up();
+      if (!late) begin
+        bist_run(status, flags);
+        if (status[3:0] !== 4'b0010) fail($sformatf("run before the late start: status %h", status));
+      end
+    end
+
+    note("run after the aborts, then training");
+    bist_run(status, flags);
+    if (status[3:0] !== 4'b0010 || flags !== 32'h0) fail($sformatf("final run: status %h flags %h", status, flags));
+    source_start(2, 1);
+    wait_symbols(100);
+    source_stop();
+    drain();
+  endtask
+
+  // Each reset alone, both together, in mid-traffic and across transfers
+  task automatic test_resets();
+    logic [31:0] data;
+    watchdog_cycles = 200000;
+    power_up();
+    axi_write(ADDR_CTRL, 32'h27);
+    axi_write(ADDR_STEP, 32'h224);
+    source_start(2);
+    wait_symbols(60);
+
+    note("eq_rst_n alone at minimum length in every cycle of a window");
+    for (int offset = 0; offset < 32; offset++) begin
+      wait_accept();
+      wait_cycles(offset);
+      pulse_eq_reset(2, (offset % 3) + 1, offset % 4 == 0);
+      wait_symbols(4);
+    end
+
+    note("eq_rst_n alone with random lengths and AXI traffic during it");
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(stimulus.range(0, 63));
+      eq_rst_n_low(stimulus.range(2, 6));
+      wait_symbols(6);
+    end
+
+    note("eq_rst_n in each cycle of a register transfer");
+    for (int offset = 0; offset < 8; offset++) begin
+      wait_accept();
+      fork
+        axi_write(ADDR_CTRL, (offset % 2) ? 32'h27 : 32'h17);
+        begin
+          wait_cycles(offset);
+          pulse_eq_reset(2, 3, 1'b1);
+        end
+      join
+      wait_symbols(6);
+    end
+
+    note("cfg_rst_n alone in mid-traffic, with a read in the first cycle after it");
+    for (int offset = 0; offset < 8; offset++) begin
+      if (offset > 0) restart_traffic();
+      wait_accept();
+      fork
+        axi_write(ADDR_STEP, 32'h335);
+        begin
+          wait_cycles(offset);
+          pulse_cfg_reset(1'b0);
+        end
+      join
+      registers_checked();
+    end
+
+    note("eq_rst_n in each cycle of a coefficient readback");
+    restart_traffic();
+    for (int offset = 0; offset < 8; offset++) begin
+      wait_accept();
+      fork
+        axi_read(ADDR_COEF_DATA, data);
+        begin
+          wait_cycles(offset);
+          pulse_eq_reset(2, 3, 1'b0);
+        end
+      join
+      wait_symbols(4);
+    end
+    source_stop();
+
+    note("both resets at minimum length from a random state, in each cycle of a transfer");
+    for (int offset = 0; offset < 8; offset++) begin
+      restart_traffic();
+      wait_cycles(stimulus.range(0, 40));
+      bo_sram_fault_pkg::scramble();
+      fork
+        axi_write(ADDR_CTRL, 32'h17);
+        begin
+          wait_cycles(offset);
+          fork
+            pulse_cfg_reset(1'b1);
+            pulse_eq_reset(2, 3, 1'b0);
+          join
+        end
+      join
+      registers_checked();
+    end
+    restart_traffic();
+    wait_symbols(60);
+    source_stop();
+    drain();
+  endtask
+
+  // Drive eq_rst_n low for length cycles, then offer a symbol and a transmit code
+  // in the first cycles after it ends, which must be ignored, and at the third
+  // cycle, which is taken.
+  task automatic pulse_eq_reset(int length, int access, bit scramble_memories);
+    @(negedge eq_clk);
+    if (scramble_memories) bo_sram_fault_pkg::scramble();
+    eq_rst_n = 1'b0;
+    repeat (length - 1) @(negedge eq_clk);
+    force_tx_edge = cycle + 1 + access;
+    force_adc_edge = cycle + 1 + access;
+    force_adc_second = (access < 3) ? cycle + 4 : -1;
+    @(negedge eq_clk);
+    eq_rst_n = 1'b1;
+  endtask
+
+  task automatic eq_rst_n_low(int length);
+    logic [31:0] data;
+    @(negedge eq_clk);
+    eq_rst_n = 1'b0;
+    fork
+      repeat (length) @(negedge eq_clk);
+      axi_read(ADDR_PWR_SETTLE, data);
+    join
+    eq_rst_n = 1'b1;
+  endtask
+
+  // Drive cfg_rst_n low for two cfg_clk cycles and check the port in the cycle after
+  task automatic pulse_cfg_reset(bit scramble_memories);
+    do @(negedge eq_clk); while (cfg_clk !== 1'b0);
+    expect_cut();
+    if (scramble_memories) bo_sram_fault_pkg::scramble();
+    cfg_rst_n = 1'b0;
+    pwr_on_req = 1'b0;
+    wait_cycles(1);
+    if (cap_ack !== 1'b0 || cap_switch !== 1'b0) fail("pwr_on_ack or pwr_switch_en still high in cfg_rst_n");
+    wait_cycles(3);
+    cfg_rst_n = 1'b1;
+    axi_idle();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = ADDR_CTRL;
+    wait_cycles(1);
+    if (cap_arready !== 1'b0) fail("AXI read accepted in the first cfg_clk cycle after cfg_rst_n");
+    first_read_pending = 1'b1;
+  endtask
+
+  // Finish the read begun after cfg_rst_n and check the reset values
+  task automatic registers_checked();
+    int guard;
+    guard = 0;
+    while (first_read_pending) begin
+      cfg_step();
+      if (s_axi_arvalid && cap_arready) s_axi_arvalid = 1'b0;
+      if (cap_rvalid && s_axi_rready) begin
+        if (cap_rdata !== 32'h7) fail($sformatf("CTRL after cfg_rst_n reads %h", cap_rdata));
+        first_read_pending = 1'b0;
+      end
+      if (++guard > 50) begin
+        fail("read after cfg_rst_n got no response");
+        first_read_pending = 1'b0;
+        axi_idle();
+      end
+    end
+    expect_read(ADDR_STEP, 32'hAAC);
+    expect_read(ADDR_PWR_SETTLE, 32'h40);
+    expect_read(ADDR_STATUS, 32'h0);
+    source_stop();
+  endtask
+
+  task automatic restart_traffic();
+    power_up();
+    axi_write(ADDR_CTRL, 32'h27);
+    axi_write(ADDR_STEP, 32'h224);
+    source_start(2);
+    wait_symbols(40);
+  endtask
+
+  task automatic wait_accept();
+    longint seen;
+    seen = accepted;
+    while (accepted == seen) @(negedge eq_clk);
+  endtask
+
+  // Transmit codes from 0 to 31 cycles ahead of their symbol
+  task automatic test_txsweep();
+    watchdog_cycles = 60000;
+    power_up();
+    note("canceller learning with a large step");
+    axi_write(ADDR_CTRL, 32'h02);
+    axi_write(ADDR_STEP, 32'h000);
+    source_start(0);
+    wait_symbols(80);
+    axi_write(ADDR_CTRL, 32'h07);
+    axi_write(ADDR_STEP, 32'h111);
+    source_phase = 2;
+    for (int lead = 0; lead < 32; lead++) begin
+      lead_min = lead;
+      lead_max = lead;
+      double_percent = (lead % 4 == 3) ? 100 : 0;
+      wait_symbols(6);
+    end
+    note("random leads with second codes");
+    lead_min = 0;
+    lead_max = 31;
+    double_percent = 30;
+    wait_symbols(100);
+    source_stop();
+    drain();
+  endtask
+
+  // Irregular gaps and pulses too early to be taken
+  task automatic test_irregular();
+    watchdog_cycles = 80000;
+    power_up();
+    axi_write(ADDR_CTRL, 32'h27);
+    axi_write(ADDR_STEP, 32'h335);
+    note("irregular gaps with early pulses");
+    gap_min = 32;
+    gap_max = 90;
+    early_percent = 50;
+    double_percent = 15;
+    source_start(2);
+    wait_symbols(250);
+    note("gaps of 32 and 33");
+    gap_max = 33;
+    wait_symbols(150);
+    note("a long pause");
+    source_stop();
+    wait_cycles(700);
+    gap_max = 64;
+    source_start(2);
+    wait_symbols(120);
+    source_stop();
+    drain();
+  endtask
+
+  // Drive the FFE coefficients and the outputs into saturation
+  task automatic test_saturate();
+    watchdog_cycles = 100000;
+    power_up();
+    note("canceller set near one level with a constant transmit code");
+    adc_fixed_on = 1'b1;
+    adc_fixed = '{0, 0, 0, 0};
+    tx_fixed = 15;
+    axi_write(ADDR_CTRL, 32'h22);
+    axi_write(ADDR_STEP, 32'h060);
+    source_start(2);
+    wait_symbols(40);
+    note("FFE driven towards unreachable targets on small samples");
+    axi_write(ADDR_CTRL, 32'h11);
+    axi_write(ADDR_STEP, 32'h000);
+    adc_fixed = '{25, 25, -25, -25};
+    wait_symbols(1550);
+    for (int r = 0; r < PAIRS; r++)
+      for (int k = 0; k < FFE_TAPS; k++)
+        if (model.f[r][k] != ((r < 2) ? 32767 : -32768))
+          fail($sformatf("model FFE %0d tap %0d at %0d, not saturated", r, k, model.f[r][k]));
+    check_coef(selection(0, FILTER_FFE, 0, 0), 1'b0);
+    check_coef(selection(1, FILTER_FFE, 0, 7), 1'b0);
+    check_coef(selection(2, FILTER_FFE, 0, 0), 1'b0);
+    check_coef(selection(3, FILTER_FFE, 0, 5), 1'b0);
+    note("outputs at full scale with the coefficients frozen");
+    axi_write(ADDR_CTRL, 32'h18);
+    adc_fixed = '{2047, -2048, 2047, -2048};
+    wait_symbols(12);
+    if (model.sample[0] != 511 || model.code[0] != 15 || model.sample[1] != -512 || model.code[1] != 0 ||
+        model.sample[2] != -512 || model.code[2] != 0 || model.sample[3] != 511 || model.code[3] != 15)
+      fail("outputs not at their limits");
+    adc_fixed = '{-2048, 2047, -2048, 2047};
+    wait_symbols(12);
+    source_stop();
+    drain();
+    adc_fixed_on = 1'b0;
+    tx_fixed = -1;
+  endtask
+
+  // Wake sequence, power-down, supply loss and time-out
+  task automatic test_power();
+    logic [31:0] data;
+    int count;
+    int state;
+    int state_last;
+    bit state_seen [8];
+    watchdog_cycles = 120000;
+
+    note("power-up with the reset settle time, symbols offered until the clock starts");
+    source_start(2);
+    cfg_step();
+    pwr_on_req = 1'b1;
+    wait_cycles(8);
+    if (cap_switch !== 1'b1) fail("pwr_switch_en not high 4 cfg_clk cycles after pwr_on_req");
+    foreach (state_seen[i]) state_seen[i] = 1'b0;
+    state_last = 0;
+    count = 0;
+    while (cap_ack !== 1'b1 && count < 400) begin
+      axi_read(ADDR_STATUS, data);
+      state = int'(data[2:0]);
+      if (state < state_last) fail($sformatf("wake state went back from %0d to %0d", state_last, state));
+      if (data[3] !== (state == STATE_ON)) fail($sformatf("EQ_ON is %0d in state %0d", data[3], state));
+      state_seen[state] = 1'b1;
+      state_last = state;
+      count++;
+
+      // The datapath leaves reset in Release, before On, so the symbols
+      // stop while it is still held.
+      if (source_on && good_rise_edge > 0 && cycle > good_rise_edge + 2 * (64 + 2)) source_stop();
+    end
+    wait_cycles(4);
+    count = int'((ack_rise_edge - good_rise_edge) / 2);
+    note($sformatf("pwr_on_ack %0d cfg_clk cycles after pwr_good", count));
+    if (count != 64 + 12) fail($sformatf("power-up took %0d cfg_clk cycles after pwr_good, not 64 + 8 + 4", count));
+    for (int i = 1; i <= 3; i++) if (!state_seen[i]) fail($sformatf("state %0d not seen during power-up", i));
+    source_start(2);
+    wait_symbols(80);
+    expect_read(ADDR_STATUS, 32'h0000000D);
+
+    note("a settle time of 0 counts as 1");
+    source_stop();
+    power_down();
+    power_up(0);
+    count = int'((ack_rise_edge - good_rise_edge) / 2);
+    if (count != 1 + 12) fail($sformatf("power-up with PWR_SETTLE 0 took %0d cfg_clk cycles after pwr_good, not 1 + 8 + 4", count));
+
+    note("power-down and up again");
+    power_down();
+    expect_read(ADDR_STATUS, 32'h00000000);
+    axi_write(ADDR_CTRL, 32'h00);
+    power_up();
+    source_start(2);
+    wait_symbols(10);
+    check_coef(selection(0, FILTER_FFE, 0, 0), 1'b0);
+    check_coef(selection(3, FILTER_DFE1, 3, 0), 1'b0);
+    axi_write(ADDR_CTRL, 32'h27);
+    wait_symbols(40);
+
+    note("pwr_good lost in mid-traffic");
+    expect_cut();
+    switch_fault = 1'b1;
+    wait_ack(1'b0, 6, "after pwr_good fell");
+    wait_cycles(20);
+    if (cap_switch !== 1'b0) fail("pwr_switch_en high after the supply fault");
+    expect_read(ADDR_STATUS, 32'h00000010);
+    switch_fault = 1'b0;
+    wait_cycles(100);
+    if (cap_switch !== 1'b0 || cap_ack !== 1'b0) fail("power-up restarted with PWR_ERROR set");
+    axi_write(ADDR_STATUS, 32'h00000000);
+    wait_cycles(40);
+    if (cap_switch !== 1'b0) fail("writing 0 to PWR_ERROR cleared it");
+    expect_read(ADDR_STATUS, 32'h00000010);
+    axi_write(ADDR_STATUS, 32'h00000010);
+    wait_ack(1'b1, 400, "after PWR_ERROR was cleared");
+    wait_symbols(40);
+
+    note("pwr_on_req withdrawn during the ramp");
+    source_stop();
+    power_down();
+    switch_ramp = 40;
+    cfg_step();
+    pwr_on_req = 1'b1;
+    wait_cycles(30);
+    pwr_on_req = 1'b0;
+    wait_cycles(20);
+    if (cap_switch !== 1'b0) fail("pwr_switch_en high after pwr_on_req fell in Ramp");
+    expect_read(ADDR_STATUS, 32'h00000000);
+
+    note("pwr_good lost during the settle time");
+    axi_write(ADDR_PWR_SETTLE, 32'd40);
+    switch_ramp = 4;
+    cfg_step();
+    pwr_on_req = 1'b1;
+    while (pwr_good !== 1'b1) cfg_step();
+    wait_cycles(30);
+    switch_fault = 1'b1;
+    wait_cycles(30);
+    if (cap_switch !== 1'b0) fail("pwr_switch_en high after pwr_good fell in Settle");
+    expect_read(ADDR_STATUS, 32'h00000010);
+    switch_fault = 1'b0;
+    pwr_on_req = 1'b0;
+    axi_write(ADDR_STATUS, 32'h00000010);
+    expect_read(ADDR_STATUS, 32'h00000000);
+
+    note("power-up cut in Settle, Clock and Release");
+    switch_ramp = 4;
+    axi_write(ADDR_PWR_SETTLE, 32'd16);
+    for (int i = 0; i < 6; i++) power_up_cut(i % 3, i >= 3);
+
+    note("time-out of a dead switch");
+    switch_ramp = 12;
+    switch_dead = 1'b1;
+    axi_write(ADDR_PWR_TIMEOUT, 32'd20);
+    cfg_step();
+    pwr_on_req = 1'b1;
+    wait_cycles(200);
+    count = int'((switch_fall_edge - switch_rise_edge) / 2);
+    note($sformatf("pwr_switch_en high for %0d cfg_clk cycles", count));
+    if (count != 20 + 2) fail($sformatf("time-out of 20 ended the ramp after %0d cycles, not 20 + 2", count));
+    expect_read(ADDR_STATUS, 32'h00000010);
+    pwr_on_req = 1'b0;
+    axi_write(ADDR_STATUS, 32'h00000010);
+
+    note("a time-out of 0 counts as 1");
+    axi_write(ADDR_PWR_TIMEOUT, 32'd0);
+    cfg_step();
+    pwr_on_req = 1'b1;
+    wait_cycles(40);
+    count = int'((switch_fall_edge - switch_rise_edge) / 2);
+    if (count != 1 + 2) fail($sformatf("time-out of 0 ended the ramp after %0d cycles, not 1 + 2", count));
+    pwr_on_req = 1'b0;
+    axi_write(ADDR_STATUS, 32'h00000010);
+
+    note("PWR_ERROR cleared in the cycle that a time-out sets it");
+    axi_write(ADDR_PWR_TIMEOUT, 32'd10);
+    measure_write_latency();
+    for (int shift = -1; shift <= 1; shift++) begin
+      longint down;
+      cfg_step();
+      pwr_on_req = 1'b1;
+      while (cap_switch !== 1'b1) @(negedge eq_clk);
+      down = switch_rise_edge - 1 + 2 * 10;
+      fork
+        axi_write_at(ADDR_STATUS, 32'h00000010, down + 2 * shift);
+        begin
+          while (cycle < down) @(negedge eq_clk);
+          pwr_on_req = 1'b0;
+        end
+      join
+      wait_cycles(20);
+      expect_read(ADDR_STATUS, (shift <= 0) ? 32'h00000010 : 32'h00000000);
+      axi_write(ADDR_STATUS, 32'h00000010);
+    end
+
+    note("time-out at its reset value");
+    axi_write(ADDR_PWR_TIMEOUT, 32'h1000);
+    cfg_step();
+    pwr_on_req = 1'b1;
+    wait_cycles(2 * 4000);
+    expect_read(ADDR_STATUS, 32'h00000001);
+    wait_cycles(2 * 120);
+    expect_read(ADDR_STATUS, 32'h00000010);
+    count = int'((switch_fall_edge - switch_rise_edge) / 2);
+    if (count != 4096 + 2) fail($sformatf("time-out of 4096 ended the ramp after %0d cycles, not 4096 + 2", count));
+    pwr_on_req = 1'b0;
+    switch_dead = 1'b0;
+    axi_write(ADDR_STATUS, 32'h00000010);
+
+    note("test_mode holds the switch on");
+    eq_rst_n = 1'b0;
+    clamp_check_off = 1'b1;
+    test_mode = 1'b1;
+    wait_cycles(8);
+    if (cap_switch !== 1'b1) fail("pwr_switch_en low in test_mode");
+    test_mode = 1'b0;
+    wait_cycles(8);
+    clamp_check_off = 1'b0;
+    eq_rst_n = 1'b1;
+    if (cap_switch !== 1'b0) fail("pwr_switch_en high after test_mode");
+
+    note("back to work");
+    power_up();
+    source_start(2);
+    wait_symbols(40);
+    source_stop();
+    drain();
+  endtask
+
+  // Start a power-up and withdraw pwr_on_req, or lose pwr_good, in Settle
+  // (where), Clock or Release, timed from pwr_good with a settle time of 16
+  task automatic power_up_cut(int where, bit supply);
+    longint at;
+    cfg_step();
+    pwr_on_req = 1'b1;
+    while (good_rise_edge < cycle - 2 || pwr_good !== 1'b1) cfg_step();
+    case (where)
+      0: at = good_rise_edge + 2 * 8;
+      1: at = good_rise_edge + 2 * (16 + 4);
+      default: at = good_rise_edge + 2 * (16 + 10);
+    endcase
+    while (cycle < at) @(negedge eq_clk);
+    if (supply) switch_fault = 1'b1;
+    else pwr_on_req = 1'b0;
+    wait_cycles(40);
+    if (cap_ack !== 1'b0 || cap_switch !== 1'b0)
+      fail($sformatf("power-up not cut off in state %0d by %s", where + 2, supply ? "pwr_good" : "pwr_on_req"));
+    if (ack_rise_edge > at - 40) fail("pwr_on_ack rose during a cut power-up");
+    expect_read(ADDR_STATUS, supply ? 32'h00000010 : 32'h00000000);
+    switch_fault = 1'b0;
+    pwr_on_req = 1'b0;
+    axi_write(ADDR_STATUS, 32'h00000010);
+    wait_cycles(8);
+  endtask
+
+  // Datapath registers written in every cycle of a window during training
+  task automatic test_shadow();
+    int rounds;
+    int missing;
+    watchdog_cycles = 100000;
+    power_up();
+    axi_write(ADDR_CTRL, 32'h27);
+    axi_write(ADDR_STEP, 32'h335);
+    gap_min = 32;
+    gap_max = 33;
+    source_start(2);
+    wait_symbols(20);
+    note("writes spread over the window");
+    rounds = 0;
+    do begin
+      logic [31:0] value;
+      case (rounds % 3)
+        0: value = {26'h0, 2'(stimulus.range(0, 3)), stimulus.range(0, 3) == 0, 3'(stimulus.range(0, 7))};
+        1: value = {20'h0, 4'(stimulus.range(2, 6)), 4'(stimulus.range(0, 6)), 4'(stimulus.range(3, 9))};
+        default: value = 32'(selection(stimulus.range(0, 3), stimulus.range(0, 3), stimulus.range(0, 3), stimulus.range(0, 31)));
+      endcase
+      axi_write((rounds % 3 == 0) ? ADDR_CTRL : (rounds % 3 == 1) ? ADDR_STEP : ADDR_COEF_SEL, value);
+      wait_cycles(stimulus.range(0, 40));
+      missing = 0;
+      for (int i = 0; i < 3; i++)
+        for (int j = 0; j < 32; j++) if (!offset_seen[i][j]) missing++;
+      rounds++;
+    end while (missing > 0 && rounds < 1500);
+    note($sformatf("%0d writes, %0d window offsets not reached", rounds, missing));
+    if (missing > 0) fail($sformatf("%0d register and offset pairs never written", missing));
+    for (int i = 0; i < 3; i++)
+      for (int j = 0; j < 32; j++) if (!offset_seen[i][j]) note($sformatf("register %0d never written %0d cycles into a window", i, j));
+    note("readback after the writes");
+    axi_write(ADDR_CTRL, 32'h27);
+    axi_write(ADDR_STEP, 32'h446);
+    check_coef(selection(1, FILTER_CANC, 2, 9), 1'b0);
+    check_coef(selection(2, FILTER_FFE, 0, 1), 1'b0);
+    check_coef(selection(3, FILTER_TAIL, 1, 11), 1'b0);
+    check_coef(selection(0, FILTER_DFE1, 0, 0), 1'b0);
+    source_stop();
+    drain();
+  endtask
+
+  // Everything at once, in a random order
+  task automatic test_soak();
+    logic [31:0] status;
+    logic [31:0] flags;
+    int action;
+    watchdog_cycles = 300000;
+    power_up();
+    axi_write(ADDR_CTRL, 32'h27);
+    axi_write(ADDR_STEP, 32'h335);
+    gap_min = 32;
+    gap_max = 40;
+    early_percent = 20;
+    double_percent = 10;
+    source_start(2);
+    while (accepted < 2500) begin
+      action = stimulus.range(0, 99);
+      if (action < 40) begin
+        wait_symbols(stimulus.range(1, 4));
+      end
+      else if (action < 55) begin
+        axi_write(ADDR_CTRL, {26'h0, (stimulus.range(0, 3) == 0) ? 2'(stimulus.range(0, 3)) : 2'd2,
+                              stimulus.range(0, 7) == 0, 3'(stimulus.range(0, 7))});
+      end
+      else if (action < 70) begin
+        axi_write(ADDR_STEP, {20'h0, 4'(stimulus.range(2, 8)), 4'(stimulus.range(1, 8)), 4'(stimulus.range(4, 11))});
+      end
+      else if (action < 80) begin
+        check_coef(selection(stimulus.range(0, 3), stimulus.range(0, 3), stimulus.range(0, 3), stimulus.range(0, 31)));
+      end
+      else if (action < 85) begin
+        wait_cycles(stimulus.range(0, 40));
+        pulse_eq_reset(stimulus.range(2, 4), stimulus.range(1, 4), stimulus.range(0, 1));
+      end
+      else if (action < 88) begin
+        source_stop();
+        bist_run(status, flags);
+        if (status[3:0] !== 4'b0010 || flags !== 32'h0) fail($sformatf("BIST in the soak: status %h flags %h", status, flags));
+        source_start(2, stimulus.range(1, 40));
+      end
+      else if (action < 90) begin
+        source_stop();
+        power_down();
+        power_up(stimulus.range(1, 20));
+        axi_write(ADDR_CTRL, 32'h27);
+        source_start(2, stimulus.range(1, 40));
+      end
+      else begin
+        gap_max = stimulus.range(32, 70);
+        lead_min = stimulus.range(0, 31);
+        lead_max = stimulus.range(lead_min, 31);
+        early_percent = stimulus.range(0, 50);
+        source_phase = stimulus.range(0, 2);
+      end
+    end
+    source_stop();
+    drain();
+  endtask
+
+  // Training in three phases over the 1 km channel from reset
+  task automatic test_converge();
+    real baseline_rms;
+    real baseline_wrong;
+    real first;
+    real last;
+    real wrong;
+    watchdog_cycles = 200000;
+    power_up();
+
+    note("PAM-16 data through the untrained equalizer");
+    axi_write(ADDR_CTRL, 32'h08);
+    source_start(2);
+    wait_symbols(8);
+    stats_window(150, baseline_rms, baseline_wrong);
+    note($sformatf("untrained: rms error %0.3f, decision errors %0.3f", baseline_rms, baseline_wrong));
+
+    note("phase 1: far end silent, canceller alone");
+    source_phase = 0;
+    axi_write(ADDR_CTRL, 32'h02);
+    axi_write(ADDR_STEP, 32'h000);
+    stats_window(150, first, wrong);
+    axi_write(ADDR_STEP, 32'h010);
+    wait_symbols(150);
+    axi_write(ADDR_STEP, 32'h020);
+    wait_symbols(150);
+    axi_write(ADDR_STEP, 32'h030);
+    stats_window(150, last, wrong);
+    note($sformatf("residual echo: rms %0.3f at the start, %0.3f at the end", first, last));
+    if (last > 0.7 * first) fail("phase 1: the residual echo did not fall by 30%");
+
+    note("phase 2: two-level training signal");
+    source_phase = 1;
+    axi_write(ADDR_CTRL, 32'h15);
+    axi_write(ADDR_STEP, 32'h103);
+    stats_window(200, first, wrong);
+    axi_write(ADDR_CTRL, 32'h17);
+    axi_write(ADDR_STEP, 32'h224);
+    wait_symbols(300);
+    axi_write(ADDR_STEP, 32'h335);
+    wait_symbols(300);
+    axi_write(ADDR_STEP, 32'h446);
+    wait_symbols(400);
+    axi_write(ADDR_STEP, 32'h557);
+    stats_window(400, last, wrong);
+    note($sformatf("two-level error: rms %0.3f at the start, %0.3f at the end", first, last));
+    if (last > 0.35 * first) fail("phase 2: the error did not fall below 35% of its start");
+
+    note("phase 3: PAM-16 data");
+    source_phase = 2;
+    axi_write(ADDR_CTRL, 32'h27);
+    wait_symbols(500);
+    axi_write(ADDR_STEP, 32'h668);
+    wait_symbols(500);
+    axi_write(ADDR_STEP, 32'h779);
+    stats_window(500, last, wrong);
+    note($sformatf("PAM-16: rms error %0.3f, decision errors %0.3f", last, wrong));
+    if (last > 1.0) fail("phase 3: rms error above one level unit");
+    if (wrong > 0.2) fail("phase 3: more than 20% of decisions wrong");
+    if (wrong > 0.25 * baseline_wrong) fail("phase 3: decision errors not a quarter of the untrained ones");
+    source_stop();
+    drain();
+  endtask
+
+  // Collect the error of the next count outputs
+  task automatic stats_window(int count, output real rms, output real wrong);
+    longint target;
+    stats_clear();
+    stats_on = 1'b1;
+    target = outputs_checked + count;
+    wait_symbols(count);
+    while (outputs_checked < target && source_on) @(negedge eq_clk);
+    stats_on = 1'b0;
+    rms = stats_rms_all();
+    wrong = (stats_count == 0) ? 1.0 : real'(stats_wrong) / real'(PAIRS * stats_count);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // run selection and verdict
+
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    channel = new("tests/cases/channel_1km.hex", seed);
+    stimulus = new(seed + 6);
+    start();
+    case (test)
+      "workload":  test_workload();
+      "regs":      test_regs();
+      "bist":      test_bist();
+      "resets":    test_resets();
+      "txsweep":   test_txsweep();
+      "irregular": test_irregular();
+      "saturate":  test_saturate();
+      "power":     test_power();
+      "shadow":    test_shadow();
+      "converge":  test_converge();
+      "soak":      test_soak();
+      default:     fail({"no test named ", test});
+    endcase
+    if (bo_sram_fault_pkg::violations > 0)
+      fail($sformatf("macro access rules broken %0d times", bo_sram_fault_pkg::violations));
+    note($sformatf("%0d symbols accepted, %0d outputs checked, %0d cycles", accepted, outputs_checked, cycle));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  // watchdog
+  always @(posedge eq_clk) begin
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog: %s still running after %0d eq_clk cycles", test, cycle);
+      $finish;
+    end
+  end
+
+endmodule
