@@ -48,9 +48,7 @@ module bo_bist (
   logic       expect_odd_next;
   logic       expect_odd;
   logic       expect_flip;
-  logic       check_delay;
   logic       expect_delay;
-  logic       expect_final;
 
   // sequence the run
   always_comb begin
@@ -159,21 +157,19 @@ module bo_bist (
   assign bist_wr_addr = index;
   assign bist_rd_addr = ~index;
 
-  // delay the check to the wrapper's read register
+  // Issue the check one cycle after the read. Each wrapper registers it once
+  // more beside its read register, so that the nets to all 14 wrappers have a
+  // whole cycle and few loads.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      check_delay  <= 1'b0;
       bist_check   <= 1'b0;
       expect_delay <= 1'b0;
-      expect_final <= 1'b0;
     end else begin
-      check_delay  <= bist_rd_en;
-      bist_check   <= check_delay;
+      bist_check   <= bist_rd_en;
       expect_delay <= expect_odd;
-      expect_final <= expect_delay;
     end
   end
 
-  assign bist_expect = {16{expect_final, ~expect_final}};
+  assign bist_expect = {16{expect_delay, ~expect_delay}};
 
 endmodule

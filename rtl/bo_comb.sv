@@ -7,8 +7,10 @@ module bo_comb (
   // lane sums: canceller lanes 0 and 1 and DFE lanes 0 and 1 from band A,
   // canceller lanes 2 and 3 from band B
   input  logic [3:0][24:0]       band_a_sum,
+  input  logic [3:0]             band_a_carry,
   input  logic                   band_a_valid,
   input  logic [1:0][24:0]       band_b_sum,
+  input  logic [1:0]             band_b_carry,
   input  logic                   band_b_valid,
   input  logic signed [23:0]     ffe,
 
@@ -56,10 +58,24 @@ module bo_comb (
   logic [1:0]               window_target;
   logic [17:0]              window_dither;
 
-  logic [3:0][24:0]         band_a_copy;
-  logic                     band_a_copy_valid;
   logic signed [23:0]       ffe_copy;
-  logic signed [28:0]       partial;
+  logic [2:0]               carry_count;
+  logic [1:0][28:0]         band_b_first;
+  logic [1:0][28:0]         band_b_terms;
+  logic [1:0][28:0]         band_b_carried;
+  logic [1:0][28:0]         band_a_first;
+  logic [1:0][28:0]         band_a_terms;
+  logic [1:0][28:0]         mixed;
+  logic [1:0][28:0]         y_terms;
+  logic [28:0]              y_word;
+  logic [28:0]              y_carry;
+  logic                     y_terms_valid;
+
+  logic [15:0]              y_low_next;
+  logic [14:0]              y_low;
+  logic                     y_low_carry;
+  logic [13:0]              y_high_0;
+  logic [13:0]              y_high_1;
   logic signed [28:0]       y;
   logic                     y_valid;
 
@@ -69,9 +85,13 @@ module bo_comb (
   logic [1:0]               post_index;
   logic signed [15:0]       post_coefficient;
   logic signed [4:0]        post_level;
+  logic                     post_select_valid;
+  logic                     post_select_first;
   logic signed [19:0]       post_product;
   logic                     post_product_valid;
-  logic                     post_product_first;
+  logic [10:0]              post_low;
+  logic                     post_low_carry;
+  logic [10:0]              post_high;
   logic signed [21:0]       post_sum;
 
   logic                     update_select;
@@ -79,7 +99,10 @@ module bo_comb (
   logic signed [4:0]        update_level;
   logic signed [4:0]        error_term;
   logic [14:0]              ones;
-  logic signed [16:0]       dithered;
+  logic [14:0]              update_dither;
+  logic signed [5:0]        nudged;
+  logic                     upper_zero;
+  logic                     upper_full;
   logic signed [4:0]        shifted;
   logic                     update_valid;
   logic [1:0]               update_index;
@@ -87,11 +110,17 @@ module bo_comb (
   logic signed [15:0]       update_coefficient;
   logic signed [16:0]       updated;
 
-  logic signed [15:0]       code_wide;
+  logic                     high_zero;
+  logic                     high_ones;
+  logic                     in_range;
+  logic [3:0]               nibble;
+  logic                     rest_nonzero;
   logic [3:0]               code;
-  logic signed [21:0]       sample_wide;
+  logic [9:0]               sample_next;
   logic signed [4:0]        target;
-  logic signed [28:0]       target_scaled;
+  logic                     above;
+  logic                     level_equal;
+  logic [1:0]               error_next;
 
   logic [1:0]               key_column_copy;
   logic [1:0]               key_source_copy;
@@ -141,38 +170,70 @@ module bo_comb (
     end
   end
 
-  // combine 1: band B, FFE and first post-cursor, while band A arrives
+  // one carry-save step: three words in, their sum as a sum word and a carry word
+  function automatic logic [1:0][28:0] compress(input logic [28:0] a, input logic [28:0] b,
+                                                input logic [28:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = {(a[27:0] & b[27:0]) | (a[27:0] & c[27:0]) | (b[27:0] & c[27:0]), 1'b0};
+  endfunction
+
+  // Combine 1 reduces band A, as it arrives across the macro rows, band B, the
+  // FFE and the first post-cursor sum to two words, with the open carries of
+  // the six lanes at bit 13. Band B and the early terms go first, so that
+  // band A passes four carry-save steps. Every sum below is exact modulo
+  // 2^29, which holds y.
+  assign carry_count    = 3'(band_a_carry[0]) + 3'(band_a_carry[1]) + 3'(band_a_carry[2])
+                        + 3'(band_a_carry[3]) + 3'(band_b_carry[0]) + 3'(band_b_carry[1]);
+  assign band_b_first   = compress(29'($signed(band_b_sum[0])), 29'($signed(band_b_sum[1])),
+                                   29'(ffe_copy));
+  assign band_b_terms   = compress(band_b_first[0], band_b_first[1], 29'(post_sum));
+  assign band_b_carried = compress(band_b_terms[0], band_b_terms[1], {13'd0, carry_count, 13'd0});
+  assign band_a_first   = compress(29'($signed(band_a_sum[0])), 29'($signed(band_a_sum[1])),
+                                   29'($signed(band_a_sum[2])));
+  assign band_a_terms   = compress(band_a_first[0], band_a_first[1], 29'($signed(band_a_sum[3])));
+  assign mixed          = compress(band_a_terms[0], band_a_terms[1], band_b_carried[0]);
+  assign y_terms        = compress(mixed[0], mixed[1], band_b_carried[1]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      band_a_copy       <= '0;
-      band_a_copy_valid <= 1'b0;
-      ffe_copy          <= 24'sd0;
-      partial           <= 29'sd0;
+      ffe_copy      <= 24'sd0;
+      y_word        <= 29'd0;
+      y_carry       <= 29'd0;
+      y_terms_valid <= 1'b0;
     end else begin
-      band_a_copy       <= band_a_sum;
-      band_a_copy_valid <= band_a_valid;
-      ffe_copy          <= ffe;
-      if (band_b_valid) begin
-        partial <= 29'($signed(band_b_sum[0])) + 29'($signed(band_b_sum[1]))
-                 + 29'(ffe_copy) + 29'(post_sum);
+      ffe_copy      <= ffe;
+      y_terms_valid <= band_a_valid & band_b_valid;
+      if (band_a_valid & band_b_valid) begin
+        y_word  <= y_terms[0];
+        y_carry <= y_terms[1];
       end
     end
   end
 
-  // combine 2: y
+  // Combine 2 adds the two words, the high 14 bits for both carries out of
+  // the low 15. The slicer selects between them, which leaves a carry chain
+  // of 15 bits here.
+  assign y_low_next = {1'b0, y_word[14:0]} + {1'b0, y_carry[14:0]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      y       <= 29'sd0;
-      y_valid <= 1'b0;
+      y_valid     <= 1'b0;
+      y_low       <= 15'd0;
+      y_low_carry <= 1'b0;
+      y_high_0    <= 14'd0;
+      y_high_1    <= 14'd0;
     end else begin
-      y_valid <= band_a_copy_valid;
-      if (band_a_copy_valid) begin
-        y <= partial
-           + 29'($signed(band_a_copy[0])) + 29'($signed(band_a_copy[1]))
-           + 29'($signed(band_a_copy[2])) + 29'($signed(band_a_copy[3]));
+      y_valid <= y_terms_valid;
+      if (y_terms_valid) begin
+        y_low       <= y_low_next[14:0];
+        y_low_carry <= y_low_next[15];
+        y_high_0    <= y_word[28:15] + y_carry[28:15];
+        y_high_1    <= y_word[28:15] + y_carry[28:15] + 14'd1;
       end
     end
   end
+
+  assign y = $signed({y_low_carry ? y_high_1 : y_high_0, y_low});
 
   // feedback levels v[m], v[m-1], v[m-2] of the last three windows
   always_ff @(posedge clk or negedge rst_n) begin
@@ -184,8 +245,9 @@ module bo_comb (
   end
 
   // First post-cursor sum of window n, one product per cycle once v[n-1] is
-  // in. v[n-1] arrives by window cycle 9 of window n at the latest, and the
-  // sum then holds until v[n] arrives, after window n has combined.
+  // in. v[n-1] arrives by window cycle 9 of window n at the latest, so the
+  // sum is complete by cycle 18 and then holds until v[n] arrives, after
+  // window n has combined.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       post_busy  <= 1'b0;
@@ -199,26 +261,48 @@ module bo_comb (
     end
   end
 
-  assign post_coefficient = post_cursor[post_index];
-  assign post_level       = recent[0][5*post_index +: 5];
-
+  // select b[p] and v_p[n-1], then multiply
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      post_coefficient   <= 16'sd0;
+      post_level         <= 5'sd0;
+      post_select_valid  <= 1'b0;
+      post_select_first  <= 1'b0;
       post_product       <= 20'sd0;
       post_product_valid <= 1'b0;
-      post_product_first <= 1'b0;
-      post_sum           <= 22'sd0;
     end else begin
+      post_coefficient   <= post_cursor[post_index];
+      post_level         <= recent[0][5*post_index +: 5];
+      post_select_valid  <= post_busy;
+      post_select_first  <= post_busy && post_index == 2'd0;
       post_product       <= post_coefficient * post_level;
-      post_product_valid <= post_busy;
-      post_product_first <= post_busy && post_index == 2'd0;
-      if (post_product_first) begin
-        post_sum <= 22'(post_product);
-      end else if (post_product_valid) begin
-        post_sum <= post_sum + 22'(post_product);
-      end
+      post_product_valid <= post_select_valid;
     end
   end
+
+  // Sum the products with the carry out of the low 11 bits added into the
+  // high bits a cycle later, and clear the sum a cycle ahead of the first
+  // product. The cycle after the last product takes in the last carry.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      post_low       <= 11'd0;
+      post_low_carry <= 1'b0;
+      post_high      <= 11'd0;
+    end else if (post_select_first) begin
+      post_low       <= 11'd0;
+      post_low_carry <= 1'b0;
+      post_high      <= 11'd0;
+    end else if (post_product_valid) begin
+      {post_low_carry, post_low} <= {1'b0, post_low} + {1'b0, post_product[10:0]};
+      post_high                  <= post_high + 11'($signed(post_product[19:11]))
+                                  + {10'd0, post_low_carry};
+    end else begin
+      post_low_carry <= 1'b0;
+      post_high      <= post_high + {10'd0, post_low_carry};
+    end
+  end
+
+  assign post_sum = $signed({post_high, post_low});
 
   // Update b[p] in window cycle 16 + p, after the sum above is complete and
   // before v[n] arrives: g = sgn(e[n-2]), u = v_p[n-3] and the window's step.
@@ -235,8 +319,25 @@ module bo_comb (
     endcase
   end
 
-  assign dithered = 17'(error_term) + $signed({2'b00, window_dither[5'd17 - 5'(update_pair) -: 15] & ones});
-  assign shifted  = 5'(dithered >>> data_step);
+  // Step term (g u + (d mod 2^s)) >>> s, with g u added to the low four
+  // dither bits only, as in the lanes. For a step above 4 the result moves
+  // away from zero only where dither bits 14:4 are all ones or all zeros.
+  assign update_dither = window_dither[5'd17 - 5'(update_pair) -: 15] & ones;
+  assign nudged        = 6'(error_term) + $signed({2'b00, update_dither[3:0]});
+  assign upper_zero    = update_dither[14:4] == 11'd0;
+  assign upper_full    = update_dither[14:4] == ones[14:4];
+
+  always_comb begin
+    if (data_step <= 4'd4) begin
+      shifted = 5'(nudged >>> data_step);
+    end else if (nudged[5:4] == 2'b11 && upper_zero) begin
+      shifted = -5'sd1;
+    end else if (nudged[5:4] == 2'b01 && upper_full) begin
+      shifted = 5'sd1;
+    end else begin
+      shifted = 5'sd0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -265,11 +366,15 @@ module bo_comb (
     end
   end
 
-  // slicer
-  assign code_wide   = 16'(y >>> 13);
-  assign code        = (code_wide < -16'sd8) ? 4'd0 :
-                       (code_wide > 16'sd7)  ? 4'd15 : 4'(code_wide + 16'sd8);
-  assign sample_wide = 22'(y >>> 7);
+  // Slicer. Code and sample saturate together, exactly when y[28:16] is not
+  // all zeros or all ones.
+  assign high_zero    = ~|y[28:16];
+  assign high_ones    = &y[28:16];
+  assign in_range     = high_zero | high_ones;
+  assign nibble       = y[15:12];
+  assign rest_nonzero = |y[11:0];
+  assign code         = in_range ? {~y[16], y[15:13]} : {4{~y[28]}};
+  assign sample_next  = in_range ? y[16:7] : {y[28], {9{~y[28]}}};
 
   always_comb begin
     case (window_target)
@@ -279,7 +384,33 @@ module bo_comb (
     endcase
   end
 
-  assign target_scaled = 29'(target) <<< 12;
+  // Compare y >>> 12 with the target level without a subtraction, and settle
+  // a tie on the twelve bits below. For PAM-16 data in range, y >>> 12 is
+  // 2 floor(y / 8192) + y[12] against a target of 2 floor(y / 8192) + 1.
+  always_comb begin
+    case (window_target)
+      2'd0: begin
+        level_equal = high_zero && nibble == 4'd0;
+        above       = !y[28] && !level_equal;
+      end
+      2'd1: begin
+        if (y[28]) begin
+          level_equal = high_ones && nibble == 4'd1;
+          above       = high_ones && nibble >= 4'd2;
+        end else begin
+          level_equal = high_zero && nibble == 4'd15;
+          above       = !high_zero;
+        end
+      end
+      default: begin
+        level_equal = in_range && y[12];
+        above       = !in_range && !y[28];
+      end
+    endcase
+  end
+
+  assign error_next = (above || (level_equal && rest_nonzero)) ? 2'b01 :
+                      level_equal                              ? 2'b00 : 2'b11;
 
   // output registers and error signs
   always_ff @(posedge clk or negedge rst_n) begin
@@ -292,22 +423,10 @@ module bo_comb (
     end else begin
       valid <= y_valid;
       if (y_valid) begin
-        if (sample_wide < -22'sd512) begin
-          sample <= 10'h200;
-        end else if (sample_wide > 22'sd511) begin
-          sample <= 10'h1ff;
-        end else begin
-          sample <= sample_wide[9:0];
-        end
-        decision <= code;
-        level    <= target;
-        if (y > target_scaled) begin
-          error_sign[window_parity] <= 2'b01;
-        end else if (y < target_scaled) begin
-          error_sign[window_parity] <= 2'b11;
-        end else begin
-          error_sign[window_parity] <= 2'b00;
-        end
+        sample                    <= sample_next;
+        decision                  <= code;
+        level                     <= target;
+        error_sign[window_parity] <= error_next;
       end
     end
   end

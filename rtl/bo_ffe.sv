@@ -63,11 +63,21 @@ module bo_ffe (
   logic                          multiply_valid;
   logic                          multiply_first;
   logic                          multiply_last;
+  logic [2:0][19:0]              product_part;
+  logic                          product_valid;
+  logic                          product_first;
+  logic                          product_last;
   logic signed [27:0]            product;
+  logic [2:0]                    multiply_tap;
+  logic signed [15:0]            held;
+  logic signed [12:0]            delta;
   logic signed [16:0]            updated;
 
-  logic signed [30:0]            sum;
+  logic [15:0]                   sum_low;
+  logic                          low_carry;
+  logic [14:0]                   sum_high;
   logic                          sum_last;
+  logic                          sum_done;
 
   // ADC input register and a second stage until the start reaches the column
   always_ff @(posedge clk or negedge rst_n) begin
@@ -155,32 +165,69 @@ module bo_ffe (
   assign dithered = 17'(select_error) + $signed({2'b00, select_dither});
   assign shifted  = 13'(dithered >>> select_step);
 
-  // multiply
+  // Multiply by the three 4-bit digits of the sample, the two low ones
+  // unsigned, with the tap and its step term held for the update.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply_valid <= 1'b0;
       multiply_first <= 1'b0;
       multiply_last  <= 1'b0;
-      product        <= 28'sd0;
+      product_part   <= '0;
+      multiply_tap   <= 3'd0;
+      held           <= 16'sd0;
+      delta          <= 13'sd0;
     end else begin
-      multiply_valid <= select_valid;
-      multiply_first <= select_first;
-      multiply_last  <= select_last;
-      product        <= select_coefficient * select_sample;
+      multiply_valid  <= select_valid;
+      multiply_first  <= select_first;
+      multiply_last   <= select_last;
+      product_part[0] <= select_coefficient * $signed({1'b0, select_sample[3:0]});
+      product_part[1] <= select_coefficient * $signed({1'b0, select_sample[7:4]});
+      product_part[2] <= select_coefficient * $signed(select_sample[11:8]);
+      multiply_tap    <= select_tap;
+      held            <= select_coefficient;
+      delta           <= shifted;
     end
   end
 
-  // accumulate
+  // add the digits' products
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum      <= 31'sd0;
-      sum_last <= 1'b0;
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      product_last  <= 1'b0;
+      product       <= 28'sd0;
     end else begin
-      sum_last <= multiply_last;
-      if (multiply_first) begin
-        sum <= 31'(product);
-      end else if (multiply_valid) begin
-        sum <= sum + 31'(product);
+      product_valid <= multiply_valid;
+      product_first <= multiply_first;
+      product_last  <= multiply_last;
+      product       <= 28'($signed(product_part[0])) + (28'($signed(product_part[1])) <<< 4)
+                     + (28'($signed(product_part[2])) <<< 8);
+    end
+  end
+
+  // Accumulate with the carry out of the low 16 bits registered and added
+  // into the high bits a cycle later, which keeps both carry chains short.
+  // The cycle after the last product takes in the last carry.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_low   <= 16'd0;
+      low_carry <= 1'b0;
+      sum_high  <= 15'd0;
+      sum_last  <= 1'b0;
+      sum_done  <= 1'b0;
+    end else begin
+      sum_last <= product_last;
+      sum_done <= sum_last;
+      if (product_first) begin
+        sum_low   <= product[15:0];
+        low_carry <= 1'b0;
+        sum_high  <= 15'($signed(product[27:16]));
+      end else if (product_valid) begin
+        {low_carry, sum_low} <= {1'b0, sum_low} + {1'b0, product[15:0]};
+        sum_high             <= sum_high + 15'($signed(product[27:16])) + {14'd0, low_carry};
+      end else begin
+        low_carry <= 1'b0;
+        sum_high  <= sum_high + {14'd0, low_carry};
       end
     end
   end
@@ -188,22 +235,23 @@ module bo_ffe (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result <= 24'sd0;
-    end else if (sum_last) begin
-      result <= sum[30:7];
+    end else if (sum_done) begin
+      result <= $signed({sum_high, sum_low[15:7]});
     end
   end
 
-  // update and clamp the tap in the multiply stage, f[0] from 4096
-  assign updated = 17'(select_coefficient) - 17'(shifted);
+  // Update and clamp the tap a cycle after the multiply, f[0] from 4096. Tap
+  // k is read once a window, so the later write is never seen early.
+  assign updated = 17'(held) - 17'(delta);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap <= {{(TAPS-1){16'd0}}, 16'd4096};
-    end else if (select_valid) begin
+    end else if (multiply_valid) begin
       if (updated[16] != updated[15]) begin
-        tap[select_tap] <= updated[16] ? 16'h8000 : 16'h7fff;
+        tap[multiply_tap] <= updated[16] ? 16'h8000 : 16'h7fff;
       end else begin
-        tap[select_tap] <= updated[15:0];
+        tap[multiply_tap] <= updated[15:0];
       end
     end
   end

@@ -37,12 +37,12 @@ module bo_lane_ctrl #(
 
   // lane controls: read data stage
   output logic                       zero,
+  output logic                       first,
   output logic [CHANNELS-1:0][1:0]   sign,
   output logic [CHANNELS-1:0][3:0]   step,
-  output logic [CHANNELS-1:0][14:0]  dither,
-
-  // accumulate and write stage
-  output logic                       first,
+  output logic [CHANNELS-1:0][3:0]   dither,
+  output logic [CHANNELS-1:0]        dither_zero,
+  output logic [CHANNELS-1:0]        dither_full,
 
   // sum hand-off, with the accumulator that holds the last product
   output logic                       sum_valid
@@ -52,11 +52,14 @@ module bo_lane_ctrl #(
   logic                      read_active;
   logic                      data_active;
   logic [4:0]                data_cycle;
-  logic                      data_parity;
-  logic [CHANNELS-1:0][14:0] data_dither;
-  logic [CHANNELS-1:0]       data_update;
   logic [CHANNELS-1:0][14:0] bus_dither_masked;
+  logic [CHANNELS-1:0][3:0]  bus_dither_low;
+  logic [CHANNELS-1:0]       bus_dither_zero;
+  logic [CHANNELS-1:0]       bus_dither_full;
+  logic [CHANNELS-1:0][1:0]  bus_sign;
   logic [1:0][1:0]           error_copy;
+  logic                      sum_active;
+  logic [4:0]                sum_cycle;
   logic [4:0]                write_cycle;
   logic [CHANNELS-1:0]       key_enable_copy;
   logic [CHANNELS-1:0][4:0]  key_addr_copy;
@@ -82,56 +85,70 @@ module bo_lane_ctrl #(
       data_active <= 1'b0;
       data_cycle  <= 5'd0;
       zero        <= 1'b0;
-      data_parity <= 1'b0;
-      data_dither <= '0;
-      data_update <= '0;
+      dither      <= '0;
+      dither_zero <= '0;
+      dither_full <= '0;
+      sign        <= '0;
       step        <= '0;
       error_copy  <= '0;
     end else begin
       data_active <= bus_active;
       data_cycle  <= bus_cycle;
       zero        <= bus_zero;
-      data_parity <= bus_parity;
-      data_dither <= bus_dither_masked;
-      data_update <= bus_update;
+      dither      <= bus_dither_low;
+      dither_zero <= bus_dither_zero;
+      dither_full <= bus_dither_full;
+      sign        <= bus_sign;
       step        <= bus_step;
       error_copy  <= error_sign;
     end
   end
 
-  // Mask the dither to each channel's step on its way in, which keeps the
-  // mask off the lanes' update path.
+  // Mask the dither to each channel's step and pick the error sign on their
+  // way in, which keeps both off the lanes' update path. The lanes add the
+  // low four dither bits and need to know only whether bits 14:4 are all
+  // zeros or all ones of the mask. The sign slot of a parity is rewritten
+  // only while the other parity's window runs, so the registered copy of
+  // error_sign is never one cycle too old.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     logic [14:0] ones;
     assign ones                 = (15'd1 << bus_step[c]) - 15'd1;
     assign bus_dither_masked[c] = bus_dither & ones;
-    assign dither[c]            = data_dither[c];
-    assign sign[c]              = data_update[c] ? error_copy[data_parity] : 2'b00;
+    assign bus_dither_low[c]    = bus_dither_masked[c][3:0];
+    assign bus_dither_zero[c]   = bus_dither_masked[c][14:4] == 11'd0;
+    assign bus_dither_full[c]   = bus_dither_masked[c][14:4] == ones[14:4];
+    assign bus_sign[c]          = bus_update[c] ? error_copy[bus_parity] : 2'b00;
   end
 
-  // accumulate stage, which also writes the updated coefficients back
+  // Each lane registers the first cycle of the window itself, to keep the
+  // load of its accumulator's multiplexer local.
+  assign first = data_active && data_cycle == 5'd0;
+
+  // accumulate stage, which also updates the coefficients
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_active <= 1'b0;
+      sum_cycle  <= 5'd0;
+    end else begin
+      sum_active <= data_active;
+      sum_cycle  <= data_cycle;
+    end
+  end
+
+  // write stage, and the accumulator that holds the last product
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_en       <= 1'b0;
       write_cycle <= 5'd0;
-      first       <= 1'b0;
+      sum_valid   <= 1'b0;
     end else begin
-      wr_en       <= data_active;
-      write_cycle <= data_cycle;
-      first       <= data_active && data_cycle == 5'd0;
+      wr_en       <= sum_active;
+      write_cycle <= sum_cycle;
+      sum_valid   <= sum_active && sum_cycle == 5'd31;
     end
   end
 
   assign wr_addr = {3'b000, write_cycle};
-
-  // the accumulator holds the last product one stage later
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= wr_en && write_cycle == 5'd31;
-    end
-  end
 
   // capture the selected coefficient as it is written back
   always_ff @(posedge clk or negedge rst_n) begin

@@ -18,13 +18,18 @@ module bo_sram_2p (
   input  logic [7:0]  bist_wr_addr,
   input  logic [31:0] bist_wr_data,
   input  logic        bist_check,
+  // the march patterns repeat every two bits
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] bist_expect,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        bist_clear,
   output logic        bist_fail
 );
 
   logic [31:0] macro_dout;
   logic        read_pending;
+  logic        check;
+  logic [1:0]  expect_pair;
 
   // Port A only reads and port B only writes, in both modes. Port B's read
   // data is left open.
@@ -84,13 +89,26 @@ module bo_sram_2p (
     end
   end
 
+  // Register the check and the expected pattern beside the read register, a
+  // cycle ahead of the compare, so that the engine drives two bits to each
+  // wrapper and not a word across the die.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check       <= 1'b0;
+      expect_pair <= 2'b00;
+    end else begin
+      check       <= bist_check;
+      expect_pair <= bist_expect[1:0];
+    end
+  end
+
   // compare against the expected word, sticky until cleared
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
     end else if (bist_clear) begin
       bist_fail <= 1'b0;
-    end else if (bist_check && rd_data != bist_expect) begin
+    end else if (check && rd_data != {16{expect_pair}}) begin
       bist_fail <= 1'b1;
     end
   end
