@@ -14,6 +14,9 @@ SYNTH_SDC_DIR = /opt/signoff
 PLACE_AND_ROUTE = laypnr
 OPENROAD_EXE    = $(shell command -v $(PLACE_AND_ROUTE))
 
+# Its options for the clock tree
+include tools/layout.mk
+
 # Its report of where each failing path's time goes, read by the placed
 # timing report
 export PNR_REPORT_TCL = tools/report_failing.tcl
