@@ -33,7 +33,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(THREADS) \
   OPENROAD_EXE=$(OPENROAD_EXE) SDC_FILE=$(SDC)
 
-.PHONY: all synth floorplan place cts route finish picture check check-fails clean FORCE
+.PHONY: all synth floorplan place cts route eco finish gds handoff picture check check-fails \
+  clock-report check-domains check-domains-fails clean FORCE
 
 all: place picture check
 
@@ -47,6 +48,12 @@ STAMP_grid      = flow/pdn.tcl flow/domains.tcl flow/hooks/post_pdn.tcl
 STAMP_global    = flow/domains.tcl flow/scan.tcl flow/hooks/pre_global_place.tcl \
                   flow/hooks/post_global_place.tcl
 STAMP_detail    = flow/domains.tcl flow/hooks/pre_detail_place.tcl flow/hooks/post_detail_place.tcl
+STAMP_cts       = flow/domains.tcl flow/clock.tcl flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl tools/layout.mk
+STAMP_groute    = flow/domains.tcl flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl
+STAMP_droute    = flow/domains.tcl flow/hooks/post_detail_route.tcl
+STAMP_fill      = flow/domains.tcl flow/hooks/post_fillcell.tcl
+STAMP_eco       = flow/domains.tcl flow/clock.tcl flow/parasitics.tcl flow/eco.tcl
+STAMP_final     = flow/domains.tcl flow/parasitics.tcl flow/final.tcl
 
 $(STAMPS)/%.md5: FORCE
 	@mkdir -p $(STAMPS)
@@ -113,8 +120,17 @@ $(eval $(call step,3_3_place_gp,$(STAMPS)/3_2_place_iop.md5 $(STAMPS)/global.md5
 $(eval $(call step,3_4_place_resized,$(STAMPS)/3_3_place_gp.md5,do-3_4_place_resized))
 $(eval $(call step,3_5_place_dp,$(STAMPS)/3_4_place_resized.md5 $(STAMPS)/detail.md5,do-3_5_place_dp do-3_place do-3_place.sdc))
 
+# Clock tree, routing, fill, the ECO on the routed layout and the final views
+$(eval $(call step,4_1_cts,$(STAMPS)/3_5_place_dp.md5 $(STAMPS)/cts.md5,do-4_1_cts do-4_cts))
+$(eval $(call step,5_1_grt,$(STAMPS)/4_1_cts.md5 $(STAMPS)/groute.md5,do-5_1_grt))
+$(eval $(call step,5_2_route,$(STAMPS)/5_1_grt.md5 $(STAMPS)/droute.md5,do-5_2_route))
+$(eval $(call step,5_3_fillcell,$(STAMPS)/5_2_route.md5 $(STAMPS)/fill.md5,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call step,5_4_eco,$(STAMPS)/5_3_fillcell.md5 $(STAMPS)/eco.md5,run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco))
+$(eval $(call step,6_final,$(STAMPS)/5_4_eco.md5 $(STAMPS)/final.md5,run RUN_SCRIPT=flow/final.tcl RUN_LOG_NAME_STEM=6_final))
+
 # DEF of the main stages, for sign-off and OpenROAD
-DEF_STAGES := 2_1_floorplan 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp 3_5_place_dp
+DEF_STAGES := 2_1_floorplan 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp 3_5_place_dp \
+              4_1_cts 5_1_grt 5_2_route 5_3_fillcell 5_4_eco
 
 $(RESULTS)/%.def: $(STAMPS)/%.md5
 	ODB_FILE=$(RESULTS)/$*.odb DEF_FILE=$@ $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(LOGS)/$*_def.log 2>&1
@@ -130,9 +146,76 @@ $(REPORTS)/3_place_timing.rpt: $(STAMPS)/3_5_place_dp.md5 flow/report_place.tcl 
 	@grep -h "^wns\|^tns" $@
 	@sed -n '/Final congestion report/,/^Total/p' $(LOGS)/3_report_place.log
 
-cts route finish:
-	@echo "$@: this stage is not part of the flow yet" >&2
-	@exit 1
+# The final DEF comes from the final step, without routing obstructions
+$(RESULTS)/6_final.def: $(STAMPS)/6_final.md5 ;
+
+cts: $(RESULTS)/4_1_cts.def $(REPORTS)/4_clock_slow.rpt
+
+route: $(foreach stage,5_1_grt 5_2_route 5_3_fillcell,$(RESULTS)/$(stage).def)
+
+eco: $(RESULTS)/5_4_eco.def
+
+finish: $(RESULTS)/6_final.def $(REPORTS)/6_clock_slow.rpt $(REPORTS)/6_clock_fast.rpt $(REPORTS)/6_domains.rpt
+
+# GDS, streamed and merged with the macros' GDS by KLayout
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/6_final.md5
+	$(ORFS) do-gds > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+
+# Final views for sign-off and chip integration
+handoff: $(foreach view,synth.v final.def final.gds final.v final.sdc,$(HANDOFF)/$(view)) \
+  $(REPORTS)/6_clock_slow.rpt $(REPORTS)/6_clock_fast.rpt $(REPORTS)/6_domains.rpt
+
+$(HANDOFF)/final.def: $(RESULTS)/6_final.def
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/final.gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/final.v $(HANDOFF)/final.sdc: $(HANDOFF)/final.%: $(STAMPS)/6_final.md5
+	@mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.$* $@
+
+# Latency and skew of both trees, with the macros against their lanes: at
+# the slow corner after the tree, at both corners on the final layout
+CORNER_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+CORNER_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+CLOCK_REPORT = CLOCK_LEFS="$(LEFS)" CLOCK_SDC=$(SDC) CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl \
+  openroad -no_splash -exit scripts/clock_report.tcl
+
+clock-report: $(REPORTS)/4_clock_slow.rpt $(REPORTS)/6_clock_slow.rpt $(REPORTS)/6_clock_fast.rpt
+	@cat $^
+
+$(REPORTS)/4_clock_slow.rpt: $(RESULTS)/4_1_cts.def scripts/clock_report.tcl
+	CLOCK_DEF=$< CLOCK_LIBS="$(CORNER_LIBS_slow)" CLOCK_CORNER=slow $(CLOCK_REPORT) > $(LOGS)/4_clock_slow.log 2>&1 \
+	  || (tail -5 $(LOGS)/4_clock_slow.log; exit 1)
+	@sed -n '/^clock report:/,$$p' $(LOGS)/4_clock_slow.log > $@
+	@cat $@
+
+$(REPORTS)/6_clock_%.rpt: $(RESULTS)/6_final.def scripts/clock_report.tcl
+	CLOCK_DEF=$< CLOCK_LIBS="$(CORNER_LIBS_$*)" CLOCK_CORNER=$* CLOCK_SPEF=$(RESULTS)/6_final_$*.spef \
+	  $(CLOCK_REPORT) > $(LOGS)/6_clock_$*.log 2>&1 || (tail -5 $(LOGS)/6_clock_$*.log; exit 1)
+	@sed -n '/^clock report:/,$$p' $(LOGS)/6_clock_$*.log > $@
+	@cat $@
+
+# Power domains of the final layout
+CHECK_DOMAINS = CHECK_LEFS="$(LEFS)" CHECK_LIBS="$(CORNER_LIBS_slow)" openroad -no_splash -exit scripts/check_domains.tcl
+
+check-domains: $(REPORTS)/6_domains.rpt
+
+$(REPORTS)/6_domains.rpt: $(RESULTS)/6_final.def scripts/check_domains.tcl
+	CHECK_DEF=$< $(CHECK_DOMAINS) > $(LOGS)/6_domains.log 2>&1; status=$$?; \
+	  grep -v '^\[' $(LOGS)/6_domains.log; exit $$status
+	@grep -v '^\[' $(LOGS)/6_domains.log > $@
+
+# The domain check must fail on a layout that crosses a domain unclamped
+check-domains-fails:
+	@if CHECK_DEF=tests/cases/unclamped_crossing.def $(CHECK_DOMAINS); then \
+	  echo "check-domains-fails: the check passed a bad layout" >&2; exit 1; \
+	  else echo "check-domains-fails: the check failed the bad layout, as it must"; fi
 
 # Picture of the placed layout, drawn by OpenROAD from the DEF
 picture: $(BUILD)/bing_olivine.png
@@ -155,3 +238,26 @@ check-fails:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Equivalence and gate-level checks
+include tools/equiv.mk
+include tools/gates.mk
+include tests/gates/gates.mk
+
+# Picture of the routed layout for the README
+LAYOUT_PICTURE = runs/layout.png
+
+layout-picture: $(RESULTS)/6_final.def flow/picture.tcl
+	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT_PICTURE) PICTURE_WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1
+
+# The checks of every landing
+.PHONY: ci signoff layout-picture
+ci:
+	scripts/ci.sh
+
+# Every level from a clean checkout to GDS, the whole sign-off and the
+# project's own gate-level checks
+signoff: handoff
+	signoff run signoff/bing_olivine.toml
+	$(MAKE) gates gates-fails check-domains check-domains-fails clock-report

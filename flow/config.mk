@@ -51,3 +51,45 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/hooks/post_detail_place.tcl
 export PLACE_DENSITY          = 0.65
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree: the hooks drop the bands, clock the macros ahead of their
+# lanes and balance cfg_clk to eq_clk
+export PRE_CTS_TCL      = $(FLOW_DIR)/hooks/pre_cts.tcl
+export POST_CTS_TCL     = $(FLOW_DIR)/hooks/post_cts.tcl
+export CTS_CLUSTER_SIZE = 8
+# Repair after the tree runs in the hook, once the constraints are read
+# again against the tree, and the flow unsets SDC_FILE by then
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC        = $(SDC_FILE)
+# The macros' hold times are large, so hold is repaired with margin
+export HOLD_SLACK_MARGIN      = 0.1
+
+# Routing: repair on the global routes runs in the hook, which keeps new
+# cells in their domains, and antennas are cured by the detailed router
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/hooks/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/hooks/post_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR     = 1
+export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/hooks/post_detail_route.tcl
+# Detailed routing starts only from global routes without overflow and
+# with timing missed by no more than these, in ns, and stops after
+# DETAILED_ROUTE_END_ITERATION rounds
+export ROUTE_SETUP_MISS = 0.15
+export ROUTE_HOLD_MISS  = 0.05
+export DETAILED_ROUTE_END_ITERATION = 32
+
+# Fill: filler cells alone, because the decap cells break rule M1.b
+export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export POST_FILLCELL_TCL = $(FLOW_DIR)/hooks/post_fillcell.tcl
+
+# ECO on the routed layout. The extraction rules are nominal, so the slow
+# corner reads 12% more capacitance and the fast corner 12% less, as
+# sign-off takes them.
+export RCX_CORNER_SCALES = slow 1.12 fast 0.88
+export ECO_SETUP_MARGIN  = 0.05
+export ECO_HOLD_MARGIN   = 0.05
+export ECO_ROUNDS        = 3
+# The tree is balanced on estimated wires, which price the long eq_clk
+# trunks higher than extraction does, so the ECO evens the two clocks'
+# mean latencies again to within this, in ns
+export ECO_CLOCK_BALANCE = 0.1

@@ -9,9 +9,26 @@ namespace eval domains {
     return [expr { $group ne "NULL" && [string match aon_* [$group getName]] }]
   }
 
-  # The always-on group of most of a cell's neighbours, the register block
+  # The always-on group for a cell: for a placed cell the part of the
+  # region nearest to it, so that a chain of buffers along the strip stays
+  # there, otherwise that of most of its neighbours, the register block
   # where none has one
   proc always_on_group { inst } {
+    set block [ord::get_db_block]
+    if { [$inst isPlaced] } {
+      set box [$inst getBBox]
+      set best ""
+      foreach name {aon_block aon_strip} {
+        foreach part [[$block findRegion $name] getBoundaries] {
+          set dx [expr { max(0, max([$part xMin] - [$box xMin], [$box xMax] - [$part xMax])) }]
+          set dy [expr { max(0, max([$part yMin] - [$box yMin], [$box yMax] - [$part yMax])) }]
+          if { $best eq "" || $dx + $dy < [lindex $best 0] } {
+            set best [list [expr { $dx + $dy }] $name]
+          }
+        }
+      }
+      return [$block findGroup [lindex $best 1]]
+    }
     set count [dict create aon_block 0 aon_strip 0]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -25,7 +42,7 @@ namespace eval domains {
       }
     }
     set name [expr { [dict get $count aon_strip] > [dict get $count aon_block] ? "aon_strip" : "aon_block" }]
-    return [[ord::get_db_block] findGroup $name]
+    return [$block findGroup $name]
   }
 
   # Move a load pin onto another net. Cells kept as instantiated (clamps,
@@ -54,6 +71,26 @@ namespace eval domains {
     return [expr { [odb::dbBoolProperty_find $inst synthesized] eq "NULL" }]
   }
 
+  # Fillers, decaps and antenna diodes, whose domain is the place they lie in
+  proc physical { inst } {
+    return [expr { [[$inst getMaster] getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} }]
+  }
+
+  # The always-on group whose region holds the cell, or NULL
+  proc region_group { inst } {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    foreach name {aon_strip aon_block} {
+      foreach part [[$block findRegion $name] getBoundaries] {
+        if { [$box xMin] >= [$part xMin] && [$box xMax] <= [$part xMax]
+             && [$box yMin] >= [$part yMin] && [$box yMax] <= [$part yMax] } {
+          return [$block findGroup $name]
+        }
+      }
+    }
+    return "NULL"
+  }
+
   # Put each cell that the flow added into the domain that its nets need.
   # A cell fed from VDD_EQ must be on VDD_EQ, or an always-on input would
   # hang on a switched driver when VDD_EQ is off; this keeps the buffers in
@@ -65,12 +102,26 @@ namespace eval domains {
   proc assign_added_cells {} {
     set block [ord::get_db_block]
     set added {}
+    set diodes 0
     foreach inst [$block getInsts] {
-      if { [added $inst] && ![[$inst getMaster] isBlock] } {
-        lappend added $inst
-        set fed_switched([$inst getName]) 0
-        set needs_always_on([$inst getName]) 0
+      if { ![added $inst] || [[$inst getMaster] isBlock] } {
+        continue
       }
+      if { [physical $inst] } {
+        # A diode in the always-on region joins its group, so that
+        # legalization keeps it beside the gate that it protects
+        if { [[$inst getMaster] getType] eq "CORE_ANTENNACELL" && [$inst getGroup] eq "NULL" && [$inst isPlaced] } {
+          set group [region_group $inst]
+          if { $group ne "NULL" } {
+            $group addInst $inst
+            incr diodes
+          }
+        }
+        continue
+      }
+      lappend added $inst
+      set fed_switched([$inst getName]) 0
+      set needs_always_on([$inst getName]) 0
     }
 
     # Forward from switched drivers
@@ -154,12 +205,12 @@ namespace eval domains {
         incr moved
       }
     }
-    puts "domains: [llength $added] cells added by the flow, $moved moved between domains, $conflicts fed across"
+    puts "domains: [llength $added] cells added by the flow, $moved moved between domains, $conflicts fed across, $diodes diodes joined the always-on group"
   }
 
   # Join the supply pins of every cell to its domain's nets. The grid's
   # rules cover the two modules by name; this also covers the cells that
-  # the flow added, which no rule names.
+  # the flow added, which no rule names, and the fillers by where they lie.
   proc connect_supplies {} {
     set block [ord::get_db_block]
     global_connect
@@ -171,7 +222,11 @@ namespace eval domains {
       if { [[$inst getMaster] isBlock] } {
         continue
       }
-      set power [expr { [always_on $inst] ? $vdd : $vdd_eq }]
+      set aon [always_on $inst]
+      if { !$aon && [physical $inst] } {
+        set aon [expr { [region_group $inst] ne "NULL" }]
+      }
+      set power [expr { $aon ? $vdd : $vdd_eq }]
       foreach iterm [$inst getITerms] {
         switch [[$iterm getMTerm] getSigType] {
           POWER  { set net $power }
@@ -190,11 +245,42 @@ namespace eval domains {
     puts "domains: [dict get $count VDD] cells on VDD, [dict get $count VDD_EQ] on VDD_EQ"
   }
 
+  proc is_buffer { inst } {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+  }
+
+  # A name that no instance or net has yet, from a stem
+  proc free_name { stem } {
+    set block [ord::get_db_block]
+    set name $stem
+    for { set i 1 } { [$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL" } { incr i } {
+      set name ${stem}_$i
+    }
+    return $name
+  }
+
+  # Put a new port buffer beside its port, inside the core, once the ports
+  # are placed; legalization finds it a site
+  proc place_at_port { buffer bterm } {
+    set block [ord::get_db_block]
+    if { [$bterm getFirstPinPlacementStatus] eq "NONE" } {
+      return
+    }
+    set core [$block getCoreArea]
+    set pin [$bterm getBBox]
+    set master [$buffer getMaster]
+    set x [expr { min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+    set y [expr { min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+
   # Buffer every data port in the domain of the cells that it serves: an
   # input that feeds both domains gets one buffer in each, so that no net
   # joins an always-on pin to a switched driver. Clock ports are left to
   # the clock tree, constant outputs and ports that drive nothing yet (the
-  # scan inputs) are left as they are.
+  # scan inputs) are left as they are, and so are ports that already meet
+  # only buffers, so that a second call buffers what the first left out.
   proc buffer_ports { master_name } {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -214,18 +300,20 @@ namespace eval domains {
       if { [$bterm getIoType] eq "INPUT" } {
         set loads [dict create]
         foreach iterm [$net getITerms] {
-          if { [$iterm isInputSignal] } {
+          if { [$iterm isInputSignal] && ![is_buffer [$iterm getInst]] } {
             dict lappend loads [expr { [always_on [$iterm getInst]] ? "aon" : "eq" }] $iterm
           }
         }
         dict for { domain iterms } $loads {
-          set buffer [odb::dbInst_create $block $master port_${stem}_$domain]
-          set buffered [odb::dbNet_create $block port_${stem}_$domain]
+          set name [free_name port_${stem}_$domain]
+          set buffer [odb::dbInst_create $block $master $name]
+          set buffered [odb::dbNet_create $block $name]
           [$buffer findITerm A] connect $net
           [$buffer findITerm X] connect $buffered
           foreach iterm $iterms {
             move_load $iterm $buffered
           }
+          place_at_port $buffer $bterm
           if { $domain eq "aon" } {
             [always_on_group $buffer] addInst $buffer
           }
@@ -233,15 +321,18 @@ namespace eval domains {
         }
       } else {
         set driver [$net getFirstOutput]
-        if { $driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+        if { $driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]
+             || [is_buffer [$driver getInst]] } {
           continue
         }
-        set buffer [odb::dbInst_create $block $master port_$stem]
-        set buffered [odb::dbNet_create $block port_$stem]
+        set name [free_name port_$stem]
+        set buffer [odb::dbInst_create $block $master $name]
+        set buffered [odb::dbNet_create $block $name]
         $bterm disconnect
         $bterm connect $buffered
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $buffered
+        place_at_port $buffer $bterm
         if { [always_on [$driver getInst]] } {
           [always_on_group $buffer] addInst $buffer
         }
@@ -249,6 +340,26 @@ namespace eval domains {
       }
     }
     puts "domains: $count port buffers"
+  }
+
+  # Keep the buffer at each port through the repairs, which would otherwise
+  # remove those that do not pay for their delay
+  proc keep_port_buffers {} {
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set net [$bterm getNet]
+      if { [$bterm getSigType] in {POWER GROUND} || $net eq "NULL" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { [is_buffer $inst] } {
+          $inst setDoNotTouch 1
+          incr count
+        }
+      }
+    }
+    puts "domains: $count port buffers kept"
   }
 
   # Put each switched cell that lies in no band into the band whose cells it
@@ -310,5 +421,27 @@ namespace eval domains {
       set free $still_free
     }
     puts "domains: $joined cells joined the band they serve, [llength $free] left free"
+  }
+
+  # Drop the datapath bands, which only guide placement. The always-on
+  # groups stay, with their regions.
+  proc drop_bands {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach group [$block getGroups] {
+      if { [string match aon_* [$group getName]] } {
+        continue
+      }
+      set region [$group getRegion]
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+      if { $region ne "NULL" } {
+        odb::dbRegion_destroy $region
+      }
+      incr count
+    }
+    puts "domains: $count bands dropped"
   }
 }

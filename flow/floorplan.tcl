@@ -202,7 +202,11 @@ dict set bands hub_south  [list 2 $core_ly $row1_y [list u_win u_bist]]
 dict set bands hub_row1   [list 2 $row1_y [expr { $row1_y + $macro_height }] [list u_dech]]
 dict set bands hub_band_a [list 2 [expr { $row1_y + $macro_height }] [expr { $row2_y - $halo_um }] \
   [list u_txh/u_band_a u_rdbk u_ram_h0]]
-dict set bands hub_band_b [list 2 [expr { $band_b_bottom + $halo_um }] $strip_bottom [list u_txh u_ram_h1]]
+# The datapath's reset synchronizers go beside the eq_rst_n pin, because in
+# the test modes the pin drives the whole reset tree past them, within the
+# pin's bound of one period
+dict set bands hub_band_b [list 2 [expr { $band_b_bottom + $halo_um }] $strip_bottom \
+  [list u_txh u_ram_h1 u_rst_dp u_rst_bist]]
 
 # Assign each cell to the band of the longest module name that it falls in
 set patterns {}

@@ -2,7 +2,7 @@
 
 # The final netlist by default; the synthesized one serves the power and
 # reset checks until layout writes it.
-GATES_NETLIST       ?= $(HANDOFF)/bing_olivine.v
+GATES_NETLIST       ?= $(HANDOFF)/final.v
 GATES_SYNTH_NETLIST ?= $(HANDOFF)/synth.v
 GATES_WORK          ?= $(BUILD)/gates
 

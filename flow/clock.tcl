@@ -1,0 +1,394 @@
+# Clock tree
+
+namespace eval tree {
+  proc um { dbu } {
+    return [expr { $dbu / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+  }
+
+  proc centre { box } {
+    return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+
+  proc sta_pin { iterm } {
+    return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+
+  proc is_macro { inst } {
+    return [[$inst getMaster] isBlock]
+  }
+
+  # Whether a timer's cell is a macro, by its master in the database
+  proc is_macro_cell { cell } {
+    set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+    return [expr { $master ne "NULL" && [$master isBlock] }]
+  }
+
+  proc clock_iterms { inst } {
+    set iterms {}
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set pin [sta_pin $iterm]
+      if { $pin ne "" && [get_property $pin is_clock] } {
+        lappend iterms $iterm
+      }
+    }
+    return $iterms
+  }
+
+  # Late rising arrival at a pin, which is the slow corner's with both loaded
+  proc arrival { pin } {
+    set value [get_property $pin arrival_max_rise]
+    if { $value eq "" || abs($value) > 1e6 } {
+      utl::error FLW 951 "[get_full_name $pin] has no clock arrival."
+    }
+    return $value
+  }
+
+  proc mean { values } {
+    return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+  }
+
+  # Register clock pins of a clock, macros and clock gates left out
+  proc register_pins { clock } {
+    set pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if { [is_macro_cell $cell] } {
+        continue
+      }
+      set gate 0
+      foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+        if { [sta::is_clock $out] } {
+          set gate 1
+        }
+      }
+      if { !$gate } {
+        lappend pins $pin
+      }
+    }
+    return $pins
+  }
+
+  proc mean_latency { clock } {
+    return [mean [lmap pin [register_pins $clock] { arrival $pin }]]
+  }
+
+  # Take the macros' clock pins off the tree, so that the tree builder does
+  # not balance them with the registers. Each macro keeps the name of its
+  # clock net.
+  proc detach_macros {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { ![is_macro $inst] } {
+        continue
+      }
+      set iterms [clock_iterms $inst]
+      if { [llength $iterms] == 0 } {
+        continue
+      }
+      set net [[lindex $iterms 0] getNet]
+      odb::dbStringProperty_create $inst clock_net [$net getName]
+      foreach iterm $iterms {
+        $iterm disconnect
+      }
+      incr count
+    }
+    puts "tree: $count macros taken off the clock net"
+  }
+
+  # The registers that a macro exchanges data with: those that capture its
+  # read data and those that launch its write data
+  proc lane_registers { inst } {
+    set name [$inst getName]
+    set cells {}
+    set reads [get_pins -quiet $name/A_DOUT*]
+    if { [llength $reads] > 0 } {
+      foreach pin [get_fanout -from $reads -endpoints_only -flat] {
+        if { ![catch { get_cells -of_objects $pin } cell] } {
+          lappend cells $cell
+        }
+      }
+    }
+    set writes [get_pins -quiet $name/B_DIN*]
+    if { [llength $writes] > 0 } {
+      foreach pin [get_fanin -to $writes -startpoints_only -flat] {
+        if { ![catch { get_cells -of_objects $pin } cell] } {
+          lappend cells $cell
+        }
+      }
+    }
+    set pins {}
+    foreach cell [lsort -unique $cells] {
+      if { [is_macro_cell $cell] } {
+        continue
+      }
+      foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"] {
+        lappend pins $pin
+      }
+    }
+    return $pins
+  }
+
+  # Nets of the buffered tree below a root net, each with its driver, its
+  # depth and whether it carries the root's polarity
+  proc tree_nets { root } {
+    set found {}
+    set queue [list [list $root 0 1]]
+    while { [llength $queue] > 0 } {
+      set queue [lassign $queue entry]
+      lassign $entry net depth upright
+      lappend found $entry
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set cell [get_lib_cells -of_objects [get_cells -quiet [$inst getName]]]
+        if { $cell eq "" } {
+          continue
+        }
+        set buffer [get_property $cell is_buffer]
+        set inverter [get_property $cell is_inverter]
+        if { !$buffer && !$inverter } {
+          continue
+        }
+        set out [[$inst getFirstOutput] getNet]
+        lappend queue [list $out [expr { $depth + 1 }] [expr { $inverter ? !$upright : $upright }]]
+      }
+    }
+    return $found
+  }
+
+  # Hang each macro's clock pins on the tree net whose arrival lies the
+  # lead ahead of its lane registers, through a buffer of its own beside
+  # the pins, and add buffers before the pins until the arrival is within
+  # a step of the aim. The search keeps to nets that have a pin within
+  # reach of the macro's clock pins and room for one more load.
+  proc attach_macros { lead cell reach fanout } {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $cell]
+    set roots [dict create]
+    set macros {}
+    foreach inst [$block getInsts] {
+      set property [odb::dbStringProperty_find $inst clock_net]
+      if { $property ne "NULL" } {
+        lappend macros $inst
+        dict set roots [$property getValue] 1
+      }
+    }
+    set taps {}
+    foreach root [dict keys $roots] {
+      foreach entry [tree_nets [$block findNet $root]] {
+        lassign $entry net depth upright
+        set driver [$net getFirstOutput]
+        if { !$upright || $driver eq "NULL" } {
+          continue
+        }
+        lappend taps [list $net $driver [arrival [sta_pin $driver]]]
+      }
+    }
+
+    set report {}
+    foreach inst $macros {
+      set name [$inst getName]
+      set iterms {}
+      foreach mterm [[$inst getMaster] getMTerms] {
+        set iterm [$inst getITerm $mterm]
+        if { [$iterm getNet] eq "NULL" && [get_property [sta_pin $iterm] is_clock] } {
+          lappend iterms $iterm
+        }
+      }
+      set lanes [lane_registers $inst]
+      if { [llength $lanes] == 0 } {
+        utl::error FLW 952 "$name exchanges data with no register."
+      }
+      set aim [expr { [mean [lmap pin $lanes { arrival $pin }]] - $lead }]
+
+      # Place the buffer on the pins' side of the macro, clear of its keep-out
+      lassign [centre [[lindex $iterms 0] getBBox]] x y
+      set box [$inst getBBox]
+      set halo [expr { round(8.0 * $dbu) }]
+      set y [expr { $y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $halo : [$box yMax] + $halo }]
+
+      # Taps within reach that arrive ahead of the aim, latest first, else
+      # the nearest one that does
+      set near {}
+      set far {}
+      foreach tap $taps {
+        lassign $tap net driver time
+        if { $time > $aim - 0.06 || [llength [$net getITerms]] > $fanout } {
+          continue
+        }
+        set distance ""
+        foreach iterm [$net getITerms] {
+          lassign [centre [[$iterm getInst] getBBox]] tx ty
+          set d [expr { abs($tx - $x) + abs($ty - $y) }]
+          if { $distance eq "" || $d < $distance } {
+            set distance $d
+          }
+        }
+        if { $distance <= $reach * $dbu } {
+          lappend near [list $net $time]
+        } else {
+          lappend far [list $net $distance]
+        }
+      }
+      set candidates [lmap entry [lsort -real -decreasing -index 1 $near] { lindex $entry 0 }]
+      if { [llength $far] > 0 } {
+        lappend candidates [lindex [lsort -real -increasing -index 1 $far] 0 0]
+      }
+      if { [llength $candidates] == 0 } {
+        utl::error FLW 953 "No net of the tree arrives early enough for $name."
+      }
+
+      set stem clock_macro_[regsub -all {[/\[\]]} [file dirname $name] _]
+      set buffer [odb::dbInst_create $block $master $stem]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block $stem]
+      $output setSigType CLOCK
+      [$buffer getFirstOutput] connect $output
+      foreach iterm $iterms {
+        $iterm connect $output
+      }
+      set pins [lmap iterm $iterms { sta_pin $iterm }]
+
+      # Take the latest tap that does not arrive past the aim through the
+      # buffer
+      set input [$buffer findITerm A]
+      foreach net $candidates {
+        $input connect $net
+        estimate_parasitics -placement
+        set time [arrival [lindex $pins 0]]
+        if { $time <= $aim + 0.06 } {
+          break
+        }
+        $input disconnect
+      }
+      if { [$input getNet] eq "NULL" } {
+        $input connect [lindex $candidates end]
+        estimate_parasitics -placement
+        set time [arrival [lindex $pins 0]]
+      }
+
+      # Pad up to the aim
+      set added 1
+      for { set step 0 } { $step < 12 && $time < $aim - 0.06 } { incr step } {
+        insert_buffer -buffer_cell $cell -load_pins $pins -location [list [um $x] [um $y]] \
+          -buffer_name ${stem}_delay -net_name ${stem}_delay
+        estimate_parasitics -placement
+        set time [arrival [lindex $pins 0]]
+        incr added
+      }
+      set lane_mean [expr { $aim + $lead }]
+      lappend report [format "tree: %-24s lanes %.3f ns, pins %.3f ns, %.3f ns ahead, %d buffers" \
+        [file dirname $name] $lane_mean $time [expr { $lane_mean - $time }] $added]
+    }
+    foreach line $report {
+      puts $line
+    }
+  }
+
+  # Delay a clock at its port until its registers' mean latency is that of
+  # the reference clock, by buffers in a chain along the port's edge
+  proc balance { clock reference cell } {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set source [lindex [get_property [get_clocks $clock] sources] 0]
+    set bterm [$block findBTerm [get_full_name $source]]
+    set net [$bterm getNet]
+    lassign [centre [$bterm getBBox]] x y
+    set core [$block getCoreArea]
+    set x [expr { max($x, [$core xMin]) }]
+    set y [expr { min(max($y, [$core yMin]), [$core yMax] - 1) }]
+
+    set target [mean_latency $reference]
+    set start [mean_latency $clock]
+    set count 0
+    set latency $start
+    set step 0.0
+    while { $count < 40 } {
+      set gap [expr { $target - $latency }]
+      if { $count > 0 } {
+        set step [expr { ($latency - $start) / $count }]
+      }
+      if { $gap <= $step / 2.0 || ($count == 0 && $gap <= 0) } {
+        break
+      }
+      incr count
+      insert_buffer -buffer_cell $cell -net [$net getName] \
+        -location [list [um [expr { $x + $count * round(4.0 * $dbu) }]] [um $y]] \
+        -buffer_name ${clock}_delay -net_name ${clock}_delay
+      estimate_parasitics -placement
+      set latency [mean_latency $clock]
+    }
+    puts [format "tree: %s mean latency %.3f ns to %.3f ns by %d buffers, %s %.3f ns" \
+      $clock $start $latency $count $reference $target]
+  }
+
+  # The chain of buffers behind a clock's port that each drive one
+  # buffer, the port's side first
+  proc port_chain { clock } {
+    set block [ord::get_db_block]
+    set source [lindex [get_property [get_clocks $clock] sources] 0]
+    set net [[$block findBTerm [get_full_name $source]] getNet]
+    set chain {}
+    while { 1 } {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads $iterm
+        }
+      }
+      if { [llength $loads] != 1 } {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst getFirstOutput] eq "NULL" } {
+        break
+      }
+      lappend chain $inst
+      set net [[$inst getFirstOutput] getNet]
+    }
+    return $chain
+  }
+
+  # Bring a clock's mean latency back to that of the reference clock, after
+  # routing, by one buffer more or less at the port. Returns the nets whose
+  # pins changed.
+  proc rebalance { clock reference cell } {
+    set block [ord::get_db_block]
+    set gap [expr { [mean_latency $clock] - [mean_latency $reference] }]
+    set chain [port_chain $clock]
+    if { [llength $chain] == 0 } {
+      return {}
+    }
+    set first [lindex $chain 0]
+    set step [expr { [arrival [sta_pin [$first getFirstOutput]]] - [arrival [sta_pin [$first findITerm A]]] }]
+    set input [[$first findITerm A] getNet]
+    if { $gap > $step / 2.0 && [llength $chain] > 1 } {
+      set output [[$first getFirstOutput] getNet]
+      foreach iterm [$output getITerms] {
+        if { [$iterm getInst] ne $first } {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $first
+      odb::dbNet_destroy $output
+      puts [format "tree: %s %.3f ns late of %s, one buffer of %.3f ns taken out" $clock $gap $reference $step]
+      return [list $input]
+    }
+    if { $gap < -$step / 2.0 } {
+      lassign [centre [$first getBBox]] x y
+      insert_buffer -buffer_cell $cell -net [$input getName] -location [list [um $x] [um $y]] \
+        -buffer_name ${clock}_delay -net_name ${clock}_delay
+      puts [format "tree: %s %.3f ns early of %s, one buffer of %.3f ns put in" $clock [expr { -$gap }] $reference $step]
+      return [list $input]
+    }
+    return {}
+  }
+}

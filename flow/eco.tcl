@@ -1,0 +1,156 @@
+# ECO on the routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source [file join [file dirname [info script]] domains.tcl]
+source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+file delete -force $drc_report
+
+proc figures {} {
+  return [dict create \
+    setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
+    balance [expr { [tree::mean_latency cfg_clk] - [tree::mean_latency eq_clk] }] \
+    tns [expr { [sta::total_negative_slack_cmd max] * 1e9 }] \
+    slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+}
+
+proc report_figures { label values } {
+  puts [format "eco: %-8s setup %.3f ns (TNS %.3f ns), hold %.3f ns, limits broken: %d slew, %d capacitance, %d fanout, cfg_clk %+.3f ns of eq_clk" \
+    $label [dict get $values setup] [dict get $values tns] [dict get $values hold] \
+    [dict get $values slew] [dict get $values capacitance] [dict get $values fanout] [dict get $values balance]]
+}
+
+proc clean { values } {
+  return [expr { [dict get $values setup] >= 0 && [dict get $values hold] >= 0
+    && [dict get $values slew] + [dict get $values capacitance] + [dict get $values fanout] == 0
+    && abs([dict get $values balance]) <= $::env(ECO_CLOCK_BALANCE) }]
+}
+
+# Each cell's master, place and domain, to tell which ones a round changed
+proc snapshot {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [$inst getLocation] x y
+    dict set state [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getGroup]]
+  }
+  return $state
+}
+
+set fillers_removed 0
+for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
+  read_corner_parasitics $spef
+  set before [figures]
+  report_figures "round $round" $before
+  if { [clean $before] } {
+    break
+  }
+
+  # Take the fillers out, so that new cells find room
+  if { !$fillers_removed } {
+    remove_fillers
+    set fillers_removed 1
+  }
+
+  set state [snapshot]
+  global_route -start_incremental
+  set rewired [tree::rebalance cfg_clk eq_clk sg13g2_buf_4]
+  if { [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0 } {
+    repair_design_helper
+  }
+  if { [dict get $before setup] < 0 } {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  }
+  if { [dict get $before hold] < 0 } {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
+  domains::assign_added_cells
+  domains::connect_supplies
+
+  # Legalize with the cells that the round left alone locked, so that only
+  # new, resized and regrouped cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $state $name] || [$inst getPlacementStatus] ne "PLACED" } {
+      continue
+    }
+    lassign [dict get $state $name] master x y group
+    if { $master eq [[$inst getMaster] getName] && $group eq [$inst getGroup] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Route again every net of a cell that is new, resized or moved
+  set touched [dict create]
+  foreach net $rewired {
+    dict set touched [$net getName] $net
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    if { [dict exists $state $name] && [dict get $state $name] eq [list [[$inst getMaster] getName] $x $y [$inst getGroup]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set rerouted 0
+  dict for { name net } $touched {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "eco: round $round touched [dict size $touched] nets, [expr { [llength [$block getInsts]] - [dict size $state] }] cells added"
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+  if { [repair_antennas] } {
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+  domains::assign_added_cells
+  domains::connect_supplies
+}
+
+# The route must end clean
+set markers 0
+if { [file exists $drc_report] } {
+  set file [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+}
+puts "eco: $markers routing violations left"
+if { $markers > 0 } {
+  utl::error FLW 974 "The ECO's routing ends with $markers violations, see $drc_report."
+}
+
+# Fill the gaps again and join every cell to its domain's supply
+if { $fillers_removed } {
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+}
+domains::connect_supplies
+check_antennas
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
+read_corner_parasitics $spef
+report_figures "final" [figures]

@@ -1,0 +1,257 @@
+# Power domain check of the final layout
+
+set misses 0
+set shown [dict create]
+proc miss { rule message } {
+  global misses shown
+  incr misses
+  dict incr shown $rule
+  if { [dict get $shown $rule] <= 10 } {
+    puts "MISS: $message"
+  }
+}
+
+# Read the layout and the cells' functions; a file that cannot be read is a miss
+if { [catch {
+  foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+  }
+  foreach lib $::env(CHECK_LIBS) {
+    read_liberty $lib
+  }
+  read_def $::env(CHECK_DEF)
+} message] } {
+  puts "MISS: cannot read the layout: $message"
+  exit 1
+}
+
+if { [catch {
+  set block [ord::get_db_block]
+  if { $block eq "NULL" } {
+    error "the layout holds no design"
+  }
+  puts "check: [$block getName], [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
+
+  set supplies [dict create]
+  foreach name {VDD VDD_EQ VSS} {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      error "there is no supply net $name"
+    }
+    dict set supplies $name $net
+  }
+  set boxes {}
+  foreach name {aon_strip aon_block} {
+    set region [$block findRegion $name]
+    if { $region eq "NULL" || [llength [$region getBoundaries]] == 0 } {
+      error "the always-on region has no part $name"
+    }
+    lappend boxes {*}[$region getBoundaries]
+  }
+
+  # A cell's domain is the region that it lies in
+  proc domain { inst } {
+    set box [$inst getBBox]
+    foreach part $::boxes {
+      if { [$box xMin] >= [$part xMin] && [$box xMax] <= [$part xMax]
+           && [$box yMin] >= [$part yMin] && [$box yMax] <= [$part yMax] } {
+        return VDD
+      }
+    }
+    return VDD_EQ
+  }
+
+  # Cell functions by master, from the Liberty
+  set kinds [dict create]
+  proc kind { inst } {
+    global kinds
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $kinds $master] } {
+      set cell [get_lib_cells -quiet */$master]
+      if { [llength $cell] == 0 } {
+        set value none
+      } elseif { [get_property [lindex $cell 0] is_buffer] || [get_property [lindex $cell 0] is_inverter] } {
+        set value buffer
+      } else {
+        set value logic
+      }
+      dict set kinds $master $value
+    }
+    return [dict get $kinds $master]
+  }
+  set clocks [dict create]
+  proc is_clock_pin { iterm } {
+    global clocks
+    set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    if { ![dict exists $clocks $key] } {
+      set pin [get_lib_pins -quiet */$key]
+      dict set clocks $key [expr { [llength $pin] > 0 && [get_property [lindex $pin 0] is_clock] }]
+    }
+    return [dict get $clocks $key]
+  }
+  proc input_of { inst } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        return $iterm
+      }
+    }
+    error "[$inst getName] has no input"
+  }
+  proc is_clamp_input { iterm } {
+    set inst [$iterm getInst]
+    return [expr { [string match u_aon/u_clamp_* [$inst getName]]
+      && [[$inst getMaster] getName] eq "sg13g2_and2_1" && [[$iterm getMTerm] getName] eq "A" }]
+  }
+
+  set domain_of [dict create]
+  foreach inst [$block getInsts] {
+    dict set domain_of $inst [domain $inst]
+  }
+
+  # Every cell on the supply of its region, macros on VDD_EQ
+  set start $misses
+  set count [dict create VDD 0 VDD_EQ 0]
+  foreach inst [$block getInsts] {
+    set want [dict get $domain_of $inst]
+    if { [[$inst getMaster] isBlock] && $want ne "VDD_EQ" } {
+      miss supply "macro [$inst getName] lies in the always-on region"
+    }
+    set powered 0
+    foreach iterm [$inst getITerms] {
+      switch [[$iterm getMTerm] getSigType] {
+        POWER   { set net $want }
+        GROUND  { set net VSS }
+        default { continue }
+      }
+      set powered 1
+      if { [$iterm getNet] eq "NULL" } {
+        miss supply "[$inst getName]/[[$iterm getMTerm] getName] is not connected, not on $net"
+      } elseif { [[$iterm getNet] getName] ne $net } {
+        miss supply "[$inst getName]/[[$iterm getMTerm] getName] is on [[$iterm getNet] getName], not on $net of its region"
+      }
+    }
+    if { !$powered } {
+      miss supply "[$inst getName] ([[$inst getMaster] getName]) has no supply pin"
+    }
+    dict incr count $want
+  }
+  set supply_misses [expr { $misses - $start }]
+  puts "check: [dict get $count VDD] cells in the always-on region, [dict get $count VDD_EQ] in the switched domain, $supply_misses on another supply"
+
+  # Every net that leaves the switched domain ends at clamp data inputs
+  set start $misses
+  set leaving 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [dict get $domain_of [$driver getInst]] ne "VDD_EQ" } {
+      continue
+    }
+    set crosses 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || [dict get $domain_of [$iterm getInst]] ne "VDD" } {
+        continue
+      }
+      set crosses 1
+      if { ![is_clamp_input $iterm] } {
+        miss crossing "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is always-on but [$net getName] comes from [[$driver getInst] getName] in the switched domain"
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "OUTPUT" } {
+        miss crossing "output [$bterm getName] is driven by [[$driver getInst] getName] in the switched domain"
+      }
+    }
+    incr leaving $crosses
+  }
+  puts "check: $leaving nets leave the switched domain, [expr { $misses - $start }] not through a clamp"
+
+  # Every buffer in front of a clamp in the switched domain
+  set start $misses
+  set clamps 0
+  foreach inst [$block getInsts] {
+    set data [$inst findITerm A]
+    if { $data eq "NULL" || ![is_clamp_input $data] } {
+      continue
+    }
+    incr clamps
+    if { [dict get $domain_of $inst] ne "VDD" } {
+      miss clamp "clamp [$inst getName] lies outside the always-on region"
+    }
+    set net [$data getNet]
+    for { set depth 0 } { $net ne "NULL" && $depth < 64 } { incr depth } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        break
+      }
+      set source [$driver getInst]
+      if { [kind $source] ne "buffer" } {
+        break
+      }
+      if { [dict get $domain_of $source] ne "VDD_EQ" } {
+        miss clamp "[$source getName] in front of clamp [$inst getName] is always-on"
+      }
+      set net [[input_of $source] getNet]
+    }
+  }
+  if { $clamps == 0 } {
+    miss clamp "the layout holds no clamp"
+  }
+  puts "check: $clamps clamps, [expr { $misses - $start }] with an always-on buffer in front"
+
+  # Every clock buffer in the domain of the registers, macros and clock
+  # gates that it drives
+  set start $misses
+  set sinks 0
+  set buffer_domains [dict create]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![is_clock_pin $iterm] } {
+        continue
+      }
+      incr sinks
+      set want [dict get $domain_of $inst]
+      set net [$iterm getNet]
+      for { set depth 0 } { $depth < 64 } { incr depth } {
+        set driver [$net getFirstOutput]
+        if { $driver eq "NULL" || [kind [$driver getInst]] ne "buffer" } {
+          break
+        }
+        set source [$driver getInst]
+        dict set buffer_domains $source $want [$inst getName]
+        set net [[input_of $source] getNet]
+        if { $net eq "NULL" } {
+          break
+        }
+      }
+    }
+  }
+  set clock_buffers [dict size $buffer_domains]
+  dict for { source wanted } $buffer_domains {
+    dict for { want sink } $wanted {
+      if { [dict get $domain_of $source] ne $want } {
+        miss clock "clock buffer [$source getName] ([dict get $domain_of $source]) drives $sink on $want"
+      }
+    }
+  }
+  if { $sinks == 0 } {
+    miss clock "the layout holds no register clock pin"
+  }
+  puts "check: $clock_buffers clock buffers over $sinks clock pins, [expr { $misses - $start }] outside the domain of their registers"
+} message] } {
+  miss stop "the check stopped: $message"
+}
+
+dict for { rule count } $shown {
+  if { $count > 10 } {
+    puts "      [expr { $count - 10 }] more of the kind $rule"
+  }
+}
+if { $misses > 0 } {
+  puts "check: $misses misses"
+  exit 1
+}
+puts "check: every cell on its domain's supply, every crossing through a clamp"
+exit 0
