@@ -1,0 +1,63 @@
+#!/bin/bash
+# Continuous integration checks
+
+set -u
+cd "$(dirname "$0")/.."
+
+JOBS=${CI_JOBS:-8}
+OUT=build/ci
+mkdir -p "$OUT"
+passed=0
+failed=0
+failures=""
+
+# Run one step, log it, and count it
+step() {
+  local name=$1
+  shift
+  local log="$OUT/$name.log"
+  local begin=$SECONDS
+  echo "ci: $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name: pass ($((SECONDS - begin)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name: FAIL ($((SECONDS - begin)) s), last lines of $log:"
+    tail -25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# A sign-off run passes on PASS, OPEN (misses all listed) or PARTIAL
+signoff_step() {
+  local log=$1
+  shift
+  signoff run signoff/bing_olivine.toml -j "$JOBS" "$@" | tee "$log.verdict"
+  local status=${PIPESTATUS[0]}
+  grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "$log.verdict" || return 1
+  return "$status"
+}
+
+# Lock, design and testbench, with mutants and coverage
+step lock_design_bench signoff_step "$OUT/function" \
+  --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+
+# Layout through global and detailed placement
+step place make place THREADS="$JOBS"
+
+# Floorplan and scan targets of the placed design, and the check failing a bad case
+step layout_check make check
+step layout_check_fails make check-fails
+
+# The placed netlist equal to the RTL, and a changed netlist found different
+step equivalence make equiv NETLIST=build/bing_olivine/placed.def
+step equivalence_fails make equiv-bad NETLIST=build/bing_olivine/placed.def
+
+# Constraints of every mode on the placed layout
+step early signoff_step "$OUT/early" \
+  --early build/bing_olivine/placed.def --out build/signoff/ci-early
+
+echo "ci: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
