@@ -211,6 +211,10 @@ $(REPORTS)/6_domains.rpt: $(RESULTS)/6_final.def scripts/check_domains.tcl
 	  grep -v '^\[' $(LOGS)/6_domains.log; exit $$status
 	@grep -v '^\[' $(LOGS)/6_domains.log > $@
 
+# The same check on the placed layout, for CI: supplies and clamps
+check-domains-placed: $(HANDOFF)/placed.def
+	CHECK_DEF=$< $(CHECK_DOMAINS)
+
 # The domain check must fail on a layout that crosses a domain unclamped
 check-domains-fails:
 	@if CHECK_DEF=tests/cases/unclamped_crossing.def $(CHECK_DOMAINS); then \
@@ -248,7 +252,7 @@ include tests/gates/gates.mk
 LAYOUT_PICTURE = runs/layout.png
 
 layout-picture: $(RESULTS)/6_final.def flow/picture.tcl
-	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT_PICTURE) PICTURE_WIDTH=800 \
+	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT_PICTURE) PICTURE_WIDTH=800 PICTURE_WIRES=1 \
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1
 
 # The checks of every landing

@@ -4,7 +4,9 @@ Integration notes
 Bing-Olivine is delivered as a hard block, ``bing_olivine``, with two supply
 domains. This page tells you how to place it in the chip and how to connect
 its supplies, clocks, resets and test ports. The views named below are built
-by ``make handoff`` into build/handoff/.
+into build/bing_olivine/. ``make handoff`` builds the GDS, DEF, netlist and
+SDC today; the LEF, the Liberty views and the SPEF are not yet written by
+the flow.
 
 Views
 -----

@@ -50,6 +50,10 @@ step place make place THREADS="$JOBS"
 step layout_check make check
 step layout_check_fails make check-fails
 
+# Every cell on its domain's supply and every crossing through a clamp
+step domain_check make check-domains-placed
+step domain_check_fails make check-domains-fails
+
 # The placed netlist equal to the RTL, and a changed netlist found different
 step equivalence make equiv NETLIST=build/bing_olivine/placed.def
 step equivalence_fails make equiv-bad NETLIST=build/bing_olivine/placed.def

@@ -1,0 +1,68 @@
+Runs
+====
+
+One row per run that reached a stage. Figures are at the slow corner unless
+the column says otherwise. Each run that decided something has its own
+record in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - first placement (first_placement.rst)
+     - 9711f3c
+     - placement
+     - -2.682
+     - -512.1
+     - not timed
+     - 1
+     - not routed
+     - 53,761
+     - 2,156,671
+   * - RTL trial 13 (rtl_timing.rst)
+     - ceaa4e7
+     - placement
+     - -0.021
+     - -0.021
+     - not timed
+     - not routed
+     - not routed
+     - 56,870
+     - 2,230,117
+   * - flow placement (rtl_timing.rst)
+     - 827f2a6
+     - placement
+     - -0.119
+     - -0.205
+     - not timed
+     - 0
+     - not routed
+     - 56,870
+     - 2,230,117
+   * - routed run 15 (routed.rst)
+     - 827f2a6
+     - GDS
+     - +0.415
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 70,606 placed
+     - 2,483,622
+
+Cells are those of synthesis, or the placed cells without fill where the
+column says so; area is synthesis area, or placed area without fill, macros
+included (1,347,733 um2).
+
+The whole sign-off run 3 (signoff_run3.rst) read the layout of routed run 15
+after the final stage renamed the port nets (commit 827f2a6 with the renaming
+of flow/final.tcl).
