@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(THREADS) \
   OPENROAD_EXE=$(OPENROAD_EXE) SDC_FILE=$(SDC)
 
-.PHONY: all synth floorplan place cts route eco finish gds handoff picture check check-fails \
+.PHONY: all synth floorplan place cts route eco finish gds handoff views picture check check-fails \
   clock-report check-domains check-domains-fails clean FORCE
 
 all: place picture check
@@ -54,6 +54,7 @@ STAMP_droute    = flow/domains.tcl flow/hooks/post_detail_route.tcl
 STAMP_fill      = flow/domains.tcl flow/hooks/post_fillcell.tcl
 STAMP_eco       = flow/domains.tcl flow/clock.tcl flow/parasitics.tcl flow/eco.tcl
 STAMP_final     = flow/domains.tcl flow/parasitics.tcl flow/final.tcl
+STAMP_views     = flow/views.tcl
 
 $(STAMPS)/%.md5: FORCE
 	@mkdir -p $(STAMPS)
@@ -164,8 +165,14 @@ $(RESULTS)/6_final.gds: $(STAMPS)/6_final.md5
 	$(ORFS) do-gds > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
 
 # Final views for sign-off and chip integration
-handoff: $(foreach view,synth.v final.def final.gds final.v final.sdc,$(HANDOFF)/$(view)) \
+VIEW_CORNERS := slow typ fast
+VIEWS := final.def final.gds final.v final.sdc bing_olivine.lef bing_olivine.pins \
+  $(foreach corner,$(VIEW_CORNERS),bing_olivine_$(corner).lib bing_olivine_$(corner).spef)
+
+handoff: $(HANDOFF)/synth.v $(foreach view,$(VIEWS),$(HANDOFF)/$(view)) \
   $(REPORTS)/6_clock_slow.rpt $(REPORTS)/6_clock_fast.rpt $(REPORTS)/6_domains.rpt
+
+views: $(foreach view,$(VIEWS),$(HANDOFF)/$(view))
 
 $(HANDOFF)/final.def: $(RESULTS)/6_final.def
 	@mkdir -p $(HANDOFF)
@@ -178,6 +185,34 @@ $(HANDOFF)/final.gds: $(RESULTS)/6_final.gds
 $(HANDOFF)/final.v $(HANDOFF)/final.sdc: $(HANDOFF)/final.%: $(STAMPS)/6_final.md5
 	@mkdir -p $(HANDOFF)
 	cp $(RESULTS)/6_final.$* $@
+
+# Timing models of the func mode, one corner a session, from the final SDC
+# without its driving cells, which the next level gives; the slow session
+# also writes the abstract and the pin order. The nominal extraction serves
+# the typical corner.
+LIB_FILES_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+SPEF_slow = 6_final_slow.spef
+SPEF_typ  = 6_final.spef
+SPEF_fast = 6_final_fast.spef
+
+$(RESULTS)/6_views.sdc: $(STAMPS)/6_final.md5
+	grep -v 'set_driving_cell' $(RESULTS)/6_final.sdc > $@
+
+$(RESULTS)/bing_olivine_%.lib: $(RESULTS)/6_views.sdc $(STAMPS)/views.md5
+	$(ORFS) CORNERS=$* TYP_LIB_FILES="$(LIB_FILES_typ)" VIEW_SPEF=$(SPEF_$*) \
+	  run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$* > /dev/null 2>&1 \
+	  || (tail -20 $(LOGS)/7_views_$*.log; exit 1)
+	@grep '^views:' $(LOGS)/7_views_$*.log
+
+$(RESULTS)/bing_olivine.lef $(RESULTS)/bing_olivine.pins: $(RESULTS)/bing_olivine_slow.lib ;
+
+$(HANDOFF)/bing_olivine%: $(RESULTS)/bing_olivine%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/bing_olivine_%.spef: $(STAMPS)/6_final.md5
+	@mkdir -p $(HANDOFF)
+	cp $(RESULTS)/$(SPEF_$*) $@
 
 # Latency and skew of both trees, with the macros against their lanes: at
 # the slow corner after the tree, at both corners on the final layout

@@ -3,10 +3,8 @@ Integration notes
 
 Bing-Olivine is delivered as a hard block, ``bing_olivine``, with two supply
 domains. This page tells you how to place it in the chip and how to connect
-its supplies, clocks, resets and test ports. The views named below are built
-into build/bing_olivine/. ``make handoff`` builds the GDS, DEF, netlist and
-SDC today; the LEF, the Liberty views and the SPEF are not yet written by
-the flow.
+its supplies, clocks, resets and test ports. ``make handoff`` builds the
+views below into build/bing_olivine/.
 
 Views
 -----
@@ -16,22 +14,33 @@ Views
 
    * - View
      - Use
-   * - bing_olivine.gds
-     - layout, merged with the macros and cells
+   * - final.gds
+     - layout, merged with the SRAM and standard-cell layouts
+   * - final.def
+     - routed layout
    * - bing_olivine.lef
-     - abstract with the signal pins and the VDD, VDD_EQ and VSS pins
-   * - bing_olivine_slow.lib, bing_olivine_fast.lib, bing_olivine_typ.lib
-     - timing views, one per corner, each written in its own session
-   * - bing_olivine.v
-     - final netlist
-   * - bing_olivine_slow.spef, bing_olivine_fast.spef
-     - extracted parasitics
-   * - constraints/*.sdc
-     - the block's constraints, one file per mode
+     - abstract with the signal pins on Metal3 and Metal4 and the VDD,
+       VDD_EQ and VSS taps on TopMetal1, every routing layer obstructed
+   * - bing_olivine_slow.lib, bing_olivine_typ.lib, bing_olivine_fast.lib
+     - timing models of the func mode, one per corner, each written with
+       only its own corner loaded and without driving cells on the inputs
+   * - final.v
+     - final netlist, without filler and tap cells
+   * - bing_olivine_slow.spef, bing_olivine_typ.spef, bing_olivine_fast.spef
+     - extracted parasitics, the slow and fast corners scaled from the
+       nominal extraction by the capacitance unit
+   * - final.sdc, constraints/*.sdc
+     - the final func-mode constraints, and the block's constraints for each
+       mode
    * - upf/bing_olivine.upf
      - power intent
    * - bing_olivine.pins
-     - pin order by edge
+     - pin order by edge, with each pin's position and layer
+
+The timing models include the clock tree's insertion delay, so a clock pin
+is modelled at the block's boundary. The eqoff, bist and shift modes have no
+timing model. Time them at the chip level with the netlist, the SPEF and the
+mode's SDC.
 
 Supplies
 --------
