@@ -73,6 +73,11 @@ power manager, connect pwr_switch_en to the load switch and pwr_good back from
 it, and wait for pwr_on_ack before sending symbols. While VDD_EQ is off, every
 output of the block that comes from the switched domain is held at zero.
 
+Drive the inputs of the switched domain (adc_valid, adc_sample, pcs_tx_valid,
+pcs_tx_symbol and scan_in) low while VDD_EQ is off. Four of them
+(adc_sample[38] and scan_in[15:13]) carry antenna diodes whose p-n junction
+to VDD_EQ would conduct from a high input into the unpowered rail.
+
 Test
 ----
 
