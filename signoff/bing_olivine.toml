@@ -28,6 +28,17 @@ sdc = ["constraints/shift.sdc"]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
+# The outline, fixed at RTL freeze: 4384.8 x 1096.2 um, a 4:1 rectangle
+[[goal]]
+figure = "outline_ratio"
+value = "die_width_um / die_height_um"
+min = 3.96
+max = 4.04
+
+[[goal]]
+figure = "die_area_um2"
+max = 4806618
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
