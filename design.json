@@ -59,7 +59,7 @@
     "data": [
       "tests/cases/channel_1km.hex"
     ],
-    "seconds": 6,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=regs",

@@ -235,6 +235,10 @@ for the first post-cursor matrix (b_PAIR,SOURCE, TAP ignored) and 3 for the tail
 (w_PAIR,SOURCE[TAP], SOURCE the decision pair, TAP 2 to 17). A selection
 outside these ranges reads zero.
 
+COEF_DATA reads zero in every state of the wake sequencer but On, because
+the readback crosses from the switched domain through a clamp that opens
+only in On.
+
 Colliding requests
 ------------------
 

@@ -46,6 +46,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   bit faulty;
   int fault_seen;
   int scramble_seen;
+  int preload_seen;
 
   // port A selection by BIST_EN
   wire        a_men  = A_BIST_EN ? A_BIST_MEN  : A_MEN;
@@ -90,6 +91,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     faulty = 1'b0;
     fault_seen = 0;
     scramble_seen = 0;
+    preload_seen = 0;
     a_quiet = 1 << 20;
     b_quiet = 1 << 20;
     a_hold = 0;
@@ -115,6 +117,19 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       scramble_seen = bo_sram_fault_pkg::scramble_serial;
       for (int i = 0; i < 256; i++) memory[i] = $urandom;
     end
+    while (preload_seen < bo_sram_fault_pkg::preloads.size()) begin
+      if (path_has(bo_sram_fault_pkg::preloads[preload_seen].target))
+        memory[bo_sram_fault_pkg::preloads[preload_seen].address] = bo_sram_fault_pkg::preloads[preload_seen].data;
+      preload_seen++;
+    end
+  endfunction
+
+  // The clock must stand still while the load switch is open, because the
+  // macro and its clock buffers have no supply then.
+  function automatic void supply_check(string port);
+    if (!bo_sram_fault_pkg::supply_off) return;
+    bo_sram_fault_pkg::clocks_while_off++;
+    if (bo_sram_fault_pkg::clocks_while_off <= 4) $display("[sram] port %s clocked at %0t with the supply off in %s", port, $time, path);
   endfunction
 
   // Apply the stuck-at cell to a word of an address
@@ -174,6 +189,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     bit busy;
     bit access;
     follow_requests();
+    supply_check("A");
     busy = A_MEN || A_BIST_MEN;
     a_hold = guard_bist_en(A_BIST_EN != a_bist_last, busy, a_quiet, a_hold, "A");
     a_quiet = busy ? 0 : a_quiet + 1;
@@ -204,6 +220,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     bit busy;
     bit access;
     follow_requests();
+    supply_check("B");
     busy = B_MEN || B_BIST_MEN;
     b_hold = guard_bist_en(B_BIST_EN != b_bist_last, busy, b_quiet, b_hold, "B");
     b_quiet = busy ? 0 : b_quiet + 1;

@@ -22,6 +22,19 @@ package bo_sram_fault_pkg;
   int bist_guard = 1;
   int violations = 0;
 
+  // clock edges seen while the load switch is open
+  bit supply_off = 1'b0;
+  int clocks_while_off = 0;
+
+  // words written into the arrays at the next clock edge
+  typedef struct {
+    string       target;
+    int          address;
+    logic [31:0] data;
+  } preload_t;
+
+  preload_t preloads [$];
+
   // accesses through the BIST ports while logging is on
   typedef struct {
     int          macro_index;
@@ -53,6 +66,14 @@ package bo_sram_fault_pkg;
 
   function automatic void scramble();
     scramble_serial++;
+  endfunction
+
+  function automatic void preload(string target, int address, logic [31:0] data);
+    preload_t entry;
+    entry.target = target;
+    entry.address = address;
+    entry.data = data;
+    preloads.push_back(entry);
   endfunction
 
   function automatic int index_of(string path);

@@ -116,6 +116,7 @@ module bo_tb;
     cap_switch = pwr_switch_en;
     cap_scan = scan_out;
     bo_sram_fault_pkg::checks_on = checks_armed && pwr_on_ack;
+    bo_sram_fault_pkg::supply_off = checks_armed && !pwr_switch_en;
   end
 
   bit trace = 1'b0;
@@ -459,7 +460,8 @@ module bo_tb;
   int       double_percent = 0;
   bit       adc_fixed_on = 1'b0;
   int       adc_fixed [PAIRS];
-  int       tx_fixed = -1;
+  int       tx_fixed [PAIRS] = '{-1, -1, -1, -1};
+  bit       tx_binary = 1'b0;
   longint   next_adc = 0;
   longint   next_tx = 0;
   longint   next_early = -1;
@@ -477,9 +479,12 @@ module bo_tb;
     int levels [PAIRS];
     int adc [PAIRS];
     int lead;
+    int shared;
+    shared = tx_binary ? (stimulus.range(0, 1) ? 15 : 0) : 0;
     for (int r = 0; r < PAIRS; r++) begin
       int code;
-      code = (tx_fixed >= 0) ? tx_fixed : stimulus.range(0, 15);
+      if (tx_binary) code = shared;
+      else code = (tx_fixed[r] >= 0) ? tx_fixed[r] : stimulus.range(0, 15);
       next_codes[4*r +: 4] = code[3:0];
       levels[r] = 2 * code - 15;
       case (source_phase)
@@ -1289,6 +1294,12 @@ module bo_tb;
       wait_symbols(4);
     end
 
+    note("coefficient readback after the resets");
+    check_coef(selection(1, FILTER_FFE, 0, 0));
+    check_coef(selection(2, FILTER_CANC, 1, 6));
+    check_coef(selection(3, FILTER_DFE1, 0, 0));
+    check_coef(selection(0, FILTER_TAIL, 3, 9));
+
     note("eq_rst_n alone with random lengths and AXI traffic during it");
     for (int i = 0; i < 6; i++) begin
       wait_cycles(stimulus.range(0, 63));
@@ -1498,12 +1509,12 @@ module bo_tb;
 
   // Drive the FFE coefficients and the outputs into saturation
   task automatic test_saturate();
-    watchdog_cycles = 100000;
+    watchdog_cycles = 260000;
     power_up();
     note("canceller set near one level with a constant transmit code");
     adc_fixed_on = 1'b1;
     adc_fixed = '{0, 0, 0, 0};
-    tx_fixed = 15;
+    tx_fixed = '{15, 15, 15, 15};
     axi_write(ADDR_CTRL, 32'h22);
     axi_write(ADDR_STEP, 32'h060);
     source_start(2);
@@ -1530,10 +1541,164 @@ module bo_tb;
       fail("outputs not at their limits");
     adc_fixed = '{-2048, 2047, -2048, 2047};
     wait_symbols(12);
+    saturate_lanes();
+    saturate_post_cursor(2, 3, 0, 1);
+    saturate_post_cursor(0, 1, 2, 3);
     source_stop();
     drain();
     adc_fixed_on = 1'b0;
-    tx_fixed = -1;
+    tx_fixed = '{-1, -1, -1, -1};
+    tx_binary = 1'b0;
+  endtask
+
+  // Write the model's canceller and tail coefficients into the macros:
+  // canceller tap k = 4i + m of stream t at address 8t + i of C(r, m / 2),
+  // tail tap k = 2 + 2i + m of pair p at address 8p + i of D(r), lane m odd
+  // in the upper half-word. The datapath must be idle, because the words
+  // land at the next clock edge.
+  task automatic macros_from_model();
+    for (int r = 0; r < PAIRS; r++)
+      for (int address = 0; address < 32; address++) begin
+        int source;
+        int i;
+        source = address / 8;
+        i = address % 8;
+        for (int h = 0; h < 2; h++)
+          bo_sram_fault_pkg::preload($sformatf("u_ram_c%0d%0d", r, h), address,
+                                     {16'(model.c[r][source][4 * i + 2 * h + 1]), 16'(model.c[r][source][4 * i + 2 * h])});
+        bo_sram_fault_pkg::preload($sformatf("u_ram_d%0d", r), address,
+                                   {16'(model.w[r][source][3 + 2 * i]), 16'(model.w[r][source][2 + 2 * i])});
+      end
+    wait_cycles(4);
+  endtask
+
+  function automatic void clear_macro_coefficients();
+    for (int r = 0; r < PAIRS; r++)
+      for (int p = 0; p < PAIRS; p++) begin
+        for (int k = 0; k < CANC_TAPS; k++) model.c[r][p][k] = 0;
+        for (int k = 0; k <= TAIL_LAST; k++) model.w[r][p][k] = 0;
+      end
+  endfunction
+
+  function automatic int limit(int direction);
+    return (direction > 0) ? 32767 : -32768;
+  endfunction
+
+  typedef struct {
+    int pair;
+    int filter;
+    int source;
+    int tap;
+    int value;
+  } loaded_t;
+
+  // The saturated FFE holds pairs 0 and 1 far below their two-level target
+  // and pairs 2 and 3 far above it, so every update of a pair moves the same
+  // way. Taps loaded at the limit in that direction must stay clamped there.
+  // Each canceller lane gets a tap on stream 0 (level +1) and one on stream 1
+  // (level -1), and each DFE lane one on a decision pair below 2 (level -15)
+  // and one above (level +15), so every lane meets both limits.
+  task automatic saturate_lanes();
+    loaded_t loaded [$];
+    loaded_t item;
+    int push;
+    int wrong;
+    note("canceller and tail taps pushed against both limits");
+    adc_fixed = '{-2048, -2048, -2048, -2048};
+    tx_fixed = '{8, 7, 8, 7};
+    wait_symbols(36);
+    source_stop();
+    drain();
+
+    // load one tap per lane and level sign at its limit
+    for (int r = 0; r < PAIRS; r++) begin
+      push = (r < 2) ? 1 : -1;
+      item.pair = r;
+      item.filter = FILTER_CANC;
+      for (int m = 0; m < 4; m++)
+        for (int t = 0; t < 2; t++) begin
+          item.source = t;
+          item.tap = 4 * (2 * t + 1) + m;
+          item.value = limit((t == 0) ? push : -push);
+          loaded.push_back(item);
+        end
+      item.filter = FILTER_TAIL;
+      for (int m = 0; m < 2; m++)
+        for (int p = m; p < PAIRS; p += 2) begin
+          item.source = p;
+          item.tap = 2 + 2 * p + m;
+          item.value = limit((p < 2) ? -push : push);
+          loaded.push_back(item);
+        end
+    end
+    clear_macro_coefficients();
+    foreach (loaded[i]) begin
+      if (loaded[i].filter == FILTER_CANC) model.c[loaded[i].pair][loaded[i].source][loaded[i].tap] = loaded[i].value;
+      else model.w[loaded[i].pair][loaded[i].source][loaded[i].tap] = loaded[i].value;
+    end
+    macros_from_model();
+
+    // adapt the canceller and the DFE
+    axi_write(ADDR_CTRL, 32'h16);
+    axi_write(ADDR_STEP, 32'h000);
+    source_start(2);
+    wait_symbols(16);
+    check_coef(selection(0, FILTER_CANC, 0, 6), 1'b0);
+    check_coef(selection(1, FILTER_CANC, 1, 15), 1'b0);
+    check_coef(selection(2, FILTER_TAIL, 0, 2), 1'b0);
+    check_coef(selection(3, FILTER_TAIL, 3, 9), 1'b0);
+    wrong = 0;
+    foreach (loaded[i])
+      if (model.coef_now(selection(loaded[i].pair, loaded[i].filter, loaded[i].source, loaded[i].tap)) != loaded[i].value)
+        wrong++;
+    if (wrong > 0) fail($sformatf("%0d of %0d loaded taps left their limits in the model", wrong, loaded.size()));
+  endtask
+
+  // Drive the first post-cursor coefficients of two target pairs into both
+  // limits. The frozen canceller makes the decisions of the two tracking
+  // pairs follow the common transmit level s[n], one of them inverted, and
+  // adds +-s[n-1] to the targets at twice the reach of their first
+  // post-cursor taps. Those taps then step by 15 towards a limit in every
+  // window, while the tail taps see older, independent levels and only
+  // wander. This takes about 2,200 windows per call.
+  task automatic saturate_post_cursor(int leading, int inverted, int target_a, int target_b);
+    int tracking [2];
+    int targets [2];
+    int reached;
+    int windows;
+    note($sformatf("first post-cursor taps of pairs %0d and %0d driven to their limits", target_a, target_b));
+    source_stop();
+    drain();
+    tracking = '{leading, inverted};
+    targets = '{target_a, target_b};
+    clear_macro_coefficients();
+    for (int t = 0; t < PAIRS; t++) begin
+      model.c[leading][t][0] = limit(1);
+      model.c[inverted][t][0] = limit(-1);
+      model.c[target_a][t][1] = limit(1);
+      model.c[target_b][t][1] = limit(-1);
+    end
+    macros_from_model();
+    adc_fixed = '{0, 0, 0, 0};
+    tx_binary = 1'b1;
+    axi_write(ADDR_CTRL, 32'h14);
+    axi_write(ADDR_STEP, 32'h000);
+    source_start(2);
+    windows = 0;
+    do begin
+      wait_symbols(50);
+      windows += 50;
+      reached = 0;
+      for (int g = 0; g < 2; g++)
+        for (int q = 0; q < 2; q++)
+          if (model.b[targets[g]][tracking[q]] == limit((g == q) ? -1 : 1)) reached++;
+    end while (reached < 4 && windows < 3000);
+    wait_symbols(20);
+    note($sformatf("%0d of 4 taps at their limits after %0d windows", reached, windows));
+    if (reached < 4) fail("first post-cursor taps did not reach their limits in the model");
+    check_coef(selection(target_a, FILTER_DFE1, leading, 0), 1'b0);
+    check_coef(selection(target_b, FILTER_DFE1, leading, 0), 1'b0);
+    tx_binary = 1'b0;
   endtask
 
   // Wake sequence, power-down, supply loss and time-out
@@ -1582,6 +1747,14 @@ module bo_tb;
     power_up(0);
     count = int'((ack_rise_edge - good_rise_edge) / 2);
     if (count != 1 + 12) fail($sformatf("power-up with PWR_SETTLE 0 took %0d cfg_clk cycles after pwr_good, not 1 + 8 + 4", count));
+
+    note("readback held at zero by its clamp until On");
+
+    // shift the reads by one cfg_clk cycle the second time
+    for (int delay = 0; delay < 2; delay++) begin
+      power_down();
+      power_up_reading(delay);
+    end
 
     note("power-down and up again");
     power_down();
@@ -1723,6 +1896,53 @@ module bo_tb;
     wait_symbols(40);
     source_stop();
     drain();
+  endtask
+
+  // Power up with COEF_DATA read back to back. The datapath leaves reset in
+  // Release, where the reset selection already shows the FFE main tap
+  // (4096), but the readback clamp stays closed until On, so every read
+  // taken before pwr_on_ack must return zero.
+  task automatic power_up_reading(int delay);
+    int closed;
+    int opened;
+    int guard;
+    bit waiting;
+    bit taken_closed;
+    axi_write(ADDR_PWR_SETTLE, 32'd4);
+    repeat (delay + 1) cfg_step();
+    pwr_on_req = 1'b1;
+    s_axi_araddr = ADDR_COEF_DATA;
+    s_axi_arvalid = 1'b1;
+    closed = 0;
+    opened = 0;
+    guard = 0;
+    waiting = 1'b0;
+    taken_closed = 1'b0;
+    while (opened < 4 && guard < 400) begin
+      cfg_step();
+      guard++;
+      if (waiting && cap_rvalid) begin
+        if (taken_closed && cap_rdata !== 32'h0)
+          fail($sformatf("COEF_DATA reads %h before On, with the readback clamp closed", cap_rdata));
+        waiting = 1'b0;
+      end
+      if (s_axi_arvalid && cap_arready) begin
+        waiting = 1'b1;
+        taken_closed = !cap_ack;
+        if (taken_closed) closed++;
+        else opened++;
+      end
+    end
+    s_axi_arvalid = 1'b0;
+    while (waiting && guard < 420) begin
+      cfg_step();
+      guard++;
+      if (cap_rvalid) waiting = 1'b0;
+    end
+    if (cap_ack !== 1'b1) fail("pwr_on_ack did not rise during the reads");
+    note($sformatf("%0d reads before On, %0d after", closed, opened));
+    if (closed < 8) fail($sformatf("only %0d reads before On", closed));
+    wait_cycles(4);
   endtask
 
   // Start a power-up and withdraw pwr_on_req, or lose pwr_good, in Settle
@@ -1956,6 +2176,8 @@ module bo_tb;
     endcase
     if (bo_sram_fault_pkg::violations > 0)
       fail($sformatf("macro access rules broken %0d times", bo_sram_fault_pkg::violations));
+    if (bo_sram_fault_pkg::clocks_while_off > 0)
+      fail($sformatf("macro clocks ran %0d times with the load switch open", bo_sram_fault_pkg::clocks_while_off));
     note($sformatf("%0d symbols accepted, %0d outputs checked, %0d cycles", accepted, outputs_checked, cycle));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
