@@ -48,10 +48,23 @@ Lines of the report, as printed:
 structure failed on four constant outputs (s_axi_bresp, s_axi_rresp, always
 OKAY) and 24 unread inputs (the two low address bits, WSTRB and write data
 above bit 15), which the interface leaves unused. They are now listed with
-that reason, and `--only structure` then passed 7 of 7 items. DRC, which
-runs the kit's main and extra rules on the 4.8 mm2 die, had not finished
-when these figures were written; its result, and the goals, faults and
-record checks that follow it, are not known.
+that reason, and `--only structure` then passed 7 of 7 items.
+
+DRC runs the kit's main and extra rules on the 4.8 mm2 die and had not
+finished when the first version of this record was written. The run went on
+and ended as follows:
+
+::
+
+    PASS  drc          3 of 3 items passed, 6112 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for bing_olivine: run once with --record, and commit it
+    SIGNOFF FAIL bing_olivine (not signed off): 28 passed; failed: structure, record; not applicable: frozen, rebuilt, levels, faults
+
+The record check failed only because no run had yet recorded its figures.
 
 Power at the workload was 216 mW, above the plan's 145 to 160 mW, and the
 static drop at that power was 0.68% on VDD_EQ, 0.61% on VDD and 0.70% on VSS
