@@ -1,6 +1,18 @@
 Runs
 ====
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ceaa4e7. It synthesizes to 56,870 cells by the synthesis report (53,802
+without buffers; 56,856 by the sign-off's count) with 8,960 registers, on a die of 4384.8 x 1096.2 um
+(4.81 mm2) at 52.2% utilization at the floorplan and 53.0% routed, macros
+included. Whole sign-off run 4 found nothing in it to change. A later RTL
+change needs a reason from a report, a review or a failing test.
+
+Run table
+---------
+
 One row per run that reached a stage. Figures are at the slow corner unless
 the column says otherwise. Each run that decided something has its own
 record in this folder.
@@ -58,6 +70,16 @@ record in this folder.
      - 0
      - 70,606 placed
      - 2,483,622
+   * - whole sign-off run 4 (signoff_run4.rst)
+     - 2e10add
+     - SIGNOFF PASS
+     - +0.552
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 70,606 placed
+     - 2,483,622
 
 Cells are those of synthesis, or the placed cells without fill where the
 column says so; area is synthesis area, or placed area without fill, macros
@@ -66,3 +88,6 @@ included (1,347,733 um2).
 The whole sign-off run 3 (signoff_run3.rst) read the layout of routed run 15
 after the final stage renamed the port nets (commit 827f2a6 with the renaming
 of flow/final.tcl).
+
+runs/signoff.csv is generated: the sign-off command writes it when a run is
+given --record, and later runs compare their main figures with it.
