@@ -9,6 +9,7 @@ bing_olivine,excepted_endpoints,17956
 bing_olivine,exceptions,8
 bing_olivine,hold_slack_ns,0.056294
 bing_olivine,max_delays_ns,7.352
+bing_olivine,outline_ratio,4
 bing_olivine,period_ns,7.352
 bing_olivine,power_mw,216.44
 bing_olivine,setup_slack_ns,0.551681
