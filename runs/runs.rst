@@ -80,6 +80,26 @@ record in this folder.
      - 0
      - 70,606 placed
      - 2,483,622
+   * - whole sign-off run 5 (signoff_run5.rst)
+     - 620bc5f
+     - every check but record
+     - +0.552
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 70,606 placed
+     - 2,483,622
+   * - whole sign-off run 6 (signoff_run5.rst)
+     - 63df465
+     - not finished
+     - +0.552
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 70,606 placed
+     - 2,483,622
 
 Cells are those of synthesis, or the placed cells without fill where the
 column says so; area is synthesis area, or placed area without fill, macros

@@ -9,60 +9,77 @@ SRAMs and the datapath on the switched supply VDD_EQ.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The figures below come from commit 827f2a6 (RTL frozen at ceaa4e7)
-and the runs named in each row. The design is laid out to GDS. The
-whole sign-off run on that layout (run 3 in runs/runs.rst) passed every check
-that finished, except structure, which failed on AXI ports that the interface
-leaves unused and passed once they were listed with their reasons; its DRC
-had not finished when these figures were written, so the design is not
-signed off.
+**Status: signed off.** Whole sign-off run 4 gave SIGNOFF PASS on commit
+2e10add, with the RTL frozen at ceaa4e7 and the layout of routed run 15
+(runs/signoff_run4.rst). Whole run 5, on commit 620bc5f with the new bench
+steps and the outline goals, passed every check but record, which failed on
+the newly added outline figure that no run had recorded yet
+(runs/signoff_run5.rst). The figures below come from run 4 unless the row
+names another run; run 5 repeated them on the same layout.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| eq_clk 136 MHz, slow corner, OCV, all four modes | setup and hold met in every mode and corner: slack 81 of 81 items; worst setup +0.576 ns, worst hold +0.036 ns (fast) | whole sign-off run 3; figures from the sign-off subset of routed run 15 |
-| cfg_clk 68 MHz synchronous, scan shift 25 MHz | met (same items); shift-mode reset recovery +0.552 ns | routed run 15 |
-| Port budgets, clock and port skew | clocks 32 of 32, sdc 43 of 43, constrained 33 of 33 | whole sign-off run 3 |
-| Throughput, one symbol per 32 cycles | 32 cycles per symbol (workload run) | whole sign-off run 3 |
-| Bit-exact against the reference model | 12 of 12 bench runs pass; coverage and mutants pass | whole sign-off run 3 |
+| eq_clk 136 MHz, slow corner, OCV, all four modes | setup and hold met in every mode and corner: slack 81 of 81 items; worst setup +0.552 ns (shift), +0.576 ns (func), worst hold +0.056 ns (fast) | whole sign-off run 4 |
+| cfg_clk 68 MHz synchronous, scan shift 25 MHz | met (same items) | whole sign-off run 4 |
+| Port budgets, clock and port skew | clocks 32 of 32, sdc 43 of 43, constrained 33 of 33; port skew 0.142 ns | whole sign-off run 4 |
+| Throughput, one symbol per 32 cycles | 32 cycles per symbol (workload run) | whole sign-off run 4 |
+| Bit-exact against the reference model | 12 of 12 bench runs pass on RTL and on both netlists (gatesim 24 of 24); coverage and mutants pass | whole sign-off run 4 |
 | Power-cycle simulation of the final netlist, first 1,000 symbols bit-exact | PASS, no always-on register or output unknown | make gates on the final netlist |
 | Scan: 18 chains, none crossing a domain | PASS: 16 chains on eq_clk, 2 on cfg_clk, every flop on a chain | make gates on the final netlist |
-| Static IR at most 1.6% at the workload's power | VDD_EQ 0.68%, VDD 0.61%, VSS 0.70% at 216 mW | whole sign-off run 3 |
-| 4:1 outline, 52% utilization | 4384.8 x 1096.2 um; 52.2% at floorplan, 53.0% routed | routed run 15 |
-| Signals on Metal1 to Metal5, grids on Metal5 and TopMetal1 | routing 6 of 6 items, 0 router violations | whole sign-off run 3 |
-| Equivalence, RTL check, crossings, gate simulation | equiv 6 of 6, rtl 7 of 7, crossings 8 of 8, gatesim 24 of 24 | whole sign-off run 3 |
-| LVS | 10 of 10 items | whole sign-off run 3 |
-| DRC | not finished: the deck was still running when this commit landed | whole sign-off run 3 |
-| Planned size, 32,000 cells | 56,870 cells synthesized; 49,000 now planned (runs/first_synthesis.rst) | first synthesis |
+| Static IR at most 2% at 1.25 times the workload's power (1.6% at the workload's power) | VDD_EQ 0.68%, VDD 0.61%, VSS 0.70% at 216 mW | whole sign-off run 4 |
+| 4:1 outline, 52% utilization | 4384.8 x 1096.2 um; 52.2% at floorplan, 53.0% routed | routed run 15; outline goals pass in whole sign-off run 5 |
+| Signals on Metal1 to Metal5, grids on Metal5 and TopMetal1 | routing 6 of 6 items, 0 router violations | whole sign-off run 4 |
+| Equivalence, RTL check, crossings | equiv 6 of 6, rtl 7 of 7, crossings 8 of 8 | whole sign-off run 4 |
+| DRC (no waiver) and LVS | DRC 3 of 3 items, 0 violations; LVS 10 of 10 items | whole sign-off run 4 |
+| Hand-off views: GDS, LEF with both supplies, Liberty, netlist, SPEF, SDC, UPF, pin order | built by `make handoff`; a clean checkout rebuilds them byte for byte (GDS equal in content) | commit 5e1bc58 |
+| Planned size, 32,000 cells | 56,870 cells synthesized; 49,000 now planned (runs/first_synthesis.rst) | first synthesis, RTL freeze |
+
+RTL freeze: commit ceaa4e7, 56,870 cells (56,856 by the sign-off's count),
+8,960 registers, die 4384.8 x 1096.2 um, 52.2% utilization at the floorplan
+and 53.0% routed.
 
 ## Closed and open
 
 Closed:
 
 - RTL of the full design at 16 lanes, frozen at commit ceaa4e7, with the
-  reference model and the self-checking testbench; coverage and mutants pass.
-- Layout to a routed, filled and merged GDS on the designed floorplan, with
-  timing met in every mode at both corners, clock trees per domain, static
-  IR within the limit on all three supplies, LVS clean, and the project's own
-  domain, scan, power-cycle and reset checks passing on the final layout.
+  reference model and the self-checking testbench.
+- Layout to a routed, filled and merged GDS on the designed floorplan, and a
+  whole sign-off run with SIGNOFF PASS: timing in every mode at both corners,
+  DRC and LVS clean, static IR within the limit on all three supplies. The
+  project's own domain, scan, power-cycle and reset checks pass on the final
+  layout.
+- The hand-off views, each timing model written with only its own corner
+  loaded.
 
 Open:
 
-- DRC of the whole run has not finished, and no whole run has yet given
-  SIGNOFF PASS.
-- The planned size: the locked limits give `cells = 64000`, the plan of
-  record about 32,000, and the design has 56,870 cells, so the specification
-  now plans 49,000 (signoff/pending, planned_cells).
-- Mutant survivors that no test reaches yet: the clamp enable stuck open
-  (the RTL bench cannot see a clamp while the datapath is in reset), the
-  clock enable of the wake sequencer in the Down state, and four registers
-  that reset alone never changes (bus_active, data_active, post_busy,
-  select_last). They need better tests.
-- Only the FFE coefficients are driven into saturation by the bench; the
-  canceller, first post-cursor and tail limits are not reached.
-- Four antenna diodes sit in the switched domain on nets driven from ports,
-  which the domain check does not look at.
-- The hand-off views (LEF, Liberty per corner, SPEF) are not yet written by
-  `make handoff`, which builds the GDS, DEF, netlist and SDC.
+- The planned size. The locked limits give `cells = 64000` and the plan of
+  record about 32,000. The design has 56,870 cells, so the specification now
+  plans 49,000 (signoff/pending, planned_cells).
+- Mutant survivors. The bench now catches 29 of 30 mutants and 15 of 20 in
+  control logic (whole sign-off run 5), against bars of 26 and 14. Six
+  survivors remain. Three registers that lose their reset (bus_active,
+  data_active, post_busy) are cleared or made harmless by the datapath
+  reset's own first edges. Three changes that load the FFE result on extra
+  cycles leave the combiner's copy unchanged, because it is taken at a fixed
+  cycle after the sum is final. Traces of every port with and without each
+  mutant were identical in the resets and irregular runs. That is evidence
+  from those runs, not a proof.
+- The check on the sequencer's clock enable watches the clock at the macro
+  models, where a macro without supply must see no edge. No port shows that
+  fault.
+- Four inputs (adc_sample[38], scan_in[15:13]) carry antenna diodes in the
+  switched domain, whose junction to VDD_EQ conducts from a high input while
+  VDD_EQ is off. The integration notes require those inputs to be low then.
+  The domain check does not look at diodes.
+- The timing models cover the func mode only. The other modes are timed at
+  the chip level from the netlist and SPEF.
+- Two measures of the cfg_clk balance disagree: the layout tool puts cfg_clk
+  0.006 ns from eq_clk, the project's clock report 0.142 ns late. The
+  sign-off's port skew (0.142 ns) is within its limit.
+- Power at the workload is 216 mW, above the plan's estimate of 145 to
+  160 mW. The IR targets are judged at the measured power.
 
 ## Using the repository
 
@@ -75,9 +92,9 @@ mutants, lays the design out through placement, holds the placed design to
 the floorplan and scan targets, proves the placed netlist equal to the RTL,
 and runs the early sign-off of the constraints on the placed layout. `make`
 builds the layout through placement, `make handoff` builds the routed layout
-and its GDS, DEF, netlist and SDC (the LEF, Liberty and SPEF views are still
-open), and
-`make signoff` rebuilds everything from a clean checkout and runs the whole
+and every view that the integration notes list (GDS, DEF, LEF, Liberty and
+SPEF per corner, netlist, SDC and pin order), and `make signoff` rebuilds
+everything from a clean checkout and runs the whole
 sign-off and the project's own gate-level checks.
 
 The project needs these installed tools: the `signoff` command (the project's
