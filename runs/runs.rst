@@ -92,7 +92,7 @@ record in this folder.
      - 2,483,622
    * - whole sign-off run 6 (signoff_run5.rst)
      - 63df465
-     - not finished
+     - SIGNOFF PASS
      - +0.552
      - 0
      - +0.056

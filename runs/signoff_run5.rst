@@ -59,4 +59,15 @@ the next window can change it, so extra loads of it do not show. Traces of
 every port with and without each mutant were identical in the resets and
 irregular runs. No proof covers every input.
 
-Run 6 had not finished when this record was written.
+Run 6, on commit 63df465, ran every check with `-j 10` in 111 minutes, most
+of them in DRC, and gave SIGNOFF PASS:
+
+::
+
+    PASS  drc          3 of 3 items passed, 6664 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bing_olivine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal those of run 4: setup +0.552 ns, hold +0.056 ns, power
+216.44 mW, outline ratio 4.0.

@@ -9,13 +9,13 @@ SRAMs and the datapath on the switched supply VDD_EQ.
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off.** Whole sign-off run 4 gave SIGNOFF PASS on commit
-2e10add, with the RTL frozen at ceaa4e7 and the layout of routed run 15
-(runs/signoff_run4.rst). Whole run 5, on commit 620bc5f with the new bench
-steps and the outline goals, passed every check but record, which failed on
-the newly added outline figure that no run had recorded yet
-(runs/signoff_run5.rst). The figures below come from run 4 unless the row
-names another run; run 5 repeated them on the same layout.
+**Status: signed off.** Whole sign-off run 6 gave SIGNOFF PASS on commit
+63df465, with the RTL frozen at ceaa4e7 and the layout of routed run 15
+(runs/signoff_run5.rst). Run 4 had given SIGNOFF PASS on the same layout at
+commit 2e10add (runs/signoff_run4.rst), and run 5 differed from run 6 only
+in one unrecorded figure. The figures below come from run 4, which run 6
+repeated within the record check's 2%, unless the row names another run.
+Later commits change only documents.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
