@@ -173,8 +173,8 @@ writes and answers OKAY. Every response is OKAY.
    * - 0x000
      - ID
      - RO
-     - 0x424F0100
-     - identification
+     - 0x424F0110
+     - identification: 0x424F0110 for release 1.1, 0x424F0100 for release 1.0
    * - 0x004
      - CTRL
      - RW
@@ -219,12 +219,18 @@ writes and answers OKAY. Every response is OKAY.
      - COEF_SEL
      - RW
      - 0x00000000
-     - [1:0] PAIR, [3:2] FILTER, [5:4] SOURCE, [10:6] TAP
+     - [1:0] PAIR, [3:2] FILTER, [5:4] SOURCE, [10:6] TAP, [11] MONITOR
    * - 0x034
      - COEF_DATA
      - RO
      - 0x00000000
-     - [15:0] selected coefficient, sign-extended to 32 bits
+     - [15:0] selected coefficient, sign-extended to 32 bits, or selected
+       monitor value, zero-extended to 32 bits
+   * - 0x038
+     - MON_CTRL
+     - RW
+     - 0x00000004
+     - [2:0] LENGTH: error monitor period of 2^(8 + LENGTH) symbols
 
 The fail flags are numbered C(r, h) = 2r + h (0 to 7), D(r) = 8 + r (8 to
 11), H0 = 12 and H1 = 13.
@@ -234,6 +240,17 @@ canceller (c_PAIR,SOURCE[TAP], SOURCE the transmit stream, TAP 0 to 31), 2
 for the first post-cursor matrix (b_PAIR,SOURCE, TAP ignored) and 3 for the tail
 (w_PAIR,SOURCE[TAP], SOURCE the decision pair, TAP 2 to 17). A selection
 outside these ranges reads zero.
+
+With COEF_SEL.MONITOR set, COEF_DATA reads the error monitor of pair PAIR
+instead of a coefficient, and FILTER and SOURCE are ignored. TAP 0 reads
+MSE_PAIR and TAP 1 the period count, which is the same for every pair. Any
+other TAP reads zero. Both values are unsigned 16-bit numbers, so COEF_DATA
+carries them zero-extended, and a result of 32,768 or more (65,025 for an
+error that stays at the clamp) reads as a large positive number. The
+specification, section Error monitor, defines both values.
+
+Release 1.0 has no error monitor. Its ID reads 0x424F0100, and COEF_SEL[11]
+and MON_CTRL read zero and ignore writes.
 
 COEF_DATA reads zero in every state of the wake sequencer but On, because
 the readback crosses from the switched domain through a clamp that opens
@@ -294,3 +311,54 @@ Colliding requests
    * - cfg_rst_n in On
      - The wake sequencer goes to Off at once: clamps closed, datapath
        reset, clock stopped and pwr_switch_en low (unless test_mode).
+   * - MON_CTRL written in the last symbol of a monitor period, that is,
+       updated before the edge that samples adc_valid of the period's last
+       symbol m
+     - The write applies from symbol m, so the period is dropped without a
+       result, and a new period of the new LENGTH starts with symbol m. A
+       write updated at that edge or later applies from symbol m + 1: the
+       period ends with m and gives its result, and the new period starts
+       with m + 1.
+   * - MON_CTRL written in mid-period
+     - The period is dropped and a new one starts with the first symbol that
+       the write applies to. The result and the count keep their values
+       until the new period ends. A write that keeps LENGTH restarts the
+       period too.
+   * - COEF_SEL changed while a monitor value is read
+     - As for a coefficient: COEF_DATA is free until three windows have
+       passed after the change, and never returns a mix of two values. A
+       read of a monitor value returns one whole result or count, the old or
+       the new one, never a mix.
+   * - Period end while a monitor value is read
+     - The read returns the result or count of the period before or of the
+       one that ended, never a mix. The result and the count change in the
+       same eq_clk cycle, 64 cycles at most after the edge that accepts
+       adc_valid of the period's last symbol.
+   * - Datapath reset (eq_rst_n, the end of a BIST run, a power-up) in
+       mid-period
+     - The unfinished period gives no result. The reset clears the four
+       results and the count, and periods start again with symbol 0.
+       MON_CTRL and COEF_SEL keep their values, because the register file
+       is always on. The datapath's copy of COEF_SEL is cleared too, so
+       COEF_DATA is free until three windows have passed, as after any
+       datapath reset. From then on a monitor value reads zero until the
+       first period ends.
+   * - cfg_rst_n in On, in mid-period
+     - The register file resets: MON_CTRL.LENGTH returns to 4 and COEF_SEL
+       to 0. The sequencer goes to Off and the datapath is reset and powered
+       down, so COEF_DATA reads zero until the next power-up reaches On, and
+       the monitor then starts again from zero with symbol 0.
+   * - BIST run while the monitor runs
+     - The engine holds the datapath in reset, so the monitor stops and is
+       cleared. COEF_DATA reads zero for the monitor during the run and
+       after it, until the first period after the run ends.
+   * - A read of COEF_DATA in the first cfg_clk cycle after a reset
+     - After cfg_rst_n the AXI slave accepts no transfer for two cfg_clk
+       cycles; its first read returns zero, because the datapath is off.
+       After eq_rst_n or the end of a BIST run, the AXI slave is not reset
+       and a read in the first cycle after the reset returns whatever
+       COEF_DATA holds, which is free until three windows have passed. In
+       the state On it is zero or a value of the datapath after its reset,
+       never a value from before the reset.
+   * - A read of a monitor value in any state of the wake sequencer but On
+     - Zero, as for a coefficient.

@@ -207,6 +207,55 @@ after a datapath reset, while CTRL.FREEZE is set, and for a filter whose
 CTRL.ADAPT bit is clear (ADAPT_DFE covers the first post-cursor matrix and
 the tail).
 
+Error monitor
+~~~~~~~~~~~~~
+
+Release 1.1 adds a mean squared error monitor for each pair, so that
+firmware can see how far training has converged and, in data mode, the
+margin of each pair. You step CTRL.TARGET from phase 0 to 1 to 2 once the
+monitor has settled, and report the margin from its last result.
+
+For pair r and symbol n the monitor takes the error of the adaptation,
+e_r[n] = y_r[n] - 4096 T_r[n], with the target T_r[n] of that symbol, and
+forms::
+
+    q_r[n] = clamp( floor(e_r[n] / 2^7), -255, 255 )
+
+in units of 2^-5 of a level step, the scale of pcs_rx_sample. It sums the
+squares over a measurement period of P symbols::
+
+    P   = 2^(8 + LENGTH)                 LENGTH = MON_CTRL.LENGTH, 0 to 7
+    S_r = sum q_r[n]^2                   over the symbols of the period
+    MSE_r = floor( S_r / P )
+
+P runs from 256 to 32,768 symbols (60 us to 7.7 ms). The sum is held in 31
+bits, which is exact because 65,025 x 32,768 < 2^31. MSE_r is an unsigned
+16-bit number in units of 2^-10 of a level step squared, so an error that
+stays at the clamp gives 65,025 (0xFE01). A PAM-16 link at 30 dB SNR reads
+about 87, at 40 dB about 9.
+
+Periods run back to back. The first one starts with symbol 0 after a
+datapath reset, and each later one with the symbol after the last one
+ended. A period that starts with symbol m ends with symbol m + P - 1, P
+being taken from the LENGTH of symbol m. When it ends, MSE_r of all four
+pairs is loaded and the period count, an unsigned 16-bit number that wraps
+from 65,535 to 0, goes up by one, in the same clock cycle. The result and
+the count of the period that ends with symbol m can be read from the 64th
+eq_clk cycle after the edge that accepts adc_valid of symbol m. Before that,
+the previous result and count are read.
+
+MON_CTRL is shadowed like CTRL (see Datapath control). A write to MON_CTRL,
+even one that keeps the value of LENGTH, restarts the measurement from the
+first symbol that the write applies to, m. The sums of the unfinished period
+are dropped and a new period starts with symbol m and the new LENGTH. The
+result and the count keep their values until the new period ends. A period
+that ended with symbol m - 1 has already given its result.
+
+A datapath reset clears the sums, the four results and the count, and
+periods start again from symbol 0. Symbols 0 and 1, whose updates are off,
+count like any other symbol. The monitor runs whatever the values of
+CTRL.ADAPT and CTRL.FREEZE.
+
 Lanes and memories
 ------------------
 
@@ -292,7 +341,7 @@ output register.
 Datapath control
 ~~~~~~~~~~~~~~~~
 
-CTRL, STEP and COEF_SEL are shadowed in the switched domain. The values used
+CTRL, STEP, COEF_SEL and MON_CTRL are shadowed in the switched domain. The values used
 for window n, including the target of symbol n and every update made with the
 coefficients read in window n, are those that the edge sampling adc_valid of
 symbol n captures, that is the register values from before that edge. A
@@ -302,7 +351,7 @@ Reset
 ~~~~~
 
 A datapath reset clears the lane pipelines, the window count, the
-histories, the combiners and the outputs, and loads the FFE and first
+histories, the combiners, the error monitor and the outputs, and loads the FFE and first
 post-cursor coefficients with their reset values. The macros are not cleared.
 In window 0 after every datapath reset, every coefficient read from a macro is
 replaced by zero through a multiplexer and zero is written back, so the
