@@ -7,16 +7,29 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 THREADS := 8
 BUILD   := build
+WORK    := $(BUILD)/orfs
+
+# Release 1.0 is the layout of the flow, variant base. Release 1.1 is the
+# functional ECO on its routed database, variant eco1, built from a patched
+# copy of the sources (eco/eco.mk).
+VARIANT ?= base
+ifeq ($(VARIANT),base)
+SOURCES :=
 SYNTH   := $(BUILD)/synth
 STAMPS  := $(BUILD)/stamps
-WORK    := $(BUILD)/orfs
-RESULTS := $(WORK)/results/ihp-sg13g2/bing_olivine/base
-REPORTS := $(WORK)/reports/ihp-sg13g2/bing_olivine/base
-LOGS    := $(WORK)/logs/ihp-sg13g2/bing_olivine/base
 HANDOFF := $(BUILD)/bing_olivine
+else
+SOURCES := $(BUILD)/$(VARIANT)/src/
+SYNTH   := $(BUILD)/$(VARIANT)/synth
+STAMPS  := $(BUILD)/$(VARIANT)/stamps
+HANDOFF := $(BUILD)/bing_olivine_$(VARIANT)
+endif
+RESULTS := $(WORK)/results/ihp-sg13g2/bing_olivine/$(VARIANT)
+REPORTS := $(WORK)/reports/ihp-sg13g2/bing_olivine/$(VARIANT)
+LOGS    := $(WORK)/logs/ihp-sg13g2/bing_olivine/$(VARIANT)
 
 # Design inputs
-RTL         := $(sort $(wildcard rtl/*.sv))
+RTL         := $(sort $(wildcard $(SOURCES)rtl/*.sv))
 SDC         := constraints/func.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
@@ -31,9 +44,9 @@ LEFS         := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_s
 # content of what it reads has changed
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(THREADS) \
-  OPENROAD_EXE=$(OPENROAD_EXE) SDC_FILE=$(SDC)
+  OPENROAD_EXE=$(OPENROAD_EXE) SDC_FILE=$(SDC) FLOW_VARIANT=$(VARIANT)
 
-.PHONY: all synth floorplan place cts route eco finish gds handoff views picture check check-fails \
+.PHONY: all synth floorplan place cts route timing-eco finish gds handoff views picture check check-fails \
   clock-report clock-report-fails upf-readback check-domains check-domains-fails clean FORCE
 
 all: place picture check
@@ -121,12 +134,15 @@ $(eval $(call step,3_3_place_gp,$(STAMPS)/3_2_place_iop.md5 $(STAMPS)/global.md5
 $(eval $(call step,3_4_place_resized,$(STAMPS)/3_3_place_gp.md5,do-3_4_place_resized))
 $(eval $(call step,3_5_place_dp,$(STAMPS)/3_4_place_resized.md5 $(STAMPS)/detail.md5,do-3_5_place_dp do-3_place do-3_place.sdc))
 
-# Clock tree, routing, fill, the ECO on the routed layout and the final views
+# Clock tree, routing, fill, the ECO on the routed layout and the final
+# views. The timing ECO takes the filled layout of the flow, or in release
+# 1.1 the layout of the functional ECO.
+ECO_INPUT := $(if $(filter base,$(VARIANT)),5_3_fillcell,5_5_functional)
 $(eval $(call step,4_1_cts,$(STAMPS)/3_5_place_dp.md5 $(STAMPS)/cts.md5,do-4_1_cts do-4_cts))
 $(eval $(call step,5_1_grt,$(STAMPS)/4_1_cts.md5 $(STAMPS)/groute.md5,do-5_1_grt))
 $(eval $(call step,5_2_route,$(STAMPS)/5_1_grt.md5 $(STAMPS)/droute.md5,do-5_2_route))
 $(eval $(call step,5_3_fillcell,$(STAMPS)/5_2_route.md5 $(STAMPS)/fill.md5,do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call step,5_4_eco,$(STAMPS)/5_3_fillcell.md5 $(STAMPS)/eco.md5,run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco))
+$(eval $(call step,5_4_eco,$(STAMPS)/$(ECO_INPUT).md5 $(STAMPS)/eco.md5,run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco))
 $(eval $(call step,6_final,$(STAMPS)/5_4_eco.md5 $(STAMPS)/final.md5,run RUN_SCRIPT=flow/final.tcl RUN_LOG_NAME_STEM=6_final))
 
 # DEF of the main stages, for sign-off and OpenROAD
@@ -154,7 +170,7 @@ cts: $(RESULTS)/4_1_cts.def $(REPORTS)/4_clock_slow.rpt
 
 route: $(foreach stage,5_1_grt 5_2_route 5_3_fillcell,$(RESULTS)/$(stage).def)
 
-eco: $(RESULTS)/5_4_eco.def
+timing-eco: $(RESULTS)/5_4_eco.def
 
 finish: $(RESULTS)/6_final.def $(REPORTS)/6_clock_slow.rpt $(REPORTS)/6_clock_fast.rpt $(REPORTS)/6_domains.rpt
 
@@ -177,7 +193,7 @@ VIEW_CHECKS := $(foreach model,$(VIEW_MODELS),$(REPORTS)/7_model_$(model).rpt) \
   $(foreach mode,$(VIEW_MODES),$(REPORTS)/7_sdc_$(mode).rpt) $(REPORTS)/7_abstract.rpt
 
 # The routed run of the run table that the layout comes from
-LAYOUT_RUN := routed run 20
+LAYOUT_RUN ?= routed run 20
 
 handoff: $(HANDOFF)/synth.v $(foreach view,$(VIEWS),$(HANDOFF)/$(view)) $(HANDOFF)/MANIFEST.rst \
   $(REPORTS)/6_clock_slow.rpt $(REPORTS)/6_clock_fast.rpt $(REPORTS)/6_domains.rpt
@@ -521,3 +537,6 @@ signoff: handoff
 	signoff run signoff/bing_olivine.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) gates gates-fails check-domains check-domains-fails clock-report clock-report-fails \
 	  check-views check-models-fails check-sdc-fails check-abstract-fails paths
+
+# Release 1.1
+include eco/eco.mk

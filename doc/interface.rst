@@ -324,6 +324,11 @@ Colliding requests
        the write applies to. The result and the count keep their values
        until the new period ends. A write that keeps LENGTH restarts the
        period too.
+   * - MON_CTRL written twice or more before the same symbol, for
+       example while no adc_valid comes
+     - The period restarts if the number of writes is odd or if LENGTH
+       changed. An even number of writes that leaves LENGTH as it was
+       leaves the period running.
    * - COEF_SEL changed while a monitor value is read
      - As for a coefficient: COEF_DATA is free until three windows have
        passed after the change, and never returns a mix of two values. A

@@ -249,7 +249,11 @@ even one that keeps the value of LENGTH, restarts the measurement from the
 first symbol that the write applies to, m. The sums of the unfinished period
 are dropped and a new period starts with symbol m and the new LENGTH. The
 result and the count keep their values until the new period ends. A period
-that ended with symbol m - 1 has already given its result.
+that ended with symbol m - 1 has already given its result. Where several
+writes apply first to the same symbol, the period restarts if their number
+is odd or if LENGTH differs from that of the symbol before. An even number
+of writes that leaves LENGTH as it was does not restart it, because the
+datapath sees each write as a change of a write parity bit.
 
 A datapath reset clears the sums, the four results and the count, and
 periods start again from symbol 0. Symbols 0 and 1, whose updates are off,
