@@ -520,9 +520,9 @@ floorplan-picture: $(RESULTS)/3_5_place_dp.def flow/floorplan_picture.py
 # Picture of the routed layout for the README
 LAYOUT_PICTURE = runs/layout.png
 
-layout-picture: $(RESULTS)/6_final.def flow/picture.tcl
-	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT_PICTURE) PICTURE_WIDTH=800 PICTURE_WIRES=1 \
-	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1
+layout-picture: $(RESULTS)/6_final.def flow/layout_picture.py
+	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT_PICTURE) PICTURE_WIDTH=1000 \
+	$(PYTHON_EXE) flow/layout_picture.py
 
 # The checks of every landing
 .PHONY: ci signoff layout-picture floorplan-picture paths
@@ -531,12 +531,20 @@ ci:
 
 # Every level from a clean checkout to GDS, the whole sign-off and the
 # project's own gate-level checks
-SIGNOFF_JOBS := 8
+SIGNOFF_JOBS := 4
 
-signoff: handoff
-	signoff run signoff/bing_olivine.toml -j $(SIGNOFF_JOBS) --record
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+
+# Both levels, release 1.0 and its ECO, side by side at half the jobs each
+signoff: handoff eco
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/bing_olivine.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
+	  signoff run signoff/bing_olivine_eco1.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_LOGS)/eco1.log 2>&1; eco1=$$?; \
+	  wait $$base; base_status=$$?; cat $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/eco1.log; \
+	  test $$base_status -eq 0 && test $$eco1 -eq 0
 	$(MAKE) gates gates-fails check-domains check-domains-fails clock-report clock-report-fails \
 	  check-views check-models-fails check-sdc-fails check-abstract-fails paths
+	$(MAKE) eco-checks
 
 # Release 1.1
 include eco/eco.mk

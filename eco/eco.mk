@@ -9,11 +9,30 @@ BASE_RESULTS := $(WORK)/results/ihp-sg13g2/bing_olivine/base
 # The run of the run table that the 1.1 layout comes from
 ECO_LAYOUT_RUN := ECO run 1 on routed run 20
 
-.PHONY: eco eco-sources
+.PHONY: eco eco-sources eco-checks eco-monitor-unit eco-monitor-unit-fails
 
 # Release 1.1 from the routed database of release 1.0
 eco: handoff eco-sources
 	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) LAYOUT_RUN="$(ECO_LAYOUT_RUN)" handoff
+
+# The project's checks on release 1.1: its layout and views, and the
+# gate-level benches of the patched copy on its final netlist
+ECO_MAKE = $(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) LAYOUT_RUN="$(ECO_LAYOUT_RUN)" \
+  GATES_RUN="$(GATES_PYTHON) $(ECO_SRC)/tests/gates/run_check.py" \
+  GATES_MACRO=$(ECO_SRC)/tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv GATES_WORK=$(BUILD)/$(ECO_VARIANT)/gates
+
+eco-checks: eco eco-monitor-unit eco-monitor-unit-fails
+	$(ECO_MAKE) gates check-domains clock-report check-views paths leaf-latency
+
+# The unit bench of the period count and the readback, in the patched copy
+ECO_UNIT = $(MAKE) --no-print-directory -C $(ECO_SRC) -f tests/monitor/monitor.mk \
+  MONITOR_WORK=$(abspath $(BUILD)/$(ECO_VARIANT)/monitor_unit)
+
+eco-monitor-unit: eco-sources
+	$(ECO_UNIT) monitor-unit
+
+eco-monitor-unit-fails: eco-sources
+	$(ECO_UNIT) monitor-unit-fails
 
 # A copy of rtl, tb, tests and design.json with the patch applied. The
 # copy's design.json names its own RTL and bench.
@@ -69,5 +88,14 @@ $(STAMPS)/5_5_functional.done: $(STAMPS)/functional.md5 $(STAMPS)/config.md5 $(B
 	@touch $@
 
 $(STAMPS)/5_5_functional.md5: $(STAMPS)/5_5_functional.done ;
+
+# Clock latency of the new leaves against the registers of their columns,
+# at the slow corner on the final layout
+leaf-latency: $(REPORTS)/6_leaf_latency.txt
+
+$(REPORTS)/6_leaf_latency.txt: $(STAMPS)/6_final.md5 flow/leaf_latency.tcl
+	$(ORFS) CORNERS=slow run RUN_SCRIPT=flow/leaf_latency.tcl RUN_LOG_NAME_STEM=6_leaf_latency > /dev/null 2>&1 \
+	  || (tail -20 $(LOGS)/6_leaf_latency.log; exit 1)
+	@cat $@
 
 endif

@@ -18,6 +18,23 @@ proc note { text } {
   puts $::report $text
 }
 
+# Cells of the start that no longer lie where they did
+proc moved_cells {} {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $::start $name] } {
+      continue
+    }
+    lassign [dict get $::start $name] master x y
+    lassign [$inst getLocation] nx ny
+    if { $nx != $x || $ny != $y } {
+      lappend moved $name
+    }
+  }
+  return $moved
+}
+
 proc um { value } {
   return [expr { $value / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
@@ -352,7 +369,9 @@ foreach inst [$block getInsts] {
   }
 }
 global_placement -incremental -skip_io -density $::env(ECO_PLACE_DENSITY)
+note "after global placement, cells of the start moved: [moved_cells]"
 detailed_placement
+note "after legalization, cells of the start moved: [moved_cells]"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -661,6 +680,14 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 repair_design
+
+# The repair may shift a buffer of the start towards its loads: put it back
+set shifted [moved_cells]
+foreach name $shifted {
+  lassign [dict get $start $name] master x y
+  [$block findInst $name] setLocation $x $y
+}
+note "the repair shifted [llength $shifted] cells of the start, which went back: $shifted"
 foreach inst $held {
   $inst setDoNotTouch 0
 }
@@ -707,6 +734,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+note "after the repair's legalization, cells of the start moved: [moved_cells]"
 
 set occupied [dict create]
 foreach inst [$block getInsts] {

@@ -31,17 +31,24 @@ step() {
 
 # A sign-off run passes on PASS, OPEN (misses all listed) or PARTIAL
 signoff_step() {
-  local log=$1
-  shift
-  signoff run signoff/bing_olivine.toml -j "$JOBS" "$@" | tee "$log.verdict"
+  local config=$1
+  local log=$2
+  shift 2
+  signoff run "$config" -j "$JOBS" "$@" | tee "$log.verdict"
   local status=${PIPESTATUS[0]}
   grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "$log.verdict" || return 1
   return "$status"
 }
 
 # Lock, design and testbench, with mutants and coverage
-step lock_design_bench signoff_step "$OUT/function" \
+step lock_design_bench signoff_step signoff/bing_olivine.toml "$OUT/function" \
   --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+
+# The same for release 1.1, from the patched copy of the sources
+step eco_sources make eco-sources
+step eco_lock_design_bench signoff_step signoff/bing_olivine_eco1.toml "$OUT/eco_function" \
+  --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco-function
+step eco_monitor_unit make eco-monitor-unit
 
 # Layout through global and detailed placement
 step place make place THREADS="$JOBS"
@@ -59,7 +66,7 @@ step equivalence make equiv NETLIST=build/bing_olivine/placed.def
 step equivalence_fails make equiv-bad NETLIST=build/bing_olivine/placed.def
 
 # Constraints of every mode on the placed layout
-step early signoff_step "$OUT/early" \
+step early signoff_step signoff/bing_olivine.toml "$OUT/early" \
   --early build/bing_olivine/placed.def --out build/signoff/ci-early
 
 echo "ci: failed steps:${failures:- none}"

@@ -22,6 +22,8 @@ from collections import defaultdict
 
 PATTERNS = 2048
 FANOUT = 8
+ACTIVITY = 64
+RESET_PINS = ("RESET_B", "SET_B")
 BIASES = (("and", 1), ("and", 2), ("or", 2), ("and", 3), ("or", 3), ("and", 5), ("or", 5))
 
 
@@ -493,16 +495,21 @@ class Simulation:
 
 
 class Support(Simulation):
-    """Which registers, ports and macro outputs a net depends on, as a set
-    of 256 bits with three bits set for each"""
+    """Which leaves a net depends on through its cells, as a set of 256 bits
+    with three bits set for each. With a set of new registers, only those
+    count, because two syntheses of the same function may read different
+    redundant leaves."""
 
-    def __init__(self, netlist, library):
+    def __init__(self, netlist, library, new_registers):
         Simulation.__init__(self, netlist, library, self.bloom, 0)
         self.cache = {}
         self.functions = None
+        self.new_registers = new_registers
 
     def bloom(self, key):
         if key.startswith("net:"):
+            return 0
+        if self.new_registers is not None and (not key.startswith("reg:") or key[4:] not in self.new_registers):
             return 0
         if key not in self.cache:
             generator = random.Random("support/" + key)
@@ -633,10 +640,10 @@ def main():
                 signatures_base[net].append(simulate_base.value(net))
         say("round %d (%s of %d): %d sinks differ so far" % (round_number, bias[0], bias[1], len(changed)))
 
-    # Sinks whose cones read other registers, ports or macro outputs have
-    # changed even where no random round reaches the difference
-    support_new = Support(new, library)
-    support_base = Support(base, library)
+    # Sinks whose cones read new registers have changed even where no
+    # random round reaches the difference
+    support_new = Support(new, library, set(added))
+    support_base = Support(base, library, set(added))
     for sink, net in new_sinks.items():
         if sink in base_sinks and support_new.value(net) != support_base.value(base_sinks[sink]):
             changed.add(sink)
@@ -663,12 +670,15 @@ def main():
     # Nets of the database by function and support, for reuse
     reuse = defaultdict(list)
     for net, values in signatures_base.items():
-        reuse[(tuple(values), support_base.value(net))].append(net)
+        if active(values):
+            reuse[(tuple(values), support_base.value(net))].append(net)
 
     edits = Edits(arguments.prefix)
     copied = {}
     created_nets = {}
     places = def_places(arguments.def_file) if arguments.def_file else {}
+    always_on = def_always_on(arguments.def_file) if arguments.def_file else set()
+    say("%d cells of the database are always on" % len(always_on))
     anchors = dict(anchor.split("=", 1) for anchor in arguments.anchor)
 
     def domain(name):
@@ -684,6 +694,13 @@ def main():
             else:
                 base_loads[net] += 1
     base_port_nets = {net for net, _ in base.ports.values()}
+    base_load_cells = defaultdict(list)
+    for name, (master, connections) in base.cells.items():
+        for pin, net in connections.items():
+            if pin in library[master].inputs:
+                base_load_cells[net].append(name)
+    full_new = Support(new, library, None)
+    full_base = Support(base, library, None)
 
     def anchor_of(name):
         """Where a new cell will lie: the centre of the database cells of its
@@ -711,12 +728,17 @@ def main():
     for path, (x, y, count) in sums.items():
         module_centres[path] = (x / count, y / count)
 
-    def choose(candidates, consumer):
+    def choose(candidates, consumer, root=False):
         """The reusable database net for a consumer: never one driven from
         the switched domain into the always-on one, then one whose driver has
-        room for a load, then the nearest driver"""
+        room for a load, then the nearest driver. With root, the net at the
+        head of a buffered tree, so that a new tree can branch off there."""
         anchor = anchor_of(consumer)
         best = None
+        if root:
+            heads = [net for net in candidates if base_driver.get(net) is not None
+                     and not is_buffer(base.cells[base_driver[net]][0])]
+            candidates = heads or candidates
         for net in candidates:
             driver = base_driver.get(net)
             if driver is None:
@@ -725,7 +747,7 @@ def main():
                 distance = 0
                 full = 0
             else:
-                if domain(consumer) == "u_aon" and domain(driver) != "u_aon":
+                if domain(consumer) == "u_aon" and driver not in always_on:
                     continue
                 full = 1 if base_loads[net] >= FANOUT else 0
                 place = places.get(driver)
@@ -746,21 +768,74 @@ def main():
             if pin in connections:
                 new_driver[connections[pin]] = (name, pin)
 
-    def net_for(net, consumer):
-        """Database net or new net that carries the new netlist's net"""
+    def is_buffer(master):
+        cell = library[master]
+        return len(cell.inputs) == 1 and all(function == cell.inputs[0] for function in cell.outputs.values())
+
+    def kept(name):
+        """A cell that both netlists name alike: a register, a macro or a
+        cell that the RTL instantiates, such as a clamp"""
+        if name not in base.cells:
+            return False
+        master = library[new.cells[name][0]]
+        return master.sequential or master.macro or not re.search(r"/_\d+_$", name)
+
+    def copies(net):
+        """A net of the database and the nets that buffers copy it to"""
+        found = [net]
+        queue = [net]
+        while queue:
+            current = queue.pop()
+            for name in base_load_cells.get(current, ()):
+                master, connections = base.cells[name]
+                if is_buffer(master):
+                    for pin in library[master].outputs:
+                        if pin in connections and connections[pin] not in found:
+                            found.append(connections[pin])
+                            queue.append(connections[pin])
+        return found
+
+    def net_for(net, consumer, root=False):
+        """Database net or new net that carries the new netlist's net.
+        Outputs of registers, macros, instantiated cells and input ports are
+        found by name. Other nets are reused where a net of the database
+        has the same values in every random round and reads no leaf that the
+        new one does not. The register file's cones are copied whole down to
+        registers, ports and clamps: its address decodes differ from those
+        of release 1.0 at single addresses, which random values seldom
+        reach."""
         if net in new.constants.values():
             return ("tie", 1 if net == new.constants[1] else 0)
         driver = new_driver.get(net)
         if driver is not None and driver[0] in added:
             return ("new", new_net_name(net))
-        chosen = choose(reuse.get((tuple(signatures_new[net]), support_new.value(net)), []), consumer)
-        if chosen is not None:
-            return ("base", base.names[chosen])
         if driver is None:
-            raise SystemExit("eco_cones: net %s has no driver and no match in the database" % new.names[net])
+            port = new.port_of_net.get(net)
+            if port is None or port not in base.ports:
+                raise SystemExit("eco_cones: net %s has no driver and no port in the database" % new.names[net])
+            candidates = copies(base.ports[port][0])
+            inner = [candidate for candidate in candidates if candidate not in base_port_nets]
+            return ("base", base.names[choose(inner or candidates, consumer, root)])
         name, pin = driver
-        if library[new.cells[name][0]].sequential or library[new.cells[name][0]].macro:
+        if kept(name):
+            base_net = base.cells[name][1].get(pin)
+            if base_net is None:
+                raise SystemExit("eco_cones: %s/%s is not connected in the database" % (name, pin))
+            chosen = choose(copies(base_net), consumer, root)
+            if chosen is None:
+                raise SystemExit("eco_cones: %s/%s cannot serve %s" % (name, pin, consumer))
+            return ("base", base.names[chosen])
+        master = library[new.cells[name][0]]
+        if master.sequential or master.macro:
             raise SystemExit("eco_cones: output %s/%s has no match in the database" % (name, pin))
+        whole = domain(consumer) == "u_aon" and not root
+        if active(signatures_new[net]) and not whole:
+            candidates = [candidate for candidate in
+                          reuse.get((tuple(signatures_new[net]), support_new.value(net)), [])
+                          if full_base.value(candidate) & ~full_new.value(net) == 0]
+            chosen = choose(candidates, consumer, root)
+            if chosen is not None:
+                return ("base", base.names[chosen])
         copy_cell(name)
         return ("new", new_net_name(net))
 
@@ -805,7 +880,9 @@ def main():
                 raise SystemExit("eco_cones: the clock of %s has %d roots in the database" % (name, len(roots)))
             edits.clock(name, pin, base.names[roots[0]])
         elif name in added:
-            edits.connect(name, pin, net_for(net, name))
+            # the resets of new registers branch off at the head of their
+            # tree, which keeps the loads of the tree of release 1.0
+            edits.connect(name, pin, net_for(net, name, root=pin in RESET_PINS))
         else:
             edits.reconnect(name, pin, net_for(net, name))
 
@@ -834,6 +911,21 @@ def main():
         % (len(changed), len(added), len(copied), len(created_nets)))
 
 
+def active(values):
+    """Whether a net took each value often enough in the random rounds for
+    its values to identify it. A net that is nearly always 0 or 1, such as
+    an address decode, may match another that differs where no round
+    reached; such a net is copied, not reused."""
+    minority = sum(min(bin(value).count("1"), PATTERNS - bin(value).count("1")) for value in values)
+    return minority >= ACTIVITY
+
+
+def scan_twin(master):
+    twins = {"sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
+             "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
+    return twins.get(master)
+
+
 def common_prefix(a, b):
     a = a.split("/")[:-1]
     b = b.split("/")[:-1]
@@ -843,6 +935,21 @@ def common_prefix(a, b):
             break
         count += 1
     return count
+
+
+def def_always_on(path):
+    """Members of the always-on groups of a DEF"""
+    members = set()
+    text = open(path).read()
+    start = text.find("\nGROUPS")
+    if start < 0:
+        return members
+    end = text.find("END GROUPS", start)
+    for group in text[start:end].split("\n    - ")[1:]:
+        words = group.replace(";", " ").split()
+        if words and words[0].startswith("aon_"):
+            members.update(word for word in words[1:] if not word.startswith("+"))
+    return members
 
 
 def def_places(path):
