@@ -330,10 +330,13 @@ Colliding requests
        changed. An even number of writes that leaves LENGTH as it was
        leaves the period running.
    * - COEF_SEL changed while a monitor value is read
-     - As for a coefficient: COEF_DATA is free until three windows have
-       passed after the change, and never returns a mix of two values. A
-       read of a monitor value returns one whole result or count, the old or
-       the new one, never a mix.
+     - As for a coefficient, COEF_DATA is free until three windows have
+       passed after the change. Its upper half follows COEF_SEL[11] at
+       once, while the lower half follows the datapath's copy of COEF_SEL
+       from the next window start, so a read in those windows may return
+       the lower half of the old selection extended as the new one asks.
+       With COEF_SEL steady, a read of a monitor value returns one whole
+       result or count, the old or the new one, never a mix.
    * - Period end while a monitor value is read
      - The read returns the result or count of the period before or of the
        one that ended, never a mix. The result and the count change in the

@@ -74,13 +74,17 @@ $(ECO_EDITS): $(SYNTH)/bing_olivine.v $(BASE_RESULTS)/6_final.v $(BASE_RESULTS)/
 # which fill band B of the pair columns to 43 to 51%
 ECO_PLACE_DENSITY := 0.65
 
+# A leaf's registers lie within a box of this side, in um, so that the
+# leaf's slew stays well within the clock slew limit of 150 ps
+ECO_LEAF_SPAN := 40
+
 STAMP_functional = eco/eco.mk flow/functional_eco.tcl flow/domains.tcl flow/clock.tcl flow/scan.tcl $(ECO_EDITS)
 
 $(STAMPS)/5_5_functional.done: $(STAMPS)/functional.md5 $(STAMPS)/config.md5 $(BASE_RESULTS)/6_final.odb
 	@mkdir -p $(RESULTS) $(LOGS)
 	cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/5_5_base.odb
 	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
-	$(ORFS) ECO_EDITS=$(ECO_EDITS) ECO_PREFIX=$(VARIANT)_ ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) \
+	$(ORFS) ECO_EDITS=$(ECO_EDITS) ECO_PREFIX=$(VARIANT)_ ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) ECO_LEAF_SPAN=$(ECO_LEAF_SPAN) \
 	  run RUN_SCRIPT=flow/functional_eco.tcl RUN_LOG_NAME_STEM=5_5_functional_eco
 	@md5sum $(RESULTS)/5_route.odb > $(STAMPS)/5_5_functional.new
 	@cmp -s $(STAMPS)/5_5_functional.new $(STAMPS)/5_5_functional.md5 \

@@ -382,6 +382,23 @@ foreach inst $locked {
 # room for a load
 set leaves 0
 set leaf_report {}
+# Halve a set of cells across its longer side until each part has at most
+# 8 cells and a box of at most span on each side
+proc clusters { insts span } {
+  set xs [lmap inst $insts { lindex [scan::centre $inst] 0 }]
+  set ys [lmap inst $insts { lindex [scan::centre $inst] 1 }]
+  set width  [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $insts] <= 8 && $width <= $span && $height <= $span } {
+    return [list $insts]
+  }
+  set axis [expr { $width >= $height ? 0 : 1 }]
+  set sorted [lsort -integer -index 1 [lmap inst $insts { list $inst [lindex [scan::centre $inst] $axis] }]]
+  set sorted [lmap entry $sorted { lindex $entry 0 }]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [clusters [lrange $sorted 0 [expr { $half - 1 }]] $span] [clusters [lrange $sorted $half end] $span]]
+}
+
 # Registers go by column: a pair's combiner and monitor share leaves
 set roots [dict create]
 foreach entry $clock_pins {
@@ -435,10 +452,8 @@ dict for { key entries } $roots {
     utl::error FLW 987 "No register of $root_name lies near the new registers of $module."
   }
 
-  # groups of 8 along a serpentine
-  set ordered [scan::serpentine $flops [expr { round(20.0 * $dbu) }] 1]
-  for { set first 0 } { $first < [llength $ordered] } { incr first 8 } {
-    set group [lrange $ordered $first [expr { $first + 7 }]]
+  # groups of at most 8 registers within a small box each
+  foreach group [clusters $flops [expr { round($::env(ECO_LEAF_SPAN) * $dbu) }]] {
     set gx 0
     set gy 0
     foreach inst $group {
@@ -826,5 +841,13 @@ dict for { name box } $bands {
   note [format "utilization of band B, %s: %.1f%% before, %.1f%% after" $name [dict get $band_before $name] [utilization $box]]
 }
 close $report
+
+# Hold every cell of release 1.0 as it is, so that the timing ECO that
+# follows repairs with new cells alone and moves no cell of 1.0
+foreach inst [$block getInsts] {
+  if { [dict exists $start [$inst getName]] && ![domains::physical $inst] } {
+    $inst setDoNotTouch 1
+  }
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
