@@ -203,3 +203,97 @@ their failing cases, on its final netlist and layout.
        repairs it to the setup margin of 0.15 ns.
      - make paths and the sign-off subset of routed run 20 (+0.135 ns in
        shift), and the release run
+
+Release 1.1
+-----------
+
+The plan of the error monitor, made as an ECO on the signed-off layout of
+release 1.0, got the same review. The first six rows are its findings; the
+others are faults that the ECO's own runs found. "ECO run 1" is the layout
+that ``make eco`` builds from routed run 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - At the start of phase 1 the error stays at the clamp and MSE reads
+       65,025 (0xFE01). Sign-extended on COEF_DATA it reads -511, and
+       firmware steps TARGET too early; the period count turns negative
+       from 32,768.
+     - serious
+     - A monitor value is unsigned and zero-extended on COEF_DATA.
+     - bench run saturate (all four pairs read 0x0000FE01); the unit bench
+       of the count and readback (``make eco-monitor-unit``: counts from
+       32,765 and 65,533 across the wrap) and its failing case with a
+       planted sign extension
+   * - The new registers cannot join the clock leaves of release 1.0: the
+       library's fanout limit of 8 leaves about one sink place per clock
+       cell, and more load on the slicer's leaves would delay the pcs_rx
+       registers.
+     - serious
+     - Each column's new registers get leaf buffers of their own, of the
+       size of the leaves nearby, at most 8 registers within a box of
+       40 um, driven from a tree net one level above the leaves nearby that
+       has room for a load.
+     - sign-off clocks and electrical of ECO run 1; ``make VARIANT=eco1
+       leaf-latency`` (new registers within -0.020 to +0.037 ns of their
+       columns' registers); the project's clock report on ECO run 1
+   * - The frozen table as first written fails: every new register adds
+       a sink to the tree, and the new cells displace fillers.
+     - moderate
+     - The new leaves and registers, and the cells of the register file
+       and the AXI read path that the ECO replaces, stand under except by
+       pattern with the reason. The placement item does not count fillers.
+     - frozen check of ECO run 1: every logic cell of 1.0 in place
+   * - The cell and flop counts were half the need.
+     - moderate
+     - Trial synthesis of the patch: 2,786 cells and 383 registers more;
+       the goals of the 1.1 configuration bound the ECO's figures.
+     - size check and the goals cells_added, cells_removed, cells_moved,
+       cells_resized and nets_rerouted of ECO run 1
+   * - The new ID, MON_CTRL and COEF_SEL[11] change cells of the register
+       file; placed in the datapath they would read unknown in standby.
+     - moderate
+     - The register file's changed cones are copied whole into the
+       always-on block as members of its region.
+     - domain check of ECO run 1; the power-cycle simulation of its final
+       netlist (no always-on register or output unknown, the monitor's
+       reads compared)
+   * - A list of registers made from the 1.0 RTL misses the three combiner
+       valid registers that the 1.0 layout removed as unread, which the
+       monitors read.
+     - moderate
+     - scripts/eco_cones.py compares the resynthesized netlist with the
+       registers of the 1.0 database, and finds 386 new registers, those
+       three among them.
+     - equivalence of the ECO netlist with the resynthesized netlist
+   * - The first ECO netlist differed from the resynthesized one in 27
+       registers: random rounds had taken a register's data input for its
+       output, and one address decode for another, where they differ at a
+       single address.
+     - serious
+     - Outputs of registers, macros, clamps and ports are found by name;
+       other nets are reused only where they took each value often and
+       read no leaf that the new net does not; the register file's cones are
+       copied whole.
+     - equivalence of ECO run 1 (6 of 6 items)
+   * - In the three windows after a change of COEF_SEL between a
+       coefficient and a monitor value, the upper half of COEF_DATA follows
+       COEF_SEL[11] at once and the lower half the datapath's copy, so a read
+       combines the new extension with the old value.
+     - minor
+     - No clamp or port may be added, so the interface states it: as for a
+       coefficient, COEF_DATA is free in those windows.
+     - bench runs saturate and shadow, which change COEF_SEL between
+       coefficients and monitor values during reads
+   * - Two writes of MON_CTRL before one symbol flip the write parity bit
+       back, so they do not restart the period.
+     - minor
+     - The specification states the parity rule; a change of LENGTH
+       restarts the period in any case.
+     - bench run shadow (two, three and two changing writes before one
+       symbol)

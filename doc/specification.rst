@@ -556,6 +556,10 @@ keeps both, so that domain membership can be found by query.
    * - ctrl, step, coef_sel, bist_run
      - u_aon to u_eq
      - register values, shadowed in u_eq
+   * - mon_length, mon_toggle
+     - u_aon to u_eq
+     - MON_CTRL.LENGTH and the write parity bit of MON_CTRL (release 1.1),
+       shadowed in u_eq
    * - pcs_rx_valid, pcs_rx_sample, pcs_rx_decision
      - u_eq to u_aon, clamped
      - outputs to the PCS
@@ -656,6 +660,15 @@ macros take 1,347,733 um2 and standard cells 882,384 um2. Every register is a
 flip-flop with an asynchronous reset, and the layout swaps each one for its
 scan twin. The planned size is therefore 56,870 cells in synthesis and about
 70,600 standard cells with the 14 macros as placed.
+
+Release 1.1 adds the error monitor. Synthesis of the patched RTL gives
+59,656 cells (2,786 more) with 9,343 registers (383 more), within the
+ceiling of 64,000. Each pair's monitor (bo_mon) holds 571 cells and 81
+registers. The hub's period logic adds 213 cells and 47 registers to
+bo_win, the readback choice 84 cells and 3 registers to bo_rdbk and 50 cells
+and one register to each combiner, and the register file 18 cells and 5
+registers. The three combiner valid registers that the layout of 1.0
+removed as unread come back, because the monitors read them.
 
 Cells by unit
 ~~~~~~~~~~~~~
