@@ -80,6 +80,9 @@ ECO_LEAF_SPAN := 40
 
 STAMP_functional = eco/eco.mk flow/functional_eco.tcl flow/domains.tcl flow/clock.tcl flow/scan.tcl $(ECO_EDITS)
 
+# The edit list is made before its checksum is taken
+$(STAMPS)/functional.md5: $(ECO_EDITS)
+
 $(STAMPS)/5_5_functional.done: $(STAMPS)/functional.md5 $(STAMPS)/config.md5 $(BASE_RESULTS)/6_final.odb
 	@mkdir -p $(RESULTS) $(LOGS)
 	cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/5_5_base.odb
