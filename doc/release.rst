@@ -1,12 +1,62 @@
+Releases
+========
+
+Release 1.1 is the current release. It adds the per-pair error monitor of
+the specification, section Error monitor, to release 1.0 as a functional
+ECO on the routed database of release 1.0.
+
+Release 1.1
+-----------
+
+The RTL and the testbench of release 1.1 are those of release 1.0 with
+eco/error_monitor.patch applied. The layout is ECO run 1 on routed run 20
+(runs/eco1.rst): release 1.0 with 4,105 cells added and 76 cells of the
+register file and its AXI read path replaced, every other cell of 1.0 in
+its place. ID reads 0x424F0110, MON_CTRL lies at 0x038 and COEF_SEL[11]
+selects the monitor on COEF_DATA (doc/interface.rst). No port, pin, clamp
+or supply tap changed, so the abstract, the pin order, the power intent and
+the integration notes of release 1.0 hold as they are.
+
+The release run of 1.1 (runs/release11.rst) started ``make signoff`` in a
+clean clone of commit d813c80. It built both releases, gave SIGNOFF PASS on
+both levels, and every project check passed on both. The views of release
+1.0 that it rebuilt are byte for byte those of release 1.0, the GDS aside,
+whose content is equal and whose time stamps differ (compared by checksum,
+and the GDS by KLayout's layout comparison in an earlier clean rebuild).
+
+``make eco`` builds release 1.1 from the routed database of release 1.0,
+which ``make handoff`` builds first, and writes every view of 1.1 into
+build/bing_olivine_eco1/ with its manifest. ``make eco-checks`` runs the
+project's checks on it: the gate-level power-cycle (with the monitor's
+reads), reset and scan simulations of its final netlist, the unit bench of
+the period count and the readback with its failing case, the domain check,
+the clock report, the checks of the views, the worst paths and the
+latency of the new clock leaves. ``make signoff`` signs off both releases
+from a clean checkout, side by side at four jobs each.
+
+Release 1.1 keeps the open items of release 1.0 below. It adds these,
+which were not checked:
+
+- The bench reaches a period count past 32,767 only in the unit bench of
+  the count and the readback, which forces the count; the twelve runs of
+  the whole bench cannot run 32,768 periods.
+- The cone copy picks nets by random simulation and names, so only the
+  equivalence check of sign-off proves the ECO netlist. A change that the
+  random rounds miss in a register that the patch does not change would
+  show there, and did not.
+- The new clock leaves are balanced to their columns by choice of the tree
+  net that drives them, not by the tree builder; the clocks check of
+  sign-off and the leaf latency report judge them.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the Bing-Olivine equalizer block as handed to chip
 integration: the RTL frozen at commit ceaa4e7, laid out as routed run 20,
 and signed off by the release run on commit bf0a25a (runs/release.rst).
 
 Contents
---------
+~~~~~~~~
 
 ``make handoff`` writes every view into build/bing_olivine/, with a manifest
 (MANIFEST.rst) that names each file, what it is for and the commit and
@@ -41,7 +91,7 @@ The integration notes tell you how to place, feed, clock, reset, power and
 test the block.
 
 How it was built and checked
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release run started ``make signoff`` in a clean clone of commit
 bf0a25a with an empty build folder, at 8 threads for the layout and 8
@@ -55,7 +105,7 @@ The rebuilt layout equals routed run 20 bit for bit. runs/release.rst gives
 the run's figures.
 
 What was not checked
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - The power intent was read back by OpenROAD and by the layout tool, and
   neither reader takes set_isolation -instance. No full IEEE 1801 reader has

@@ -668,7 +668,8 @@ registers. The hub's period logic adds 213 cells and 47 registers to
 bo_win, the readback choice 84 cells and 3 registers to bo_rdbk and 50 cells
 and one register to each combiner, and the register file 18 cells and 5
 registers. The three combiner valid registers that the layout of 1.0
-removed as unread come back, because the monitors read them.
+removed as unread come back, because the monitors read them. The layout of
+release 1.1, ECO run 1 on routed run 20, holds 74,454 placed cells.
 
 Cells by unit
 ~~~~~~~~~~~~~

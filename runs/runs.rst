@@ -160,6 +160,26 @@ record in this folder.
      - 0
      - 70,425 placed
      - 2,487,769
+   * - ECO run 1 on routed run 20 (eco1.rst)
+     - ae24db1
+     - GDS
+     - +0.413
+     - 0
+     - +0.173
+     - 0
+     - 0
+     - 74,454 placed
+     - 2,545,761
+   * - release run of 1.1 (release11.rst)
+     - d813c80
+     - SIGNOFF PASS, both levels
+     - +0.132
+     - 0
+     - +0.162
+     - 0
+     - 0
+     - 74,454 placed
+     - 2,545,761
 
 Cells are those of synthesis, or the placed cells without fill where the
 column says so; area is synthesis area, or placed area without fill, macros
@@ -173,6 +193,13 @@ run 19 by make paths). The release run rebuilt routed run 20 bit for bit.
 The whole sign-off run 3 (signoff_run3.rst) read the layout of routed run 15
 after the final stage renamed the port nets (commit 827f2a6 with the renaming
 of flow/final.tcl).
+
+ECO run 1 is release 1.1: the functional ECO of the error monitor on the
+database of routed run 20. Its WNS and hold are the flow's own, in func
+mode; the release run's are sign-off's over all modes. ECO runs before it
+were trials on the same database while the cone copy, the clock leaves and
+the hold of the 1.0 cells took shape; runs/eco1.rst names the faults that
+their sign-off subsets found.
 
 runs/signoff.csv is generated: the sign-off command writes it when a run is
 given --record, and later runs compare their main figures with it.

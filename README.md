@@ -9,37 +9,54 @@ SRAMs and the datapath on the switched supply VDD_EQ.
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off, release 1.0.** The release run started `make signoff`
-in a clean clone of commit bf0a25a and gave SIGNOFF PASS, with every
-project script passing (runs/release.rst). The RTL is frozen at ceaa4e7 and
-the layout is routed run 20, which the release run rebuilt bit for bit.
-Every figure below is the release run's unless its row names another run.
-Later commits change only documents and run records. doc/release.rst says
-what release 1.0 contains, how it was built and checked, and what was not
-checked.
+**Status: release 1.1, the per-pair error monitor, built as a functional
+ECO on the signed-off database of release 1.0.** The release run of 1.1
+started `make signoff` in a clean clone of commit d813c80, which builds
+release 1.0, then release 1.1 from its routed database, and signs off both
+levels side by side (runs/release11.rst). Both levels gave SIGNOFF PASS, and every project check passed on both. Later commits change documents, records, one make rule of the 1.1 checks and an unused function of the cone copy. Every figure below is
+that run's for the 1.1 level unless its row names another run. The RTL of
+1.1 is the frozen RTL of 1.0 (commit ceaa4e7) with eco/error_monitor.patch;
+the layout is ECO run 1 on routed run 20 (runs/eco1.rst). Release 1.0
+(runs/release.rst) is rebuilt unchanged by `make` and `make handoff`.
+doc/release.rst says what each release contains, how it was built and
+checked, and what was not checked.
 
-| Target (specification) | Measured | Run |
+| Target (specification) | Measured, release 1.1 | Run |
 |---|---|---|
-| eq_clk 136 MHz, slow corner, OCV, all four modes | slack 81 of 81 items; worst setup +0.955 ns (func), +0.135 ns (shift, reset tree from eq_rst_n), worst hold +0.171 ns (fast) | release run, commit bf0a25a |
-| cfg_clk 68 MHz synchronous, scan shift 25 MHz | met (same items) | release run |
-| Port budgets, clock and port skew | clocks 32 of 32, sdc 43 of 43, constrained 33 of 33 | release run |
-| Throughput, one symbol per 32 cycles | 32 cycles per symbol (workload run) | release run |
-| Bit-exact against the reference model | 16 of 16 bench runs pass on RTL, gatesim 24 of 24 on both netlists; coverage and mutants pass | release run |
-| Power-cycle simulation of the final netlist, first 1,000 symbols bit-exact | PASS, no always-on register or output unknown | make gates in the release run |
-| Scan: 18 chains, none crossing a domain | PASS: 16 chains on eq_clk, 2 on cfg_clk, every flop on a chain | make gates in the release run |
-| Static IR at most 2% at 1.25 times the workload's power (1.6% at the workload's power) | VDD_EQ 0.69%, VDD 0.63%, VSS 0.72% at 219.5 mW | release run |
-| 4:1 outline, 52% utilization | 4384.8 x 1096.2 um; 52.1% at floorplan, 53.1% routed | release run; outline goals pass |
-| Signals on Metal1 to Metal5, grids on Metal5 and TopMetal1 | routing 6 of 6 items, 0 router violations | release run |
-| Equivalence, RTL check, crossings | equiv 6 of 6, rtl 7 of 7, crossings 8 of 8 | release run |
-| DRC (no waiver) and LVS | DRC 3 of 3 items, 0 violations; LVS 10 of 10 items | release run |
-| Clamps: every signal leaving the switched domain passes one, and nothing back-powers VDD_EQ | domain check: 104 clamps, 0 antenna diodes of the switched domain on a net that can be high with VDD_EQ off | make check-domains in the release run |
-| Hand-off views: GDS, LEF with both supplies, Liberty and SDC of every mode, netlist, SPEF, UPF, pin order | built by `make handoff`, with a manifest; models within 6.4 ps of flat timing at the ports, standalone SDCs equal to the mode SDCs, LEF equal to the DEF | release run |
-| Planned size, about 32,000 cells as placed | missed: 56,870 cells synthesized, 70,425 placed (signoff/pending; the specification, section Size, gives the cells by unit) | synthesis of ceaa4e7, routed run 20 |
+| eq_clk 136 MHz, slow corner, OCV, all four modes | slack 81 of 81 items; worst setup +0.545 ns (func), +0.132 ns (shift, reset tree from eq_rst_n), worst hold +0.162 ns (fast) | release run of 1.1 |
+| cfg_clk 68 MHz synchronous, scan shift 25 MHz | met (same items) | release run of 1.1 |
+| Port budgets, clock and port skew | clocks 32 of 32, sdc 43 of 43, constrained 33 of 33 | release run of 1.1 |
+| Throughput, one symbol per 32 cycles | 32 cycles per symbol (workload run) | release run of 1.1 |
+| Bit-exact against the reference model, the monitor's MSE and count at every period end | 16 of 16 bench runs pass on RTL, gatesim 24 of 24 on both netlists; coverage 99.5% of lines and 98.9% of branches, mutants 29 of 30 and 16 of 20 in control logic | release run of 1.1 |
+| Monitor count past 32,767 and its wrap read as positive numbers | unit bench passes, and fails a planted sign extension | `make eco-monitor-unit` in the release run |
+| Power-cycle simulation of the final netlist, first 1,000 symbols bit-exact | PASS, no always-on register or output unknown, 20 monitor reads compared | `make eco-checks` in the release run |
+| Scan: 18 chains, none crossing a domain, lengths balanced | PASS: 16 chains of 574 or 575 flops on eq_clk, 2 of 75 on cfg_clk | `make eco-checks` in the release run |
+| Static IR at most 2% at 1.25 times the workload's power (1.6% at the workload's power) | VDD_EQ 0.70%, VDD 0.67%, VSS 0.72% at 223.5 mW | release run of 1.1 |
+| 4:1 outline, 52% utilization | 4384.8 x 1096.2 um, the outline of 1.0; frozen check passes | release run of 1.1 |
+| Signals on Metal1 to Metal5, grids on Metal5 and TopMetal1 | routing 6 of 6 items | release run of 1.1 |
+| Equivalence, RTL check, crossings | equiv 6 of 6, rtl 7 of 7, crossings 8 of 8 | release run of 1.1 |
+| DRC (no waiver) and LVS | DRC 3 of 3 items, 0 violations; LVS 10 of 10 items | release run of 1.1 |
+| ECO: ports, pins, pin order, outline and every logic cell of 1.0 kept | frozen 7 of 7 items; 4,105 cells added, 76 removed (register file and AXI read path), 0 moved, 0 resized, 6,163 nets rerouted, each within its bound | release run of 1.1 |
+| Clamps: every signal leaving the switched domain passes one, and nothing back-powers VDD_EQ | domain check: 104 clamps, 0 antenna diodes of the switched domain on a net that can be high with VDD_EQ off | `make eco-checks` in the release run |
+| Hand-off views of 1.1 | built by `make eco` into build/bing_olivine_eco1, with a manifest; the checks of the models, constraints and abstract pass | release run of 1.1 |
+| Planned size, about 32,000 cells as placed | missed: 59,656 cells synthesized (ceiling 64,000), 74,454 placed (signoff/pending) | synthesis of the patch, ECO run 1 |
+
+Release 1.0 stays as signed off on commit bf0a25a: its level passed again in
+the release run of 1.1 (SIGNOFF PASS, 29 passed).
 
 ## Closed and open
 
 Closed:
 
+- Release 1.1: the per-pair error monitor (MSE and period count on
+  COEF_DATA, MON_CTRL at 0x038, ID 0x424F0110), specified in the
+  specification and the interface, checked bit for bit by the bench at
+  every period end, and laid out as a functional ECO on routed run 20:
+  4,105 cells added, 76 cells of the register file and its AXI read path
+  replaced, no cell of 1.0 moved, ports, pins and outline unchanged
+  (runs/eco1.rst). Each column's new registers have clock leaves of their
+  own, within 0.04 ns of their columns' mean latency, and the new scan
+  flops are spliced into the chains of their domain.
 - RTL of the full design at 16 lanes, frozen at commit ceaa4e7, with the
   reference model and the self-checking testbench.
 - Layout to a routed, filled and merged GDS on the designed floorplan, and
@@ -60,12 +77,15 @@ Closed:
 Open:
 
 - The planned size. The requirements estimate about 32,000 cells as placed.
-  The frozen RTL synthesizes to 56,870 cells and the routed layout holds
-  70,425, within the locked ceiling of 64,000 synthesized cells
+  Release 1.1 synthesizes to 59,656 cells and its layout holds 74,454
+  (release 1.0: 56,870 and 70,425), within the locked ceiling of 64,000
+  synthesized cells
   (signoff/pending, planned_cells). The specification, section Size, shows
   where the difference lies.
-- Mutant survivors. The bench catches 29 of 30 mutants and 15 of 20 in
-  control logic, against bars of 26 and 14. Six survivors remain. Three
+- Mutant survivors. On release 1.1 the bench catches 29 of 30 mutants and
+  16 of 20 in control logic, against bars of 26 and 14, and every drawn
+  mutant of the monitor logic; on release 1.0, 29 of 30 and 15 of 20. The
+  survivors lie in logic of 1.0. Three
   registers that lose their reset (bus_active, data_active, post_busy) are
   cleared or made harmless by the datapath reset's own first edges. Three
   changes that load the FFE result on extra cycles leave the combiner's copy
@@ -79,10 +99,19 @@ Open:
   file and the layout tool refuses set_isolation -instance
   (runs/power_intent.rst).
 - The tightest path is the reset tree from eq_rst_n in the test modes,
-  +0.135 ns against the one-period bound, built of serial slew-repair chains
-  (runs/paths.rst).
-- Power at the workload is 219.5 mW, above the plan's estimate of 145 to
-  160 mW. The IR targets are judged at the measured power.
+  +0.132 ns in release 1.1 and +0.135 ns in release 1.0 against the
+  one-period bound, built of serial slew-repair chains (runs/paths.rst).
+- The ECO netlist is proved equal to the resynthesized RTL only by the
+  equivalence check of sign-off; the cone copy itself picks nets by random
+  simulation and by name (doc/release.rst).
+- In the three windows after a change of COEF_SEL, COEF_DATA is free, and
+  its upper half may already follow the new selection's extension; an even
+  number of MON_CTRL writes before one symbol that keeps LENGTH does not
+  restart the period. The interface states both, because the ECO adds no
+  port or clamp.
+- Power at the workload is 223.5 mW in release 1.1 and 219.5 mW in release
+  1.0, above the plan's estimate of 145 to 160 mW. The IR targets are judged
+  at the measured power.
 
 ## Using the repository
 
@@ -93,12 +122,16 @@ The test command, which CI runs, is
 It runs the sign-off command on the lock, design, testbench, coverage and
 mutants, lays the design out through placement, holds the placed design to
 the floorplan and scan targets, proves the placed netlist equal to the RTL,
-and runs the early sign-off of the constraints on the placed layout. `make`
-builds the layout through placement. `make handoff` builds the routed layout
+and runs the early sign-off of the constraints on the placed layout; for
+release 1.1 it runs the lock, design, testbench, coverage and mutants of the
+1.1 level and the unit bench of the monitor's count. `make` builds the
+layout of release 1.0 through placement. `make handoff` builds the routed layout
 and every view that the integration notes list, checks the timing models,
-the constraints and the abstract, and writes a manifest. `make signoff`
-rebuilds everything from a clean checkout, runs the whole sign-off with
---record and then the project's own checks. `make paths` lists the worst
+the constraints and the abstract, and writes a manifest. `make eco` builds release 1.1 from the routed database of release 1.0 and
+writes its views into build/bing_olivine_eco1, and `make eco-checks` runs the
+project's checks on it. `make signoff` rebuilds both releases from a clean
+checkout, runs the whole sign-off of both levels side by side with --record
+and then the project's own checks on both. `make paths` lists the worst
 paths of every mode, and `make floorplan-picture` draws runs/floorplan.png.
 
 The project needs these installed tools: the `signoff` command (the project's
@@ -112,9 +145,10 @@ Verilator, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | tb/ | reference model, macro model, channel model and the self-checking testbench |
 | tests/ | gate-level checks (tests/gates) and the project's own test inputs (tests/cases) |
 | constraints/ | one SDC per mode: func, eqoff, bist, shift |
-| flow/ | floorplan, pins, power grid, scan, clock, routing, ECO and view scripts |
+| flow/ | floorplan, pins, power grid, scan, clock, routing, ECO and view scripts, and the functional ECO of release 1.1 |
+| eco/ | the patch of release 1.1 to rtl, tb, tests and design.json, and its make rules |
 | tools/ | everything that names the tools, with their versions |
-| scripts/ | the project's own layout, domain, clock, view and power-intent checks, and CI |
+| scripts/ | the project's own layout, domain, clock, view and power-intent checks, the cone copy of the ECO, and CI |
 | signoff/ | the sign-off configuration, the specification's limits and the open items |
 | upf/ | power intent |
 | doc/ | specification, interface, integration notes, design review and the release note |
