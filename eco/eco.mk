@@ -22,7 +22,7 @@ ECO_MAKE = $(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) LAYOUT_RUN="$(ECO
   GATES_MACRO=$(ECO_SRC)/tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv GATES_WORK=$(BUILD)/$(ECO_VARIANT)/gates
 
 eco-checks: eco eco-monitor-unit eco-monitor-unit-fails
-	$(ECO_MAKE) gates check-domains clock-report check-views paths leaf-latency
+	$(ECO_MAKE) gates check-domains final-clock-report check-views paths leaf-latency
 
 # The unit bench of the period count and the readback, in the patched copy
 ECO_UNIT = $(MAKE) --no-print-directory -C $(ECO_SRC) -f tests/monitor/monitor.mk \
@@ -95,6 +95,11 @@ $(STAMPS)/5_5_functional.done: $(STAMPS)/functional.md5 $(STAMPS)/config.md5 $(B
 	@touch $@
 
 $(STAMPS)/5_5_functional.md5: $(STAMPS)/5_5_functional.done ;
+
+# The clock report of the final layout; the ECO builds no tree of its own,
+# so the report after the tree belongs to release 1.0
+final-clock-report: $(REPORTS)/6_clock_slow.rpt $(REPORTS)/6_clock_fast.rpt
+	@cat $^
 
 # Clock latency of the new leaves against the registers of their columns,
 # at the slow corner on the final layout

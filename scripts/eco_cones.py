@@ -405,7 +405,6 @@ def flatten(modules, top, library):
                     if len(nets) == 1:
                         connections[pin] = nets[0]
                     else:
-                        cell = library[master]
                         for bit, net in enumerate(reversed(nets)):
                             connections["%s[%d]" % (pin, bit)] = net
                 netlist.cells[full] = (master, connections)
@@ -918,12 +917,6 @@ def active(values):
     reached; such a net is copied, not reused."""
     minority = sum(min(bin(value).count("1"), PATTERNS - bin(value).count("1")) for value in values)
     return minority >= ACTIVITY
-
-
-def scan_twin(master):
-    twins = {"sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
-             "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
-    return twins.get(master)
 
 
 def common_prefix(a, b):
