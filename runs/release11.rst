@@ -7,9 +7,10 @@ the layout and four jobs for each level's sign-off. It took 89 minutes and
 ended with exit code 0. It built release 1.0 (synthesis to its views), then
 release 1.1 from the routed database of 1.0 (ECO run 1, the same figures as
 runs/eco1.rst), signed off both levels side by side with --record, and ran
-the project's checks on both. Both levels gave SIGNOFF PASS. A CI run of
-``.ci/run`` in a fresh clone of commit 0449bce, four jobs, passed all 12
-steps in 20 minutes.
+the project's checks on both. Both levels gave SIGNOFF PASS. CI runs of
+``.ci/run`` in fresh clones passed all 12 steps: on commit 0449bce at four
+jobs in 20 minutes, and on commit 57bc8f2, with the later make rules, at six
+jobs in 15 minutes.
 
 Sign-off of 1.1
 ---------------
