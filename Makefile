@@ -9,9 +9,9 @@ THREADS := 8
 BUILD   := build
 WORK    := $(BUILD)/orfs
 
-# Release 1.0 is the layout of the flow, variant base. Release 1.1 is the
-# functional ECO on its routed database, variant eco1, built from a patched
-# copy of the sources (eco/eco.mk).
+# The layout of the flow is variant base; other variants are trial layouts
+# of the same sources. Releases 1.0 and 1.1 are built from their release
+# commits (make release11).
 VARIANT ?= base
 ifeq ($(VARIANT),base)
 SOURCES :=
@@ -135,9 +135,8 @@ $(eval $(call step,3_4_place_resized,$(STAMPS)/3_3_place_gp.md5,do-3_4_place_res
 $(eval $(call step,3_5_place_dp,$(STAMPS)/3_4_place_resized.md5 $(STAMPS)/detail.md5,do-3_5_place_dp do-3_place do-3_place.sdc))
 
 # Clock tree, routing, fill, the ECO on the routed layout and the final
-# views. The timing ECO takes the filled layout of the flow, or in release
-# 1.1 the layout of the functional ECO.
-ECO_INPUT := $(if $(filter base,$(VARIANT)),5_3_fillcell,5_5_functional)
+# views. The timing ECO takes the filled layout of the flow.
+ECO_INPUT := 5_3_fillcell
 $(eval $(call step,4_1_cts,$(STAMPS)/3_5_place_dp.md5 $(STAMPS)/cts.md5,do-4_1_cts do-4_cts))
 $(eval $(call step,5_1_grt,$(STAMPS)/4_1_cts.md5 $(STAMPS)/groute.md5,do-5_1_grt))
 $(eval $(call step,5_2_route,$(STAMPS)/5_1_grt.md5 $(STAMPS)/droute.md5,do-5_2_route))
@@ -529,22 +528,39 @@ layout-picture: $(RESULTS)/6_final.def flow/layout_picture.py
 ci:
 	scripts/ci.sh
 
+# The unit bench of the error monitor's period count and readback, and
+# its failing case
+.PHONY: monitor-unit monitor-unit-fails
+MONITOR_UNIT = $(MAKE) --no-print-directory -f tests/monitor/monitor.mk MONITOR_WORK=$(abspath $(BUILD)/monitor_unit)
+
+monitor-unit:
+	$(MONITOR_UNIT) monitor-unit
+
+monitor-unit-fails:
+	$(MONITOR_UNIT) monitor-unit-fails
+
+# Release 1.1 from its release commit. The commit is taken from the
+# repository's history into a folder of its own, built there (release 1.0
+# and its ECO), and the checksum of its final database, as its manifest
+# gives it, must equal the one that the release note records for 1.1.
+# Without the commit in the history the step fails.
+include scripts/release.mk
+
 # Every level from a clean checkout to GDS, the whole sign-off and the
 # project's own gate-level checks
-SIGNOFF_JOBS := 4
+SIGNOFF_JOBS := 8
 
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
-# Both levels, release 1.0 and its ECO, side by side at half the jobs each
-signoff: handoff eco
+# The final layout of release 1.1 is built from its release commit beside
+# the layout of this release; the frozen check compares the two
+signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/bing_olivine.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
-	  signoff run signoff/bing_olivine_eco1.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_LOGS)/eco1.log 2>&1; eco1=$$?; \
-	  wait $$base; base_status=$$?; cat $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/eco1.log; \
-	  test $$base_status -eq 0 && test $$eco1 -eq 0
+	$(MAKE) --no-print-directory release11 > $(SIGNOFF_LOGS)/release11.log 2>&1 & r11=$$!; \
+	  $(MAKE) --no-print-directory handoff; own=$$?; \
+	  wait $$r11; r11_status=$$?; tail -5 $(SIGNOFF_LOGS)/release11.log; \
+	  test $$own -eq 0 && test $$r11_status -eq 0
+	signoff run signoff/bing_olivine.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
+	  status=$$?; tail -40 $(SIGNOFF_LOGS)/signoff.log; test $$status -eq 0
 	$(MAKE) gates gates-fails check-domains check-domains-fails clock-report clock-report-fails \
-	  check-views check-models-fails check-sdc-fails check-abstract-fails paths
-	$(MAKE) eco-checks
-
-# Release 1.1
-include eco/eco.mk
+	  check-views check-models-fails check-sdc-fails check-abstract-fails paths monitor-unit monitor-unit-fails

@@ -12,6 +12,7 @@
     "rtl/bo_ffe.sv",
     "rtl/bo_lane.sv",
     "rtl/bo_lane_ctrl.sv",
+    "rtl/bo_mon.sv",
     "rtl/bo_rdbk.sv",
     "rtl/bo_regs.sv",
     "rtl/bo_reset_sync.sv",

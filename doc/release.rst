@@ -1,7 +1,8 @@
 Releases
 ========
 
-Release 1.1 is the current release. It adds the per-pair error monitor of
+Release 1.1 is the current release. Release 1.2, power recovery, is in
+work in the mainline and not released. Release 1.1 adds the per-pair error monitor of
 the specification, section Error monitor, to release 1.0 as a functional
 ECO on the routed database of release 1.0.
 
@@ -24,15 +25,28 @@ both levels, and every project check passed on both. The views of release
 whose content is equal and whose time stamps differ (compared by checksum,
 and the GDS by KLayout's layout comparison in an earlier clean rebuild).
 
-``make eco`` builds release 1.1 from the routed database of release 1.0,
-which ``make handoff`` builds first, and writes every view of 1.1 into
-build/bing_olivine_eco1/ with its manifest. ``make eco-checks`` runs the
-project's checks on it: the gate-level power-cycle (with the monitor's
-reads), reset and scan simulations of its final netlist, the unit bench of
-the period count and the readback with its failing case, the domain check,
-the clock report, the checks of the views, the worst paths and the
-latency of the new clock leaves. ``make signoff`` signs off both releases
-from a clean checkout, side by side at four jobs each.
+The sources of release 1.1 are the mainline's from the commit after
+38e9703: the patch is merged into rtl/, tb/, tests/ and design.json, and
+the ECO rules left the mainline. Release 1.1 is built from its release
+commit, 38e9703, the last commit of its records, whose build is that of the
+release run on d813c80 (the later commits change documents, records, one
+make rule of the 1.1 checks and an unused function of the cone copy):
+
+.. code-block:: sh
+
+   git worktree add --detach /path/to/release11 38e9703
+   make -C /path/to/release11 eco
+
+``make eco`` there builds release 1.0, then release 1.1 from the routed
+database of 1.0, and writes every view of 1.1 into build/bing_olivine_eco1/
+with its manifest; ``make eco-checks`` runs the project's checks of 1.1 and
+``make signoff`` signs off both levels. The manifest of 1.1 gives the MD5 checksum of its final database:
+
+   The final database of release 1.1 has the checksum 605a28d94d03f089fa7b14075b840e2b.
+ ``make release11`` in the
+mainline does the same into build/release11/ and compares that checksum
+with the one recorded here; a checkout whose history lacks the commit fails
+the step.
 
 Release 1.1 keeps the open items of release 1.0 below. It adds these,
 which were not checked:
@@ -54,6 +68,13 @@ Release 1.0
 Release 1.0 is the Bing-Olivine equalizer block as handed to chip
 integration: the RTL frozen at commit ceaa4e7, laid out as routed run 20,
 and signed off by the release run on commit bf0a25a (runs/release.rst).
+It is built from that commit, or from the release commit of 1.1, whose
+``make handoff`` builds the same views:
+
+.. code-block:: sh
+
+   git worktree add --detach /path/to/release10 bf0a25a
+   make -C /path/to/release10 handoff
 
 Contents
 ~~~~~~~~

@@ -48,7 +48,9 @@ module bing_olivine (
   logic        seq_rst_n;
   logic [5:0]  ctrl;
   logic [11:0] step;
-  logic [10:0] coef_sel;
+  logic [11:0] coef_sel;
+  logic [2:0]  mon_length;
+  logic        mon_toggle;
   logic        bist_run;
   logic        eq_rx_valid;
   logic [39:0] eq_rx_sample;
@@ -93,6 +95,8 @@ module bing_olivine (
     .ctrl            (ctrl),
     .step            (step),
     .coef_sel        (coef_sel),
+    .mon_length      (mon_length),
+    .mon_toggle      (mon_toggle),
     .bist_run        (bist_run),
     .eq_rx_valid     (eq_rx_valid),
     .eq_rx_sample    (eq_rx_sample),
@@ -123,6 +127,8 @@ module bing_olivine (
     .ctrl           (ctrl),
     .step           (step),
     .coef_sel       (coef_sel),
+    .mon_length     (mon_length),
+    .mon_toggle     (mon_toggle),
     .bist_run       (bist_run),
     .rx_valid       (eq_rx_valid),
     .rx_sample      (eq_rx_sample),

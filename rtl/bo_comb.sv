@@ -30,9 +30,11 @@ module bo_comb (
   // readback
   input  logic [1:0]             key_column,
   input  logic [1:0]             key_source,
+  input  logic                   key_monitor,
   input  logic [15:0]            ffe_coefficient,
   input  logic [15:0]            snoop_a,
   input  logic [15:0]            snoop_b,
+  input  logic [15:0]            mse,
   output logic [15:0]            column_coefficient,
 
   // outputs of the symbol
@@ -41,6 +43,9 @@ module bo_comb (
   output logic [3:0]             decision,
   output logic [4:0]             level,
   output logic                   level_parity,
+
+  // exact sum of the symbol, for the error monitor
+  output logic signed [28:0]     y,
 
   // sgn(e) of the last two windows, by window parity
   output logic [1:0][1:0]        error_sign
@@ -76,7 +81,6 @@ module bo_comb (
   logic                     y_low_carry;
   logic [13:0]              y_high_0;
   logic [13:0]              y_high_1;
-  logic signed [28:0]       y;
   logic                     y_valid;
 
   logic [2:0][19:0]         recent;
@@ -124,6 +128,8 @@ module bo_comb (
 
   logic [1:0]               key_column_copy;
   logic [1:0]               key_source_copy;
+  logic                     key_monitor_copy;
+  (* keep *) logic [15:0]   coefficient_pick;
 
   // column-end register of the lane bus
   always_ff @(posedge clk or negedge rst_n) begin
@@ -433,21 +439,30 @@ module bo_comb (
 
   assign level_parity = window_parity;
 
+  // Pick the column's coefficient as release 1.0 does. The kept wire holds
+  // that selection as one net, so that the ECO of release 1.1 reuses the
+  // cells that make it and only adds the monitor's choice behind them.
+  always_comb begin
+    case (key_column_copy)
+      2'd0:    coefficient_pick = ffe_coefficient;
+      2'd1:    coefficient_pick = snoop_a;
+      2'd2:    coefficient_pick = snoop_b;
+      default: coefficient_pick = post_cursor[key_source_copy];
+    endcase
+  end
+
   // readback of this column
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       key_column_copy    <= 2'd0;
       key_source_copy    <= 2'd0;
+      key_monitor_copy   <= 1'b0;
       column_coefficient <= 16'd0;
     end else begin
-      key_column_copy <= key_column;
-      key_source_copy <= key_source;
-      case (key_column_copy)
-        2'd0:    column_coefficient <= ffe_coefficient;
-        2'd1:    column_coefficient <= snoop_a;
-        2'd2:    column_coefficient <= snoop_b;
-        default: column_coefficient <= post_cursor[key_source_copy];
-      endcase
+      key_column_copy    <= key_column;
+      key_source_copy    <= key_source;
+      key_monitor_copy   <= key_monitor;
+      column_coefficient <= key_monitor_copy ? mse : coefficient_pick;
     end
   end
 

@@ -21,7 +21,9 @@ module bo_eq #(
 
   input  logic [5:0]  ctrl,
   input  logic [11:0] step,
-  input  logic [10:0] coef_sel,
+  input  logic [11:0] coef_sel,
+  input  logic [2:0]  mon_length,
+  input  logic        mon_toggle,
   input  logic        bist_run,
 
   output logic        rx_valid,
@@ -62,7 +64,7 @@ module bo_eq #(
   logic [4:0]  cycle;
   logic [5:0]  symbol;
   logic [5:0]  next_symbol;
-  logic [10:0] coef_sel_shadow;
+  logic [11:0] coef_sel_shadow;
   logic [4:0]  cycle_1;
   logic        bus_active;
   logic [4:0]  bus_cycle;
@@ -103,6 +105,7 @@ module bo_eq #(
   logic [1:0]       key_source;
   logic [1:0]       key_column;
   logic [PAIRS-1:0][15:0] column_coefficient;
+  logic             key_monitor;
 
   // band A of each pair column: channel 0 canceller, channel 1 tail
   logic [PAIRS-1:0]             a_rd_en;
@@ -155,6 +158,18 @@ module bo_eq #(
   logic [PAIRS-1:0]             level_parity;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // error monitors
+  logic                         slice_first;
+  logic                         slice_last;
+  logic [2:0]                   slice_length;
+  logic [15:0]                  period_count;
+  logic [PAIRS-1:0][28:0]       y;
+  logic [PAIRS-1:0][15:0]       mse;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the monitors run in lockstep, so pair 1's times the period count
+  logic [PAIRS-1:0]             result_load;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   assign scan_out = 16'd0;
 
   // Datapath reset: the pin, the wake sequencer and a BIST run. The BIST
@@ -198,6 +213,9 @@ module bo_eq #(
     .ctrl            (ctrl),
     .step            (step),
     .coef_sel        (coef_sel),
+    .mon_length      (mon_length),
+    .mon_toggle      (mon_toggle),
+    .result_load     (result_load[1]),
     .start           (start),
     .active          (active),
     .cycle           (cycle),
@@ -212,7 +230,11 @@ module bo_eq #(
     .bus_update      (bus_update),
     .bus_step        (bus_step),
     .bus_target      (bus_target),
-    .bus_dither      (bus_dither)
+    .bus_dither      (bus_dither),
+    .slice_first     (slice_first),
+    .slice_last      (slice_last),
+    .slice_length    (slice_length),
+    .period_count    (period_count)
   );
 
   bo_txh u_txh (
@@ -267,7 +289,9 @@ module bo_eq #(
     .key_tap            (key_tap),
     .key_source         (key_source),
     .key_column         (key_column),
+    .key_monitor        (key_monitor),
     .column_coefficient (column_coefficient),
+    .period_count       (period_count),
     .coef_data          (coef_data)
   );
 
@@ -589,16 +613,32 @@ module bo_eq #(
     .latest_valid       (latest_valid),
     .key_column         (key_column),
     .key_source         (key_source),
+    .key_monitor        (key_monitor),
     .ffe_coefficient    (ffe_coefficient[0]),
     .snoop_a            (a_snoop[0]),
     .snoop_b            (b_snoop[0]),
+    .mse                (mse[0]),
     .column_coefficient (column_coefficient[0]),
     .valid              (comb_valid[0]),
     .sample             (rx_sample[9:0]),
     .decision           (rx_decision[3:0]),
     .level              (level[0]),
     .level_parity       (level_parity[0]),
+    .y                  (y[0]),
     .error_sign         (error_sign[0])
+  );
+
+  bo_mon u_mon0 (
+    .clk         (clk),
+    .rst_n       (dp_rst_n),
+    .y           (y[0]),
+    .target      (level[0]),
+    .valid       (comb_valid[0]),
+    .first       (slice_first),
+    .last        (slice_last),
+    .length      (slice_length),
+    .mse         (mse[0]),
+    .result_load (result_load[0])
   );
 
   // pair 1
@@ -872,16 +912,32 @@ module bo_eq #(
     .latest_valid       (latest_valid),
     .key_column         (key_column),
     .key_source         (key_source),
+    .key_monitor        (key_monitor),
     .ffe_coefficient    (ffe_coefficient[1]),
     .snoop_a            (a_snoop[1]),
     .snoop_b            (b_snoop[1]),
+    .mse                (mse[1]),
     .column_coefficient (column_coefficient[1]),
     .valid              (comb_valid[1]),
     .sample             (rx_sample[19:10]),
     .decision           (rx_decision[7:4]),
     .level              (level[1]),
     .level_parity       (level_parity[1]),
+    .y                  (y[1]),
     .error_sign         (error_sign[1])
+  );
+
+  bo_mon u_mon1 (
+    .clk         (clk),
+    .rst_n       (dp_rst_n),
+    .y           (y[1]),
+    .target      (level[1]),
+    .valid       (comb_valid[1]),
+    .first       (slice_first),
+    .last        (slice_last),
+    .length      (slice_length),
+    .mse         (mse[1]),
+    .result_load (result_load[1])
   );
 
   // pair 2
@@ -1155,16 +1211,32 @@ module bo_eq #(
     .latest_valid       (latest_valid),
     .key_column         (key_column),
     .key_source         (key_source),
+    .key_monitor        (key_monitor),
     .ffe_coefficient    (ffe_coefficient[2]),
     .snoop_a            (a_snoop[2]),
     .snoop_b            (b_snoop[2]),
+    .mse                (mse[2]),
     .column_coefficient (column_coefficient[2]),
     .valid              (comb_valid[2]),
     .sample             (rx_sample[29:20]),
     .decision           (rx_decision[11:8]),
     .level              (level[2]),
     .level_parity       (level_parity[2]),
+    .y                  (y[2]),
     .error_sign         (error_sign[2])
+  );
+
+  bo_mon u_mon2 (
+    .clk         (clk),
+    .rst_n       (dp_rst_n),
+    .y           (y[2]),
+    .target      (level[2]),
+    .valid       (comb_valid[2]),
+    .first       (slice_first),
+    .last        (slice_last),
+    .length      (slice_length),
+    .mse         (mse[2]),
+    .result_load (result_load[2])
   );
 
   // pair 3
@@ -1438,16 +1510,32 @@ module bo_eq #(
     .latest_valid       (latest_valid),
     .key_column         (key_column),
     .key_source         (key_source),
+    .key_monitor        (key_monitor),
     .ffe_coefficient    (ffe_coefficient[3]),
     .snoop_a            (a_snoop[3]),
     .snoop_b            (b_snoop[3]),
+    .mse                (mse[3]),
     .column_coefficient (column_coefficient[3]),
     .valid              (comb_valid[3]),
     .sample             (rx_sample[39:30]),
     .decision           (rx_decision[15:12]),
     .level              (level[3]),
     .level_parity       (level_parity[3]),
+    .y                  (y[3]),
     .error_sign         (error_sign[3])
+  );
+
+  bo_mon u_mon3 (
+    .clk         (clk),
+    .rst_n       (dp_rst_n),
+    .y           (y[3]),
+    .target      (level[3]),
+    .valid       (comb_valid[3]),
+    .first       (slice_first),
+    .last        (slice_last),
+    .length      (slice_length),
+    .mse         (mse[3]),
+    .result_load (result_load[3])
   );
 
 endmodule

@@ -5,7 +5,7 @@ module bo_rdbk (
   input  logic            rst_n,
 
   // COEF_SEL as shadowed at the last window start
-  input  logic [10:0]     coef_sel,
+  input  logic [11:0]     coef_sel,
 
   // selection, broadcast to the columns
   // channel 0 is the canceller, channel 1 the tail
@@ -16,8 +16,10 @@ module bo_rdbk (
   output logic [2:0]      key_tap,
   output logic [1:0]      key_source,
   output logic [1:0]      key_column,
+  output logic            key_monitor,
 
   input  logic [3:0][15:0] column_coefficient,
+  input  logic [15:0]     period_count,
   output logic [15:0]     coef_data
 );
 
@@ -31,15 +33,20 @@ module bo_rdbk (
   logic [1:0] source;
   logic [4:0] tap;
   logic [3:0] tail_index;
+  logic       monitor;
   logic       in_range;
   logic [1:0] pair_copy;
   logic       in_range_copy;
+  logic       mse_copy;
+  logic       count_copy;
+  (* keep *) logic [15:0] coefficient_pick;
 
   assign pair       = coef_sel[1:0];
   assign filter     = coef_sel[3:2];
   assign source     = coef_sel[5:4];
   assign tap        = coef_sel[10:6];
   assign tail_index = tap[3:0] - 4'd2;
+  assign monitor    = coef_sel[11];
 
   always_comb begin
     case (filter)
@@ -61,8 +68,11 @@ module bo_rdbk (
       key_tap       <= 3'd0;
       key_source    <= 2'd0;
       key_column    <= 2'd0;
+      key_monitor   <= 1'b0;
       pair_copy     <= 2'd0;
       in_range_copy <= 1'b0;
+      mse_copy      <= 1'b0;
+      count_copy    <= 1'b0;
     end else begin
       key_a_enable[0] <= (filter == CANC) && !tap[1];
       key_a_enable[1] <= (filter == TAIL) && in_range;
@@ -79,17 +89,33 @@ module bo_rdbk (
         POST:    key_column <= 2'd3;
         default: key_column <= 2'd1;
       endcase
+      key_monitor   <= monitor;
       pair_copy     <= pair;
       in_range_copy <= in_range;
+      mse_copy      <= tap == 5'd0;
+      count_copy    <= tap == 5'd1;
     end
   end
 
-  // pick the pair's column, or zero for a selection out of range
+  // Pick the pair's column, or zero for a selection out of range, as
+  // release 1.0 does. The kept wire holds that selection as one net, so that
+  // the ECO of release 1.1 reuses the cells that make it.
+  assign coefficient_pick = in_range_copy ? column_coefficient[pair_copy] : 16'd0;
+
+  // With the monitor selected, TAP 0 reads the pair's MSE from its column,
+  // TAP 1 the period count, which is the same for every pair and so joins
+  // here in the hub, and any other TAP zero
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_data <= 16'd0;
+    end else if (!key_monitor) begin
+      coef_data <= coefficient_pick;
+    end else if (count_copy) begin
+      coef_data <= period_count;
+    end else if (mse_copy) begin
+      coef_data <= column_coefficient[pair_copy];
     end else begin
-      coef_data <= in_range_copy ? column_coefficient[pair_copy] : 16'd0;
+      coef_data <= 16'd0;
     end
   end
 

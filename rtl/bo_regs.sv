@@ -21,7 +21,9 @@ module bo_regs (
 
   output logic [5:0]  ctrl,
   output logic [11:0] step,
-  output logic [10:0] coef_sel,
+  output logic [11:0] coef_sel,
+  output logic [2:0]  mon_length,
+  output logic        mon_toggle,
   output logic        bist_run,
   input  logic        bist_done,
   input  logic [13:0] bist_fail,
@@ -39,8 +41,9 @@ module bo_regs (
   localparam logic [9:0] ADDR_BIST_FAIL   = 10'h00a;
   localparam logic [9:0] ADDR_COEF_SEL    = 10'h00c;
   localparam logic [9:0] ADDR_COEF_DATA   = 10'h00d;
+  localparam logic [9:0] ADDR_MON_CTRL    = 10'h00e;
 
-  localparam logic [31:0] ID_VALUE = 32'h424f_0100;
+  localparam logic [31:0] ID_VALUE = 32'h424f_0110;
   localparam logic [2:0]  STATE_ON = 3'd5;
 
   logic        eq_on;
@@ -58,17 +61,29 @@ module bo_regs (
       step        <= 12'haac;
       pwr_settle  <= 16'h0040;
       pwr_timeout <= 16'h1000;
-      coef_sel    <= 11'h000;
+      coef_sel    <= 12'h000;
+      mon_length  <= 3'd4;
     end else if (reg_write) begin
       case (reg_write_word)
         ADDR_CTRL:        ctrl        <= reg_write_data[5:0];
         ADDR_STEP:        step        <= reg_write_data[11:0];
         ADDR_PWR_SETTLE:  pwr_settle  <= reg_write_data[15:0];
         ADDR_PWR_TIMEOUT: pwr_timeout <= reg_write_data[15:0];
-        ADDR_COEF_SEL:    coef_sel    <= reg_write_data[10:0];
+        ADDR_COEF_SEL:    coef_sel    <= reg_write_data[11:0];
+        ADDR_MON_CTRL:    mon_length  <= reg_write_data[2:0];
         default: begin
         end
       endcase
+    end
+  end
+
+  // Flip the toggle on every MON_CTRL write, so that the datapath restarts
+  // the monitor period even when LENGTH keeps its value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mon_toggle <= 1'b0;
+    end else if (reg_write && reg_write_word == ADDR_MON_CTRL) begin
+      mon_toggle <= ~mon_toggle;
     end
   end
 
@@ -119,8 +134,9 @@ module bo_regs (
       ADDR_PWR_TIMEOUT: reg_read_data = {16'h0, pwr_timeout};
       ADDR_BIST_STATUS: reg_read_data = {28'h0, |bist_flags, bist_aborted, bist_complete, bist_run};
       ADDR_BIST_FAIL:   reg_read_data = {18'h0, bist_flags};
-      ADDR_COEF_SEL:    reg_read_data = {21'h0, coef_sel};
-      ADDR_COEF_DATA:   reg_read_data = {{16{coef_data[15]}}, coef_data};
+      ADDR_COEF_SEL:    reg_read_data = {20'h0, coef_sel};
+      ADDR_COEF_DATA:   reg_read_data = {{16{coef_data[15] & ~coef_sel[11]}}, coef_data};
+      ADDR_MON_CTRL:    reg_read_data = {29'h0, mon_length};
       default:          reg_read_data = 32'h0;
     endcase
   end

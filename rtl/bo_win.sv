@@ -7,7 +7,12 @@ module bo_win (
   input  logic        adc_valid,
   input  logic [5:0]  ctrl,
   input  logic [11:0] step,
-  input  logic [10:0] coef_sel,
+  input  logic [11:0] coef_sel,
+  input  logic [2:0]  mon_length,
+  input  logic        mon_toggle,
+
+  // pair 1's monitor, which loads its result in this cycle
+  input  logic        result_load,
 
   // hub registers, valid in window cycle j
   output logic        start,
@@ -15,7 +20,7 @@ module bo_win (
   output logic [4:0]  cycle,
   output logic [5:0]  symbol,
   output logic [5:0]  next_symbol,
-  output logic [10:0] coef_sel_shadow,
+  output logic [11:0] coef_sel_shadow,
 
   // one cycle behind
   output logic [4:0]  cycle_1,
@@ -28,7 +33,14 @@ module bo_win (
   output logic [2:0]  bus_update,
   output logic [11:0] bus_step,
   output logic [1:0]  bus_target,
-  output logic [14:0] bus_dither
+  output logic [14:0] bus_dither,
+
+  // error monitor period of the symbol at the slicers, held from the last
+  // cycle of its window to the last cycle of the next
+  output logic        slice_first,
+  output logic        slice_last,
+  output logic [2:0]  slice_length,
+  output logic [15:0] period_count
 );
 
   logic        accept;
@@ -39,6 +51,18 @@ module bo_win (
   logic        zero_window;
   logic [15:0] lfsr;
   logic [2:0]  update;
+
+  logic [2:0]  length_shadow;
+  logic        toggle_shadow;
+  logic [2:0]  length_previous;
+  logic        toggle_previous;
+  logic        restart;
+  logic        period_start;
+  logic [14:0] period_mask;
+  logic [14:0] position_next;
+  logic [14:0] period_position;
+  logic        period_first;
+  logic        period_last;
 
   logic        stage_zero;
   logic        stage_parity;
@@ -88,11 +112,65 @@ module bo_win (
     if (!rst_n) begin
       ctrl_shadow     <= 6'd0;
       step_shadow     <= 12'd0;
-      coef_sel_shadow <= 11'd0;
+      coef_sel_shadow <= 12'd0;
+      length_shadow   <= 3'd0;
+      toggle_shadow   <= 1'b0;
+      length_previous <= 3'd0;
+      toggle_previous <= 1'b0;
     end else if (accept) begin
       ctrl_shadow     <= ctrl;
       step_shadow     <= step;
       coef_sel_shadow <= coef_sel;
+      length_shadow   <= mon_length;
+      toggle_shadow   <= mon_toggle;
+      length_previous <= length_shadow;
+      toggle_previous <= toggle_shadow;
+    end
+  end
+
+  // Every MON_CTRL write flips the toggle and restarts the period. Two
+  // writes between symbols flip it back, so a change of LENGTH restarts it
+  // too. Symbol 0 starts a period whatever the toggle.
+  assign restart       = zero_window | (toggle_shadow != toggle_previous) | (length_shadow != length_previous);
+  assign period_start  = restart | period_last;
+  assign period_mask   = {~(7'h7f << length_shadow), 8'hff};
+  assign position_next = period_start ? 15'd0 : period_position + 15'd1;
+
+  // Place the symbol in its monitor period in the cycle after the shadows
+  // are taken, because MON_CTRL comes from the register file at the west
+  // edge with no time left for logic.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_position <= 15'd0;
+      period_first    <= 1'b0;
+      period_last     <= 1'b0;
+    end else if (start) begin
+      period_position <= position_next;
+      period_first    <= period_start;
+      period_last     <= position_next == period_mask;
+    end
+  end
+
+  // The combiners give a symbol's valid 39 cycles after its acceptance and
+  // the monitors load its result 5 cycles later, all within this hold.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_first  <= 1'b0;
+      slice_last   <= 1'b0;
+      slice_length <= 3'd0;
+    end else if (active && cycle == 5'd31) begin
+      slice_first  <= period_first;
+      slice_last   <= period_last;
+      slice_length <= length_shadow;
+    end
+  end
+
+  // count completed periods in the cycle that the results load
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_count <= 16'd0;
+    end else if (result_load) begin
+      period_count <= period_count + 16'd1;
     end
   end
 

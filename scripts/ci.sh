@@ -44,11 +44,13 @@ signoff_step() {
 step lock_design_bench signoff_step signoff/bing_olivine.toml "$OUT/function" \
   --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
-# The same for release 1.1, from the patched copy of the sources
-step eco_sources make eco-sources
-step eco_lock_design_bench signoff_step signoff/bing_olivine_eco1.toml "$OUT/eco_function" \
-  --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco-function
-step eco_monitor_unit make eco-monitor-unit
+# The unit bench of the error monitor's count and readback, and its failing case
+step monitor_unit make monitor-unit
+step monitor_unit_fails make monitor-unit-fails
+
+# The release step fails on a commit that the history lacks and on a checksum
+# that differs from the release note's
+step release_fails make release11-fails
 
 # Layout through global and detailed placement
 step place make place THREADS="$JOBS"

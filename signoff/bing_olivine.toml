@@ -35,6 +35,18 @@ value = "die_width_um / die_height_um"
 min = 3.96
 max = 4.04
 
+# Release 1.2 recovers power and changes nothing that chip integration or
+# firmware sees, so that it replaces release 1.1 in the chip: the
+# specification, section Power, gives both figures
+[[goal]]
+figure = "power_mw"
+max = 200
+
+# Fewer synthesized cells than release 1.1's 59,656
+[[goal]]
+figure = "synth_cells"
+max = 59655
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
@@ -108,3 +120,10 @@ name = "scan_*"
 modes = ["func", "eqoff", "bist"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
+
+# Ports, pins, their order and the outline of the final layout of release
+# 1.1, which make release11 rebuilds from its release commit
+[frozen]
+start = "build/release11/build/bing_olivine_eco1/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "Release 1.2 is a new layout of the same function that drops into the chip in place of release 1.1, so its ports, pins, pin order and outline are those of 1.1's final layout; its cells, clock tree and wiring are new."

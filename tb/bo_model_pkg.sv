@@ -12,6 +12,8 @@ package bo_model_pkg;
   localparam int DEPTH = 64;
   localparam int WINDOW = 32;
   localparam logic [15:0] LFSR_SEED = 16'hACE1;
+  localparam int MONITOR_CLAMP = 255;
+  localparam logic [2:0] MONITOR_LENGTH_RESET = 3'd4;
 
   localparam int FILTER_FFE = 0;
   localparam int FILTER_CANC = 1;
@@ -74,6 +76,16 @@ package bo_model_pkg;
     logic [39:0] rx_sample;
     logic [15:0] rx_decision;
 
+    // error monitor
+    int          mon_q [PAIRS];
+    longint      mon_sum [PAIRS];
+    int          mon_mse [PAIRS];
+    int          mon_count;
+    longint      mon_first;
+    int          mon_length;
+    bit          mon_ended;
+    bit          mon_dropped;
+
     function new();
       reset();
     endfunction
@@ -105,6 +117,60 @@ package bo_model_pkg;
       end
       rx_sample = '0;
       rx_decision = '0;
+      for (int r = 0; r < PAIRS; r++) begin
+        mon_q[r] = 0;
+        mon_sum[r] = 0;
+        mon_mse[r] = 0;
+      end
+      mon_count = 0;
+      mon_first = 0;
+      mon_length = int'(MONITOR_LENGTH_RESET);
+      mon_ended = 1'b0;
+      mon_dropped = 1'b0;
+    endfunction
+
+    function longint period_symbols();
+      return longint'(1) << (8 + mon_length);
+    endfunction
+
+    // Symbol that ends the running period, unless a MON_CTRL write restarts it
+    function longint period_last();
+      return mon_first + period_symbols() - 1;
+    endfunction
+
+    // COEF_DATA with COEF_SEL.MONITOR set: TAP 0 the pair's result, TAP 1 the count
+    function int monitor_value(int pair, int tap);
+      if (tap == 0) return mon_mse[pair];
+      if (tap == 1) return mon_count;
+      return 0;
+    endfunction
+
+    // Add symbol n to the monitor. A restart (a MON_CTRL write that applies
+    // from this symbol) drops the unfinished period, and a period that
+    // starts here takes its length from this symbol's LENGTH.
+    function void monitor_symbol(logic [2:0] length, bit restart);
+      longint error;
+      mon_ended = 1'b0;
+      mon_dropped = restart && n > mon_first;
+      if (restart || n == mon_first) begin
+        mon_first = n;
+        mon_length = int'(length);
+        for (int r = 0; r < PAIRS; r++) mon_sum[r] = 0;
+      end
+      for (int r = 0; r < PAIRS; r++) begin
+        error = y[r] - 64'sd4096 * target[r];
+        mon_q[r] = clamp(error >>> 7, -MONITOR_CLAMP, MONITOR_CLAMP);
+        mon_sum[r] += longint'(mon_q[r]) * mon_q[r];
+      end
+      if (n == period_last()) begin
+        for (int r = 0; r < PAIRS; r++) begin
+          mon_mse[r] = int'(mon_sum[r] >> (8 + mon_length));
+          mon_sum[r] = 0;
+        end
+        mon_count = (mon_count + 1) % 65536;
+        mon_first = n + 1;
+        mon_ended = 1'b1;
+      end
     endfunction
 
     function int x_at(longint m, int r);
@@ -119,8 +185,11 @@ package bo_model_pkg;
       return (m < 0) ? 0 : v_hist[int'(m % DEPTH)][p];
     endfunction
 
-    // Run one symbol: adc holds the four signed samples, tx the four transmit levels (0 for none)
-    function void symbol(int adc [PAIRS], int tx [PAIRS], logic [5:0] ctrl, logic [11:0] step);
+    // Run one symbol: adc holds the four signed samples, tx the four transmit
+    // levels (0 for none); length and restart are MON_CTRL.LENGTH as shadowed
+    // for this symbol and whether a MON_CTRL write applies from it
+    function void symbol(int adc [PAIRS], int tx [PAIRS], logic [5:0] ctrl, logic [11:0] step,
+                         logic [2:0] length = MONITOR_LENGTH_RESET, bit restart = 1'b0);
       int slot;
       longint acc;
       longint ffe;
@@ -167,6 +236,7 @@ package bo_model_pkg;
         rx_sample[10*r +: 10] = sample[r][9:0];
         rx_decision[4*r +: 4] = code[r][3:0];
       end
+      monitor_symbol(length, restart);
 
       // take the dither of the 32 window cycles
       for (int j = 0; j < WINDOW; j++) begin

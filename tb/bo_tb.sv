@@ -18,8 +18,10 @@ module bo_tb;
   localparam logic [11:0] ADDR_BIST_FAIL   = 12'h028;
   localparam logic [11:0] ADDR_COEF_SEL    = 12'h030;
   localparam logic [11:0] ADDR_COEF_DATA   = 12'h034;
+  localparam logic [11:0] ADDR_MON_CTRL    = 12'h038;
 
   localparam int LATENCY = 40;
+  localparam int MONITOR_DELAY = 64;
   localparam int STATE_ON = 5;
 
   // design ports
@@ -168,13 +170,18 @@ module bo_tb;
   // register values as the datapath must see them
   logic [5:0]  reg_ctrl;
   logic [11:0] reg_step;
-  logic [10:0] reg_coef_sel;
+  logic [11:0] reg_coef_sel;
+  logic [2:0]  reg_mon_length;
+  int          mon_writes;
+  int          mon_writes_applied;
+  logic [2:0]  mon_length_shadow;
   bit          aw_have;
   bit          w_have;
   logic [11:0] aw_addr;
   logic [31:0] w_data;
   int          written_slot = -1;
   longint      write_edge = -1;
+  longint      last_cfg_edge = -1;
 
   // datapath acceptance
   int          release_count = 0;
@@ -200,6 +207,8 @@ module bo_tb;
   longint      switch_fall_edge = -1;
   bit          clamp_check_off = 1'b0;
   bit          first_read_pending = 1'b0;
+  logic [11:0] first_read_address;
+  bit          wake_read_seen [8];
 
   // figures
   longint      valid_first = -1;
@@ -216,15 +225,82 @@ module bo_tb;
   // write offsets within a window, per shadowed register
   bit          offset_seen [3][32];
 
+  // edges that accepted the last symbols
+  longint      accept_edges [$];
+
   // far-end levels of the pulse on adc_valid, for the statistics
   int          adc_far [PAIRS];
 
   function automatic void registers_reset();
     reg_ctrl = 6'h07;
     reg_step = 12'hAAC;
-    reg_coef_sel = 11'h000;
+    reg_coef_sel = 12'h000;
+    reg_mon_length = MONITOR_LENGTH_RESET;
+    mon_writes = 0;
     aw_have = 1'b0;
     w_have = 1'b0;
+  endfunction
+
+  // Monitor results that COEF_DATA may show. An entry can be read from
+  // first_edge to last_edge, and a result replaces the one before at most
+  // MONITOR_DELAY cycles after the edge that accepts its period's last symbol.
+  typedef struct {
+    longint first_edge;
+    longint last_edge;
+    int     mse [PAIRS];
+    int     count;
+    longint last_symbol;
+  } monitor_entry_t;
+
+  monitor_entry_t monitor_history [$];
+  int          periods_ended = 0;
+  int          periods_compared = 0;
+  longint      period_end_edge = -1;
+  bit          monitor_follow = 1'b0;
+
+  function automatic void monitor_push(longint first_edge, longint previous_last, longint last_symbol);
+    monitor_entry_t entry;
+    if (monitor_history.size() > 0) monitor_history[$].last_edge = previous_last;
+    entry.first_edge = first_edge;
+    entry.last_edge = 64'h7FFFFFFFFFFFFFFF;
+    for (int r = 0; r < PAIRS; r++) entry.mse[r] = model.mon_mse[r];
+    entry.count = model.mon_count;
+    entry.last_symbol = last_symbol;
+    monitor_history.push_back(entry);
+    if (monitor_history.size() > 32) void'(monitor_history.pop_front());
+  endfunction
+
+  // Record the result of the period that the symbol of this edge ends
+  function automatic void monitor_result();
+    monitor_push(cycle + 1, cycle + MONITOR_DELAY, model.n - 1);
+    periods_ended++;
+    period_end_edge = cycle;
+    if (trace)
+      note($sformatf("period ends with symbol %0d: MSE %0d %0d %0d %0d, count %0d", model.n - 1, model.mon_mse[0],
+                     model.mon_mse[1], model.mon_mse[2], model.mon_mse[3], model.mon_count));
+  endfunction
+
+  // A datapath reset clears the results at once. The entry starts a few
+  // cycles early because a BIST start holds the datapath from its write
+  // handshake, before the bench sees the write response.
+  function automatic void monitor_cleared();
+    monitor_push(cycle - 8, cycle, -1);
+  endfunction
+
+  function automatic int monitor_entry_value(monitor_entry_t entry, int pair, int tap);
+    if (tap == 0) return entry.mse[pair];
+    if (tap == 1) return entry.count;
+    return 0;
+  endfunction
+
+  // Whether a read of a monitor value matches a result that stood at some
+  // edge between from_edge and to_edge, zero-extended
+  function automatic bit monitor_match(logic [31:0] data, int pair, int tap, longint from_edge, longint to_edge);
+    foreach (monitor_history[i]) begin
+      if (monitor_history[i].first_edge > to_edge || monitor_history[i].last_edge < from_edge) continue;
+      if (data === 32'(monitor_entry_value(monitor_history[i], pair, tap))) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   function automatic void stats_clear();
@@ -250,6 +326,7 @@ module bo_tb;
     if (!model_clear) begin
       model.reset();
       model_clear = 1'b1;
+      monitor_cleared();
     end
     if (strict) begin
       pending.delete();
@@ -278,8 +355,12 @@ module bo_tb;
         slot = 1;
       end
       ADDR_COEF_SEL: begin
-        reg_coef_sel = data[10:0];
+        reg_coef_sel = data[11:0];
         slot = 2;
+      end
+      ADDR_MON_CTRL: begin
+        reg_mon_length = data[2:0];
+        mon_writes++;
       end
       default: ;
     endcase
@@ -315,6 +396,13 @@ module bo_tb;
     if (cap_rvalid && s_axi_rready && cap_rresp != 2'b00) fail($sformatf("read response %0d, not OKAY", cap_rresp));
   endfunction
 
+  // Whether the MON_CTRL writes since the last symbol restart the period:
+  // an odd number of them, or any that change LENGTH from the last symbol's
+  function automatic bit monitor_restart();
+    if (mon_writes % 2 == 1) return 1'b1;
+    return mon_writes > 0 && reg_mon_length != mon_length_shadow;
+  endfunction
+
   // Take one accepted symbol through the model
   function automatic void accept_symbol();
     int adc [PAIRS];
@@ -326,7 +414,11 @@ module bo_tb;
     end
     model_clear = 1'b0;
     item.index = model.n;
-    model.symbol(adc, tx, reg_ctrl, reg_step);
+    model.symbol(adc, tx, reg_ctrl, reg_step, reg_mon_length, monitor_restart());
+    mon_writes_applied = mon_writes;
+    mon_writes = 0;
+    mon_length_shadow = reg_mon_length;
+    if (model.mon_ended) monitor_result();
     item.due = cycle + LATENCY;
     item.sample = model.rx_sample;
     item.decision = model.rx_decision;
@@ -334,6 +426,8 @@ module bo_tb;
     item.optional = 1'b0;
     pending.push_back(item);
     last_accept = cycle;
+    accept_edges.push_back(cycle);
+    if (accept_edges.size() > 16) void'(accept_edges.pop_front());
     accepted++;
     if (trace) note($sformatf("symbol %0d at edge %0d, ctrl %h step %h", item.index, cycle, reg_ctrl, reg_step));
   endfunction
@@ -441,6 +535,7 @@ module bo_tb;
 
     // The edge that takes a symbol takes the register values from before
     // it, so a write at the same edge applies from the next window.
+    if (cfg_clk) last_cfg_edge = cycle;
     if (cfg_rst_n && cfg_clk) snoop_axi();
     record_offset();
 
@@ -593,6 +688,25 @@ module bo_tb;
     end
   endtask
 
+  // Wait for symbols and, while monitor_follow is set, compare the monitor
+  // after every period end
+  task automatic wait_monitored(longint count);
+    longint target;
+    target = accepted + count;
+    while (accepted < target) begin
+      wait_symbols(1);
+      if (monitor_follow && periods_ended > periods_compared && cycle > period_end_edge + MONITOR_DELAY) begin
+        periods_compared = periods_ended;
+        check_monitor_all();
+      end
+    end
+  endtask
+
+  // Keep the symbols coming until every period that has ended is compared
+  task automatic monitor_catch_up();
+    while (periods_ended > periods_compared) wait_monitored(1);
+  endtask
+
   // Let every symbol in flight come out
   task automatic drain();
     wait_cycles(LATENCY + 8);
@@ -606,6 +720,8 @@ module bo_tb;
   longint axi_ar_edge;
   longint axi_ar_symbols;
   longint axi_r_symbols;
+  longint axi_r_edge;
+  bit     axi_ar_ack;
 
   task automatic axi_idle();
     s_axi_awvalid = 1'b0;
@@ -676,11 +792,13 @@ module bo_tb;
         s_axi_arvalid = 1'b0;
         axi_ar_edge = cycle;
         axi_ar_symbols = model.n;
+        axi_ar_ack = cap_ack;
       end
       if (!r_done && cap_rvalid && s_axi_rready) begin
         r_done = 1'b1;
         read_data = cap_rdata;
         axi_r_symbols = model.n;
+        axi_r_edge = cycle;
       end
       else if (!r_done && cap_rvalid) begin
         if (r_seen && cap_rdata !== read_data) fail("RDATA changed while RVALID waited");
@@ -836,6 +954,67 @@ module bo_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // error monitor readback
+
+  function automatic logic [11:0] monitor_selection(int pair, int tap);
+    return {1'b1, 5'(tap), 2'(stimulus.range(0, 3)), 2'(stimulus.range(0, 3)), 2'(pair)};
+  endfunction
+
+  // Read the selected monitor value, with the selection settled, and compare
+  // it with the results that stood during the read
+  task automatic read_monitor(int pair, int tap, output logic [31:0] data, input bit quiet = 1'b1);
+    axi_read(ADDR_COEF_DATA, data);
+    if (!monitor_match(data, pair, tap, axi_ar_edge - 2, axi_r_edge))
+      fail($sformatf("monitor pair %0d TAP %0d reads %h after symbol %0d, model %0d (last period end at symbol %0d)",
+                     pair, tap, data, axi_r_symbols - 1, model.monitor_value(pair, tap),
+                     monitor_history[$].last_symbol));
+    else if (!quiet)
+      note($sformatf("monitor pair %0d TAP %0d reads %0d", pair, tap, data));
+  endtask
+
+  // Select a monitor value, let three windows pass, and read it
+  task automatic check_monitor(int pair, int tap, bit quiet = 1'b1);
+    logic [31:0] data;
+    axi_write(ADDR_COEF_SEL, 32'(monitor_selection(pair, tap)));
+    wait_symbols(4);
+    read_monitor(pair, tap, data, quiet);
+  endtask
+
+  // Every pair's result and the count
+  task automatic check_monitor_all();
+    for (int r = 0; r < PAIRS; r++) check_monitor(r, 0);
+    check_monitor(stimulus.range(0, 3), 1);
+    note($sformatf("monitor after symbol %0d: MSE %0d %0d %0d %0d, count %0d", model.n - 1, model.mon_mse[0],
+                   model.mon_mse[1], model.mon_mse[2], model.mon_mse[3], model.mon_count));
+  endtask
+
+  // Pair whose result is largest, for reads that must tell it from zero
+  function automatic int monitor_busiest();
+    int best;
+    best = 0;
+    for (int r = 1; r < PAIRS; r++) if (model.mon_mse[r] > model.mon_mse[best]) best = r;
+    return best;
+  endfunction
+
+  // Start a period of LENGTH 0 and run it until its result can be read
+  task automatic monitor_period();
+    int earlier;
+    axi_write(ADDR_MON_CTRL, 32'h0);
+    wait_symbols(1);
+    earlier = periods_ended;
+    while (periods_ended == earlier || cycle <= period_end_edge + MONITOR_DELAY) wait_symbols(1);
+  endtask
+
+  // A read of COEF_DATA right after a reset of the datapath may show zero or
+  // the reset selection's coefficient (f_0[0] = 4096), never a value from
+  // before the reset. Tests that rely on this read a value before the reset
+  // that is neither.
+  function automatic void check_after_reset(logic [31:0] data, string what);
+    if (data !== 32'h0 && data !== 32'h00001000)
+      fail($sformatf("COEF_DATA reads %h %s, not zero or a value of the datapath after its reset", data, what));
+  endfunction
+
+  // ---------------------------------------------------------------------
   // BIST helpers
 
   logic [31:0] bist_status;
@@ -983,7 +1162,7 @@ module bo_tb;
     watchdog_cycles = 30000;
 
     note("reset values");
-    expect_read(ADDR_ID, 32'h424F0100);
+    expect_read(ADDR_ID, 32'h424F0110);
     expect_read(ADDR_CTRL, 32'h00000007);
     expect_read(ADDR_STEP, 32'h00000AAC);
     expect_read(ADDR_STATUS, 32'h00000000);
@@ -994,6 +1173,7 @@ module bo_tb;
     expect_read(ADDR_BIST_FAIL, 32'h00000000);
     expect_read(ADDR_COEF_SEL, 32'h00000000);
     expect_read(ADDR_COEF_DATA, 32'h00000000);
+    expect_read(ADDR_MON_CTRL, 32'h00000004);
 
     note("writable bits");
     axi_write(ADDR_CTRL, 32'hFFFFFFFF);
@@ -1005,7 +1185,13 @@ module bo_tb;
     axi_write(ADDR_PWR_TIMEOUT, 32'hFFFFFFFF);
     expect_read(ADDR_PWR_TIMEOUT, 32'h0000FFFF);
     axi_write(ADDR_COEF_SEL, 32'hFFFFFFFF);
-    expect_read(ADDR_COEF_SEL, 32'h000007FF);
+    expect_read(ADDR_COEF_SEL, 32'h00000FFF);
+    axi_write(ADDR_MON_CTRL, 32'hFFFFFFFF);
+    expect_read(ADDR_MON_CTRL, 32'h00000007);
+    axi_write(ADDR_COEF_SEL, 32'h00000800);
+    expect_read(ADDR_COEF_SEL, 32'h00000800);
+    axi_write(ADDR_MON_CTRL, 32'hFFFFFFF8);
+    expect_read(ADDR_MON_CTRL, 32'h00000000);
     axi_write(ADDR_CTRL, 32'h00000000);
     expect_read(ADDR_CTRL, 32'h00000000);
     axi_write(ADDR_STEP, 32'h00000123);
@@ -1016,6 +1202,8 @@ module bo_tb;
     expect_read(ADDR_PWR_TIMEOUT, 32'h00003C5A);
     axi_write(ADDR_COEF_SEL, 32'h00000555);
     expect_read(ADDR_COEF_SEL, 32'h00000555);
+    axi_write(ADDR_MON_CTRL, 32'h00000002);
+    expect_read(ADDR_MON_CTRL, 32'h00000002);
 
     note("write strobes are ignored");
     axi_write(ADDR_CTRL, 32'h00000015, 4'h0);
@@ -1025,7 +1213,7 @@ module bo_tb;
 
     note("read-only and write-only registers");
     axi_write(ADDR_ID, 32'h00000000);
-    expect_read(ADDR_ID, 32'h424F0100);
+    expect_read(ADDR_ID, 32'h424F0110);
     axi_write(ADDR_STATUS, 32'hFFFFFFEF);
     expect_read(ADDR_STATUS, 32'h00000000);
     axi_write(ADDR_BIST_STATUS, 32'hFFFFFFFF);
@@ -1041,12 +1229,12 @@ module bo_tb;
     expect_read(ADDR_BIST_CTRL, 32'h00000000);
 
     note("unmapped addresses");
-    unmapped = '{12'h018, 12'h01C, 12'h02C, 12'h038, 12'h03C, 12'h100, 12'h7FC, 12'hFFC};
+    unmapped = '{12'h018, 12'h01C, 12'h02C, 12'h03C, 12'h040, 12'h100, 12'h7FC, 12'hFFC};
     foreach (unmapped[i]) begin
       axi_write(unmapped[i], 32'hFFFFFFFF);
       expect_read(unmapped[i], 32'h00000000);
     end
-    expect_read(ADDR_ID, 32'h424F0100);
+    expect_read(ADDR_ID, 32'h424F0110);
     expect_read(ADDR_CTRL, 32'h00000015);
     expect_read(ADDR_STEP, 32'h00000ABC);
     expect_read(ADDR_STATUS, 32'h00000000);
@@ -1054,13 +1242,16 @@ module bo_tb;
     expect_read(ADDR_PWR_TIMEOUT, 32'h00003C5A);
     expect_read(ADDR_BIST_STATUS, 32'h00000000);
     expect_read(ADDR_COEF_SEL, 32'h00000555);
+    expect_read(ADDR_MON_CTRL, 32'h00000002);
 
     note("the two low address bits are ignored");
     axi_write(ADDR_CTRL | 12'h3, 32'h00000025);
     expect_read(ADDR_CTRL | 12'h1, 32'h00000025);
     axi_write(ADDR_PWR_SETTLE | 12'h2, 32'h00000077);
     expect_read(ADDR_PWR_SETTLE | 12'h3, 32'h00000077);
-    expect_read(ADDR_ID | 12'h2, 32'h424F0100);
+    expect_read(ADDR_ID | 12'h2, 32'h424F0110);
+    axi_write(ADDR_MON_CTRL | 12'h1, 32'h00000005);
+    expect_read(ADDR_MON_CTRL | 12'h2, 32'h00000005);
     axi_write(ADDR_CTRL, 32'h00000015);
     axi_write(ADDR_PWR_SETTLE, 32'h0000A5C3);
 
@@ -1071,6 +1262,9 @@ module bo_tb;
     axi_access(1'b1, ADDR_CTRL, 32'h0000002A, 4'hF, 1'b1, ADDR_CTRL, data);
     if (data !== 32'h0000002A) fail($sformatf("CTRL read beside a write returned %h", data));
     if (axi_ar_edge < axi_b_edge) fail("CTRL read accepted before the write response");
+    axi_access(1'b1, ADDR_MON_CTRL, 32'h00000003, 4'hF, 1'b1, ADDR_MON_CTRL, data);
+    if (data !== 32'h00000003) fail($sformatf("MON_CTRL read beside a write returned %h", data));
+    if (axi_ar_edge < axi_b_edge) fail("MON_CTRL read accepted before the write response");
 
     note("slow response acceptance");
     axi_ready_delay = 3;
@@ -1099,6 +1293,11 @@ module bo_tb;
     check_coef(selection(0, FILTER_TAIL, 2, 1));
     check_coef(selection(1, FILTER_TAIL, 3, 18));
     check_coef(selection(2, FILTER_TAIL, 3, 31));
+
+    note("monitor readback before the first period ends, and TAP 2 to 31");
+    axi_write(ADDR_MON_CTRL, 32'h00000000);
+    for (int tap = 0; tap < 32; tap += (tap < 4) ? 1 : 9) check_monitor(tap % PAIRS, tap, tap >= 2);
+    if (periods_ended > 0) fail("a monitor period ended in the register test");
     source_stop();
     drain();
   endtask
@@ -1110,6 +1309,8 @@ module bo_tb;
     longint clean_length;
     int flag_seen [14];
     int flag;
+    int pair;
+    logic [31:0] data;
     watchdog_cycles = 200000;
 
     note($sformatf("%0d macros", bo_sram_fault_pkg::instances.size()));
@@ -1158,17 +1359,39 @@ module bo_tb;
     source_start(2, 1);
     wait_symbols(60);
 
-    note("start during training, symbols offered during the run");
+    note("a monitor period before the next run");
+    monitor_period();
+    check_monitor_all();
+    pair = monitor_busiest();
+    axi_write(ADDR_COEF_SEL, 32'(monitor_selection(pair, 0)));
+    wait_symbols(40);
+    read_monitor(pair, 0, data);
+    if (data === 32'h0 || data === 32'h00001000) fail("bench: no monitor result to tell from a reset value");
+
+    note("start during training in mid-period, symbols offered during the run");
     source_stop();
     bist_start();
     wait_cycles(16);
     source_start(2);
+    expect_read(ADDR_COEF_DATA, 32'h0);
     wait_cycles(400);
     source_stop();
-    bist_finish(status, flags);
+    bist_wait();
+    axi_read(ADDR_COEF_DATA, data);
+    check_after_reset(data, "right after a BIST run");
+    status = bist_status;
+    axi_read(ADDR_BIST_FAIL, flags);
+    wait_cycles(16);
+    bist_hold = 1'b0;
     if (status[3:0] !== 4'b0010 || flags !== 32'h0) fail($sformatf("BIST during training: status %h flags %h", status, flags));
     source_start(2, 2);
-    wait_symbols(60);
+    wait_symbols(4);
+    read_monitor(pair, 0, data);
+    check_monitor(pair ^ 1, 1);
+    while (model.mon_count == 0 || cycle <= period_end_edge + MONITOR_DELAY) wait_symbols(1);
+    if (model.mon_count != 1 || monitor_history[$].last_symbol != 255)
+      fail("bench: the first period after the BIST run is not symbols 0 to 255");
+    check_monitor_all();
     source_stop();
     drain();
 
@@ -1285,6 +1508,7 @@ module bo_tb;
     axi_write(ADDR_STEP, 32'h224);
     source_start(2);
     wait_symbols(60);
+    resets_monitor();
 
     note("eq_rst_n alone at minimum length in every cycle of a window");
     for (int offset = 0; offset < 32; offset++) begin
@@ -1399,7 +1623,7 @@ module bo_tb;
   endtask
 
   // Drive cfg_rst_n low for two cfg_clk cycles and check the port in the cycle after
-  task automatic pulse_cfg_reset(bit scramble_memories);
+  task automatic pulse_cfg_reset(bit scramble_memories, logic [11:0] first_address = ADDR_CTRL);
     do @(negedge eq_clk); while (cfg_clk !== 1'b0);
     expect_cut();
     if (scramble_memories) bo_sram_fault_pkg::scramble();
@@ -1410,34 +1634,101 @@ module bo_tb;
     wait_cycles(3);
     cfg_rst_n = 1'b1;
     axi_idle();
-    s_axi_arvalid = 1'b1;
-    s_axi_araddr = ADDR_CTRL;
+    first_read_start(first_address);
     wait_cycles(1);
     if (cap_arready !== 1'b0) fail("AXI read accepted in the first cfg_clk cycle after cfg_rst_n");
+  endtask
+
+  // Offer a read address from this cycle on
+  task automatic first_read_start(logic [11:0] address);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    first_read_address = address;
     first_read_pending = 1'b1;
   endtask
 
-  // Finish the read begun after cfg_rst_n and check the reset values
-  task automatic registers_checked();
+  task automatic first_read_finish(output logic [31:0] data);
     int guard;
     guard = 0;
+    data = 'x;
     while (first_read_pending) begin
       cfg_step();
-      if (s_axi_arvalid && cap_arready) s_axi_arvalid = 1'b0;
+      if (s_axi_arvalid && cap_arready) begin
+        s_axi_arvalid = 1'b0;
+        axi_ar_edge = cycle;
+      end
       if (cap_rvalid && s_axi_rready) begin
-        if (cap_rdata !== 32'h7) fail($sformatf("CTRL after cfg_rst_n reads %h", cap_rdata));
+        data = cap_rdata;
+        axi_r_edge = cycle;
         first_read_pending = 1'b0;
       end
       if (++guard > 50) begin
-        fail("read after cfg_rst_n got no response");
+        fail($sformatf("read of %h after a reset got no response", first_read_address));
         first_read_pending = 1'b0;
         axi_idle();
       end
     end
+  endtask
+
+  // Finish the read begun after cfg_rst_n and check the reset values
+  task automatic registers_checked();
+    logic [31:0] data;
+    first_read_finish(data);
+    if (first_read_address == ADDR_CTRL && data !== 32'h7) fail($sformatf("CTRL after cfg_rst_n reads %h", data));
+    if (first_read_address == ADDR_COEF_DATA && data !== 32'h0) fail($sformatf("COEF_DATA after cfg_rst_n reads %h", data));
     expect_read(ADDR_STEP, 32'hAAC);
     expect_read(ADDR_PWR_SETTLE, 32'h40);
     expect_read(ADDR_STATUS, 32'h0);
+    expect_read(ADDR_COEF_SEL, 32'h0);
+    expect_read(ADDR_MON_CTRL, 32'h4);
     source_stop();
+  endtask
+
+  // eq_rst_n and then cfg_rst_n alone in mid-period, each with a read of a
+  // monitor result in the first cfg_clk cycle after the reset
+  task automatic resets_monitor();
+    logic [31:0] earlier;
+    logic [31:0] data;
+    longint released;
+    int pair;
+    int ended;
+    note("eq_rst_n in mid-period, with a read of the monitor in the first cycle after it");
+    monitor_period();
+    check_monitor_all();
+    pair = monitor_busiest();
+    axi_write(ADDR_COEF_SEL, 32'(monitor_selection(pair, 0)));
+    wait_symbols(100);
+    read_monitor(pair, 0, earlier);
+    if (earlier === 32'h0 || earlier === 32'h00001000) fail("bench: no monitor result to tell from a reset value");
+    do @(negedge eq_clk); while (cfg_clk !== 1'b0);
+    eq_rst_n = 1'b0;
+    wait_cycles(2);
+    eq_rst_n = 1'b1;
+    released = cycle + 1;
+    first_read_start(ADDR_COEF_DATA);
+    first_read_finish(data);
+    note($sformatf("address taken %0d cycles after eq_rst_n rose, COEF_DATA reads %h", axi_ar_edge - released + 1, data));
+    check_after_reset(data, "in the first cycle after eq_rst_n");
+    ended = periods_ended;
+    wait_symbols(4);
+    read_monitor(pair, 0, data);
+    check_monitor(pair ^ 1, 1);
+    while (periods_ended == ended || cycle <= period_end_edge + MONITOR_DELAY) wait_symbols(1);
+    if (model.mon_count != 1 || monitor_history[$].last_symbol != 255)
+      fail("bench: the first period after eq_rst_n is not symbols 0 to 255");
+    check_monitor_all();
+
+    note("cfg_rst_n in On in mid-period, with a read of COEF_DATA in the first cycle after it");
+    pair = monitor_busiest();
+    axi_write(ADDR_COEF_SEL, 32'(monitor_selection(pair, 0)));
+    wait_symbols(100);
+    read_monitor(pair, 0, earlier);
+    wait_accept();
+    pulse_cfg_reset(1'b0, ADDR_COEF_DATA);
+    registers_checked();
+    restart_traffic();
+    check_monitor(pair, 0);
+    check_monitor(pair, 1);
   endtask
 
   task automatic restart_traffic();
@@ -1487,22 +1778,28 @@ module bo_tb;
     power_up();
     axi_write(ADDR_CTRL, 32'h27);
     axi_write(ADDR_STEP, 32'h335);
+    axi_write(ADDR_MON_CTRL, 32'h0);
+    monitor_follow = 1'b1;
     note("irregular gaps with early pulses");
     gap_min = 32;
     gap_max = 90;
     early_percent = 50;
     double_percent = 15;
     source_start(2);
-    wait_symbols(250);
+    wait_monitored(250);
     note("gaps of 32 and 33");
     gap_max = 33;
-    wait_symbols(150);
+    wait_monitored(150);
     note("a long pause");
     source_stop();
     wait_cycles(700);
     gap_max = 64;
     source_start(2);
-    wait_symbols(120);
+    wait_monitored(120);
+    monitor_catch_up();
+    monitor_follow = 1'b0;
+    note($sformatf("%0d monitor periods compared", periods_compared));
+    if (periods_compared < 2) fail("fewer than 2 monitor periods ended with irregular gaps");
     source_stop();
     drain();
   endtask
@@ -1539,6 +1836,17 @@ module bo_tb;
     if (model.sample[0] != 511 || model.code[0] != 15 || model.sample[1] != -512 || model.code[1] != 0 ||
         model.sample[2] != -512 || model.code[2] != 0 || model.sample[3] != 511 || model.code[3] != 15)
       fail("outputs not at their limits");
+
+    note("monitor of an error held at the clamp");
+    monitor_period();
+    for (int r = 0; r < PAIRS; r++) begin
+      if (model.mon_mse[r] != MONITOR_CLAMP * MONITOR_CLAMP)
+        fail($sformatf("model monitor of pair %0d at %0d, not at the clamp", r, model.mon_mse[r]));
+      check_monitor(r, 0, 1'b0);
+    end
+    check_monitor(0, 1, 1'b0);
+    selection_change(monitor_selection(1, 0), {1'b0, selection(2, FILTER_FFE, 0, 3)});
+    selection_change({1'b0, selection(3, FILTER_FFE, 0, 6)}, monitor_selection(0, 0));
     adc_fixed = '{-2048, 2047, -2048, 2047};
     wait_symbols(12);
     saturate_lanes();
@@ -1756,6 +2064,8 @@ module bo_tb;
       power_up_reading(delay);
     end
 
+    power_monitor();
+
     note("power-down and up again");
     power_down();
     expect_read(ADDR_STATUS, 32'h00000000);
@@ -1901,16 +2211,20 @@ module bo_tb;
   // Power up with COEF_DATA read back to back. The datapath leaves reset in
   // Release, where the reset selection already shows the FFE main tap
   // (4096), but the readback clamp stays closed until On, so every read
-  // taken before pwr_on_ack must return zero.
+  // taken before pwr_on_ack must return zero. Reads after it may show zero
+  // or that coefficient, never the value before the power-down.
   task automatic power_up_reading(int delay);
     int closed;
     int opened;
     int guard;
     bit waiting;
     bit taken_closed;
+    longint requested;
+    longint taken [$];
     axi_write(ADDR_PWR_SETTLE, 32'd4);
     repeat (delay + 1) cfg_step();
     pwr_on_req = 1'b1;
+    requested = cycle;
     s_axi_araddr = ADDR_COEF_DATA;
     s_axi_arvalid = 1'b1;
     closed = 0;
@@ -1924,11 +2238,13 @@ module bo_tb;
       if (waiting && cap_rvalid) begin
         if (taken_closed && cap_rdata !== 32'h0)
           fail($sformatf("COEF_DATA reads %h before On, with the readback clamp closed", cap_rdata));
+        if (!taken_closed) check_after_reset(cap_rdata, "after a power-up");
         waiting = 1'b0;
       end
       if (s_axi_arvalid && cap_arready) begin
         waiting = 1'b1;
         taken_closed = !cap_ack;
+        taken.push_back(cycle);
         if (taken_closed) closed++;
         else opened++;
       end
@@ -1942,7 +2258,98 @@ module bo_tb;
     if (cap_ack !== 1'b1) fail("pwr_on_ack did not rise during the reads");
     note($sformatf("%0d reads before On, %0d after", closed, opened));
     if (closed < 8) fail($sformatf("only %0d reads before On", closed));
+    foreach (taken[i]) wake_read_seen[wake_state_up(taken[i], requested)] = 1'b1;
     wait_cycles(4);
+  endtask
+
+  // State of the wake sequencer that a read with its address handshake at
+  // edge at sees, in a power-up that pwr_on_req started after edge requested:
+  // Settle from the edge that samples pwr_good, then 8 cycles of Clock and 4
+  // of Release before On.
+  function automatic int wake_state_up(longint at, longint requested);
+    longint state_edge;
+    longint on_edge;
+    state_edge = at - 2;
+    on_edge = ack_rise_edge - 1;
+    if (state_edge >= on_edge) return STATE_ON;
+    if (state_edge >= on_edge - 2 * 4) return 4;
+    if (state_edge >= on_edge - 2 * 12) return 3;
+    if (state_edge >= good_rise_edge && good_rise_edge > requested) return 2;
+    if (state_edge >= switch_rise_edge - 1 && switch_rise_edge > requested) return 1;
+    return 0;
+  endfunction
+
+  // Power down with COEF_DATA read back to back: the selected value or zero
+  // while On, zero from Down on. Down and Stop last one cfg_clk cycle each.
+  task automatic power_down_reading(int delay, logic [31:0] earlier);
+    logic [31:0] data;
+    longint dropped;
+    longint taken [$];
+    expect_cut();
+    dropped = -1;
+    fork
+      begin
+        repeat (delay + 2) cfg_step();
+        pwr_on_req = 1'b0;
+        dropped = cycle;
+      end
+      begin
+        while (dropped < 0 || cycle < dropped + 40) begin
+          axi_read(ADDR_COEF_DATA, data);
+          taken.push_back(axi_ar_edge);
+          if (axi_ar_ack && data !== earlier && data !== 32'h0)
+            fail($sformatf("COEF_DATA reads %h in On, not %h or zero", data, earlier));
+          if (!axi_ar_ack && data !== 32'h0)
+            fail($sformatf("COEF_DATA reads %h after On, with the readback clamp closed", data));
+        end
+      end
+    join
+    wait_cycles(8);
+    if (cap_switch !== 1'b0) fail("pwr_switch_en still high after power-down");
+    foreach (taken[i]) begin
+      longint state_edge;
+      state_edge = taken[i] - 2;
+      if (state_edge < ack_fall_edge - 1) wake_read_seen[STATE_ON] = 1'b1;
+      else if (state_edge < ack_fall_edge + 1) wake_read_seen[6] = 1'b1;
+      else if (state_edge < ack_fall_edge + 3) wake_read_seen[7] = 1'b1;
+      else wake_read_seen[0] = 1'b1;
+    end
+  endtask
+
+  // Power cycles in mid-period with the monitor read in every state of the
+  // wake sequencer, then the first period from symbol 0 after the last one
+  task automatic power_monitor();
+    logic [31:0] earlier;
+    logic [31:0] data;
+    int pair;
+    note("power cycles in mid-period, with the monitor read in every state");
+    foreach (wake_read_seen[i]) wake_read_seen[i] = 1'b0;
+    source_start(2);
+    monitor_period();
+    check_monitor_all();
+    pair = monitor_busiest();
+    axi_write(ADDR_COEF_SEL, 32'(monitor_selection(pair, 0)));
+    wait_symbols(4);
+    for (int delay = 0; delay < 8 && !(wake_read_seen[6] && wake_read_seen[7]); delay++) begin
+      read_monitor(pair, 0, earlier);
+      if (delay == 0 && (earlier === 32'h0 || earlier === 32'h00001000))
+        fail("bench: no monitor result to tell from a reset value");
+      source_stop();
+      power_down_reading(delay, earlier);
+      power_up_reading(delay % 2);
+      source_start(2);
+      wait_symbols(4);
+      read_monitor(pair, 0, data);
+    end
+    for (int state = 0; state < 8; state++)
+      if (!wake_read_seen[state]) fail($sformatf("no monitor read in wake state %0d", state));
+    note("monitor read in all eight wake states");
+    check_monitor(pair ^ 1, 1);
+    while (model.mon_count == 0 || cycle <= period_end_edge + MONITOR_DELAY) wait_symbols(1);
+    if (model.mon_count != 1 || monitor_history[$].last_symbol != 255)
+      fail("bench: the first period after the power-up is not symbols 0 to 255");
+    check_monitor_all();
+    source_stop();
   endtask
 
   // Start a power-up and withdraw pwr_on_req, or lose pwr_good, in Settle
@@ -2010,9 +2417,210 @@ module bo_tb;
     check_coef(selection(2, FILTER_FFE, 0, 1), 1'b0);
     check_coef(selection(3, FILTER_TAIL, 1, 11), 1'b0);
     check_coef(selection(0, FILTER_DFE1, 0, 0), 1'b0);
+    shadow_monitor();
     source_stop();
     drain();
   endtask
+
+  function automatic bit is_cfg_edge(longint at);
+    return (at - last_cfg_edge) % 2 == 0;
+  endfunction
+
+  // Accept edge of a coming symbol while the gaps are exactly 32
+  function automatic longint symbol_edge(longint index);
+    return next_adc + 32 * (index - model.n);
+  endfunction
+
+  // MON_CTRL written on both sides of the sampling edge of a period's last
+  // symbol and in mid-period, the count read across a period end, and
+  // COEF_SEL changed from a coefficient to a monitor value during reads
+  task automatic shadow_monitor();
+    longint last;
+    longint at;
+    longint target;
+    int count;
+    gap_max = 32;
+    axi_write(ADDR_MON_CTRL, 32'h0);
+    wait_symbols(2);
+    measure_write_latency();
+    for (int late = 0; late < 2; late++) begin
+      if (late) note("MON_CTRL written in the last symbol of a period, at its sampling edge");
+      else note("MON_CTRL written in the last symbol of a period, before its sampling edge");
+      last = model.period_last();
+      if (late) begin
+        axi_write(ADDR_COEF_SEL, 32'(monitor_selection(1, 1)));
+        wait_symbols(4);
+      end
+      while (model.n < last - 2) wait_symbols(1);
+      at = symbol_edge(last);
+      if (late) target = is_cfg_edge(at) ? at : at + 1;
+      else target = is_cfg_edge(at) ? at - 2 : at - 1;
+      count = model.mon_count;
+      axi_write_at(ADDR_MON_CTRL, 32'h0, target);
+      wait_symbols(2);
+      if (!late && (model.mon_count != count || model.mon_first != last))
+        fail($sformatf("bench: the write before symbol %0d did not drop the period", last));
+      if (late && (model.mon_count != count + 1 || model.mon_first != last + 1))
+        fail($sformatf("bench: the write at symbol %0d did not let the period end", last));
+      if (late) begin
+        logic [31:0] data;
+        int reads;
+        reads = 0;
+        while (cycle < at + 2 * MONITOR_DELAY) begin
+          read_monitor(1, 1, data);
+          reads++;
+        end
+        note($sformatf("%0d reads of the count across the period end", reads));
+      end
+      check_monitor_all();
+    end
+
+    note("MON_CTRL written in mid-period, keeping LENGTH");
+    last = model.period_last();
+    while (model.n < last - 128) wait_symbols(1);
+    axi_write(ADDR_MON_CTRL, 32'h0);
+    wait_symbols(1);
+    if (model.period_last() == last) fail("bench: the mid-period write did not restart the period");
+    while (model.n < last + 4) wait_symbols(1);
+    check_monitor(2, 1, 1'b0);
+
+    note("MON_CTRL written twice before one symbol, keeping LENGTH, near a period end");
+    last = model.period_last();
+    while (model.n < last - 3) wait_symbols(1);
+    monitor_writes('{0, 0}, 1'b0);
+    monitor_writes('{1, 0}, 1'b0);
+    while (model.n < last + 4) wait_symbols(1);
+    check_monitor_all();
+
+    note("MON_CTRL written three times before one symbol, then twice with a new LENGTH");
+    axi_write(ADDR_COEF_SEL, 32'(monitor_selection(3, 1)));
+    wait_symbols(4);
+    last = model.period_last();
+    monitor_writes('{0, 0, 0}, 1'b1);
+    while (model.n < last + 3) wait_symbols(1);
+    read_monitor(3, 1, unused_data, 1'b0);
+    last = model.period_last();
+    monitor_writes('{0, 1}, 1'b1);
+    while (model.n < last + 4) wait_symbols(1);
+    read_monitor(3, 1, unused_data, 1'b0);
+    monitor_writes('{1, 0}, 1'b1);
+
+    selection_change({1'b0, negative_coefficient()}, monitor_selection(monitor_busiest(), 0));
+    selection_change(monitor_selection(monitor_busiest(), 1), {1'b0, negative_coefficient()});
+  endtask
+
+  // Write MON_CTRL with each LENGTH in turn, all before the next symbol,
+  // and check whether the bench saw the period restart
+  task automatic monitor_writes(int lengths [], bit restart);
+    longint first;
+    wait_accept();
+    first = model.mon_first;
+    foreach (lengths[i]) axi_write(ADDR_MON_CTRL, 32'(lengths[i]));
+    wait_symbols(1);
+    if (mon_writes_applied != lengths.size())
+      fail($sformatf("bench: %0d MON_CTRL writes met one symbol, not %0d", mon_writes_applied, lengths.size()));
+    if ((model.mon_first == model.n - 1 && model.n - 1 != first) != restart)
+      fail($sformatf("bench: %0d MON_CTRL writes %s the period", lengths.size(), restart ? "did not restart" : "restarted"));
+  endtask
+
+  // Whether a COEF_DATA read matches a value that the selection held
+  // during the read: a coefficient sign-extended, a monitor value zero-extended
+  function automatic bit selection_match(logic [31:0] data, logic [11:0] sel);
+    if (sel[11]) return monitor_match(data, int'(sel[1:0]), int'(sel[10:6]), axi_ar_edge - 2, axi_r_edge);
+    for (longint m = axi_ar_symbols - 3; m < axi_r_symbols; m++)
+      if (m >= 0 && m > model.n - 5 && data === 32'($signed(16'(model.coef_after(m, sel[10:0]))))) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // COEF_DATA of a selection after the last window, for reports
+  function automatic logic [31:0] selection_value(logic [11:0] sel);
+    if (sel[11]) return 32'(model.monitor_value(int'(sel[1:0]), int'(sel[10:6])));
+    return 32'($signed(16'(model.coef_now(sel[10:0]))));
+  endfunction
+
+  // Edge that ends the third window starting after a write at edge written,
+  // or -1 while that window has not started. The window of a symbol starts
+  // in the cycle after the edge that accepts it.
+  function automatic longint windows_passed(longint written);
+    int windows;
+    windows = 0;
+    foreach (accept_edges[i]) begin
+      if (accept_edges[i] < written) continue;
+      windows++;
+      if (windows == 3) return accept_edges[i] + WINDOW;
+    end
+    return -1;
+  endfunction
+
+  // Read COEF_DATA back to back while COEF_SEL moves from one selection to
+  // another. Reads whose address is taken before three windows have passed
+  // after the write are free. Every later read must return a whole value of
+  // the new selection.
+  task automatic selection_change(logic [11:0] from, logic [11:0] to);
+    logic [31:0] data;
+    longint changed;
+    longint written;
+    longint settled;
+    int free_old;
+    int free_new;
+    int free_other;
+    int checked;
+    note($sformatf("COEF_SEL changed from %h to %h while COEF_DATA is read", from, to));
+    axi_write(ADDR_COEF_SEL, 32'(from));
+    wait_symbols(4);
+    axi_write(ADDR_COEF_SEL, 32'(to));
+    written = write_edge;
+    changed = model.n;
+    settled = -1;
+    free_old = 0;
+    free_new = 0;
+    free_other = 0;
+    checked = 0;
+    while (model.n < changed + 4 || checked < 8) begin
+      axi_read(ADDR_COEF_DATA, data);
+      if (settled < 0) settled = windows_passed(written);
+      if (settled < 0 || axi_ar_edge <= settled) begin
+        if (selection_match(data, from)) free_old++;
+        else if (selection_match(data, to)) free_new++;
+        else free_other++;
+      end
+      else begin
+        checked++;
+        if (!selection_match(data, to))
+          fail($sformatf("COEF_DATA reads %h after symbol %0d, %0d cycles after three windows passed since COEF_SEL moved from %h to %h (%h)",
+                         data, axi_r_symbols - 1, axi_ar_edge - settled, from, to, selection_value(to)));
+      end
+      if (cycle > written + 40 * WINDOW) begin
+        fail("bench: COEF_DATA read for 40 windows after a change of COEF_SEL");
+        break;
+      end
+    end
+    note($sformatf("%0d reads in the first three windows (%0d of the old selection, %0d of the new, %0d of neither), %0d checked after them",
+                   free_old + free_new + free_other, free_old, free_new, free_other, checked));
+  endtask
+
+  // Most negative coefficient of the FFE, canceller and tail in the model
+  function automatic logic [10:0] negative_coefficient();
+    logic [10:0] sel;
+    int least;
+    sel = selection(0, FILTER_FFE, 0, 0);
+    least = 0;
+    for (int r = 0; r < PAIRS; r++)
+      for (int p = 0; p < PAIRS; p++) begin
+        for (int k = 0; k < CANC_TAPS; k++)
+          if (model.c[r][p][k] < least) begin
+            least = model.c[r][p][k];
+            sel = selection(r, FILTER_CANC, p, k);
+          end
+        for (int k = TAIL_FIRST; k <= TAIL_LAST; k++)
+          if (model.w[r][p][k] < least) begin
+            least = model.w[r][p][k];
+            sel = selection(r, FILTER_TAIL, p, k);
+          end
+      end
+    if (least == 0) fail("bench: no negative coefficient to read");
+    return sel;
+  endfunction
 
   // Everything at once, in a random order
   task automatic test_soak();
@@ -2082,10 +2690,14 @@ module bo_tb;
     watchdog_cycles = 200000;
     power_up();
 
+    // Every period end is compared, with periods of 256 symbols up to the
+    // two-level phase, 512 in it and 1,024 in the data phase.
     note("PAM-16 data through the untrained equalizer");
+    axi_write(ADDR_MON_CTRL, 32'h0);
+    monitor_follow = 1'b1;
     axi_write(ADDR_CTRL, 32'h08);
     source_start(2);
-    wait_symbols(8);
+    wait_monitored(8);
     stats_window(150, baseline_rms, baseline_wrong);
     note($sformatf("untrained: rms error %0.3f, decision errors %0.3f", baseline_rms, baseline_wrong));
 
@@ -2095,9 +2707,9 @@ module bo_tb;
     axi_write(ADDR_STEP, 32'h000);
     stats_window(150, first, wrong);
     axi_write(ADDR_STEP, 32'h010);
-    wait_symbols(150);
+    wait_monitored(150);
     axi_write(ADDR_STEP, 32'h020);
-    wait_symbols(150);
+    wait_monitored(150);
     axi_write(ADDR_STEP, 32'h030);
     stats_window(150, last, wrong);
     note($sformatf("residual echo: rms %0.3f at the start, %0.3f at the end", first, last));
@@ -2105,16 +2717,17 @@ module bo_tb;
 
     note("phase 2: two-level training signal");
     source_phase = 1;
+    axi_write(ADDR_MON_CTRL, 32'h1);
     axi_write(ADDR_CTRL, 32'h15);
     axi_write(ADDR_STEP, 32'h103);
     stats_window(200, first, wrong);
     axi_write(ADDR_CTRL, 32'h17);
     axi_write(ADDR_STEP, 32'h224);
-    wait_symbols(300);
+    wait_monitored(300);
     axi_write(ADDR_STEP, 32'h335);
-    wait_symbols(300);
+    wait_monitored(300);
     axi_write(ADDR_STEP, 32'h446);
-    wait_symbols(400);
+    wait_monitored(400);
     axi_write(ADDR_STEP, 32'h557);
     stats_window(400, last, wrong);
     note($sformatf("two-level error: rms %0.3f at the start, %0.3f at the end", first, last));
@@ -2122,16 +2735,21 @@ module bo_tb;
 
     note("phase 3: PAM-16 data");
     source_phase = 2;
+    axi_write(ADDR_MON_CTRL, 32'h2);
     axi_write(ADDR_CTRL, 32'h27);
-    wait_symbols(500);
+    wait_monitored(500);
     axi_write(ADDR_STEP, 32'h668);
-    wait_symbols(500);
+    wait_monitored(500);
     axi_write(ADDR_STEP, 32'h779);
     stats_window(500, last, wrong);
     note($sformatf("PAM-16: rms error %0.3f, decision errors %0.3f", last, wrong));
     if (last > 1.0) fail("phase 3: rms error above one level unit");
     if (wrong > 0.2) fail("phase 3: more than 20% of decisions wrong");
     if (wrong > 0.25 * baseline_wrong) fail("phase 3: decision errors not a quarter of the untrained ones");
+    monitor_catch_up();
+    monitor_follow = 1'b0;
+    note($sformatf("%0d monitor periods compared", periods_compared));
+    if (periods_compared < 6) fail("fewer than 6 monitor periods ended in training");
     source_stop();
     drain();
   endtask
@@ -2142,7 +2760,7 @@ module bo_tb;
     stats_clear();
     stats_on = 1'b1;
     target = outputs_checked + count;
-    wait_symbols(count);
+    wait_monitored(count);
     while (outputs_checked < target && source_on) @(negedge eq_clk);
     stats_on = 1'b0;
     rms = stats_rms_all();

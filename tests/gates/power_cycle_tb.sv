@@ -20,7 +20,9 @@ module power_cycle_tb;
   localparam logic [11:0] ADDR_STATUS      = 12'h00C;
   localparam logic [11:0] ADDR_PWR_SETTLE  = 12'h010;
   localparam logic [11:0] ADDR_BIST_STATUS = 12'h024;
+  localparam logic [11:0] ADDR_COEF_SEL    = 12'h030;
   localparam logic [11:0] ADDR_COEF_DATA   = 12'h034;
+  localparam logic [11:0] ADDR_MON_CTRL    = 12'h038;
 
   // design ports
   logic        eq_clk = 1'b0;
@@ -212,6 +214,12 @@ module power_cycle_tb;
   int          session = 0;
   logic [5:0]  reg_ctrl = 6'h07;
   logic [11:0] reg_step = 12'hAAC;
+  logic [2:0]  reg_mon_length = MONITOR_LENGTH_RESET;
+  logic [2:0]  mon_length_shadow = MONITOR_LENGTH_RESET;
+  int          mon_writes = 0;
+  int          periods_ended = 0;
+  int          periods_read = 0;
+  longint      monitor_reads [3];
   bit          staged_valid = 1'b0;
   logic [15:0] staged_codes;
   longint      last_accept = -1000;
@@ -234,7 +242,14 @@ module power_cycle_tb;
       tx[r] = staged_valid ? 2 * int'(staged_codes[4*r +: 4]) - 15 : 0;
     end
     item.index = model.n;
-    model.symbol(adc, tx, reg_ctrl, reg_step);
+
+    // An odd number of MON_CTRL writes since the last symbol, or a new
+    // LENGTH, restarts the monitor period.
+    model.symbol(adc, tx, reg_ctrl, reg_step, reg_mon_length,
+                 mon_writes % 2 == 1 || (mon_writes > 0 && reg_mon_length != mon_length_shadow));
+    mon_writes = 0;
+    mon_length_shadow = reg_mon_length;
+    if (model.mon_ended) periods_ended++;
     item.due = cycle + LATENCY;
     item.sample = model.rx_sample;
     item.decision = model.rx_decision;
@@ -411,6 +426,10 @@ module power_cycle_tb;
     end
     if (address == ADDR_CTRL) reg_ctrl = data[5:0];
     if (address == ADDR_STEP) reg_step = data[11:0];
+    if (address == ADDR_MON_CTRL) begin
+      reg_mon_length = data[2:0];
+      mon_writes++;
+    end
   endtask
 
   task automatic axi_read(logic [11:0] address, output logic [31:0] data);
@@ -453,6 +472,41 @@ module power_cycle_tb;
     end
   endtask
 
+  // Read the monitor of every pair and the period count, each selected
+  // three windows ahead, and compare them with the model. The reads start
+  // eight symbols after a period end, so that no other period ends meanwhile.
+  task automatic read_monitor();
+    logic [31:0] data;
+    int expected;
+    for (int tap = 0; tap < 2; tap++)
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        if (tap == 1 && pair > 0) break;
+        axi_write(ADDR_COEF_SEL, 32'h800 | (tap << 6) | pair);
+        wait_symbols(4);
+        axi_read(ADDR_COEF_DATA, data);
+        expected = model.monitor_value(pair, tap);
+        monitor_reads[session]++;
+        if (data !== 32'(expected))
+          fail($sformatf("monitor pair %0d TAP %0d reads %h after symbol %0d, model %0d", pair, tap, data,
+                         model.n - 1, expected));
+      end
+    note($sformatf("monitor after symbol %0d: MSE %0d %0d %0d %0d, count %0d, compared", model.n - 1,
+                   model.mon_mse[0], model.mon_mse[1], model.mon_mse[2], model.mon_mse[3], model.mon_count));
+  endtask
+
+  // Wait for symbols and read the monitor after every period end
+  task automatic wait_reading(longint count);
+    longint target;
+    target = accepted + count;
+    while (accepted < target) begin
+      wait_symbols(1);
+      if (periods_ended > periods_read && model.n >= model.mon_first + 8) begin
+        periods_read = periods_ended;
+        read_monitor();
+      end
+    end
+  endtask
+
   // Let the symbols in flight come out, set the filters, and send more
   task automatic train(string name, int phase, logic [5:0] ctrl, logic [11:0] step, int symbols);
     source_stop();
@@ -462,7 +516,7 @@ module power_cycle_tb;
     note($sformatf("%s: CTRL %h, STEP %h, %0d symbols", name, ctrl, step, symbols));
     source_start(phase);
     for (int done = 0; done < symbols; done += 250) begin
-      wait_symbols((symbols - done < 250) ? symbols - done : 250);
+      wait_reading((symbols - done < 250) ? symbols - done : 250);
       note($sformatf("%0d symbols since the reset, %0d outputs matched, %0d mismatched", model.n,
                      checked[session] - mismatched[session], mismatched[session]));
     end
@@ -475,6 +529,8 @@ module power_cycle_tb;
     note("wake sequencer On");
     wait_cycles(8);
     model.reset();
+    periods_ended = 0;
+    periods_read = 0;
     staged_valid = 1'b0;
     last_accept = -1000;
     held_sample = '0;
@@ -505,6 +561,7 @@ module power_cycle_tb;
     stimulus = new(11);
     checked = '{0, 0, 0};
     mismatched = '{0, 0, 0};
+    monitor_reads = '{0, 0, 0};
 
     // X start, both resets at their minimum length
     eq_rst_n = 1'b0;
@@ -531,8 +588,9 @@ module power_cycle_tb;
     armed = 1'b1;
     note("resets released, outputs and always-on registers watched from here");
 
-    // first power-up and training
+    // first power-up and training, with monitor periods of 256 symbols
     axi_write(ADDR_PWR_SETTLE, 32'd4);
+    axi_write(ADDR_MON_CTRL, 32'd0);
     session = 1;
     power_up();
     train("first training, far end silent", 0, 6'h02, 12'h000, 100);
@@ -544,9 +602,12 @@ module power_cycle_tb;
 
     // always-on side works while VDD_EQ is off
     note("registers in use with VDD_EQ off");
-    expect_read(ADDR_ID, 32'h424F0100, "ID");
+    expect_read(ADDR_ID, 32'h424F0110, "ID");
     expect_read(ADDR_STATUS, 32'h00000000, "STATUS");
     expect_read(ADDR_COEF_DATA, 32'h00000000, "COEF_DATA");
+    expect_read(ADDR_MON_CTRL, 32'h00000000, "MON_CTRL");
+    axi_write(ADDR_COEF_SEL, 32'h00000840);
+    expect_read(ADDR_COEF_DATA, 32'h00000000, "COEF_DATA of the period count");
     expect_read(ADDR_BIST_STATUS, 32'h00000000, "BIST_STATUS");
     axi_write(ADDR_CTRL, 32'h02);
     axi_write(ADDR_STEP, 32'h000);
@@ -569,6 +630,7 @@ module power_cycle_tb;
     // verdict
     note($sformatf("before the power cycle %0d symbols compared, %0d mismatched", checked[1], mismatched[1]));
     note($sformatf("after the power cycle %0d symbols compared, %0d mismatched", checked[2], mismatched[2]));
+    note($sformatf("monitor values compared: %0d before the power cycle, %0d after", monitor_reads[1], monitor_reads[2]));
     note($sformatf("rail off %0d times, up %0d times; unknown outputs %0d, unknown always-on registers %0d",
                    rail_downs, rail_ups, unknown_outputs, unknown_registers));
     if (bo_sram_fault_pkg::violations > 0)
@@ -576,6 +638,8 @@ module power_cycle_tb;
     if (checked[2] < RETRAIN_SYMBOLS)
       fail($sformatf("only %0d of %0d symbols after the reset compared", checked[2], RETRAIN_SYMBOLS));
     if (rail_downs < 1 || rail_ups < 2) fail("the rail did not go through a power cycle");
+    if (monitor_reads[1] < 5 || monitor_reads[2] < 15)
+      fail("fewer than one monitor period compared before the power cycle or three after");
     if (errors == 0) begin
       $display("result: PASS");
     end

@@ -9,6 +9,16 @@ SRAMs and the datapath on the switched supply VDD_EQ.
 
 ![Routed layout](runs/layout.png)
 
+**Sources.** The mainline holds the sources of release 1.1, with the
+error monitor's patch merged into rtl/, tb/, tests/ and design.json, and is
+where release 1.2, power recovery, is being built. Release 1.1 is built
+from its release commit 38e9703 (`make release11`, doc/release.rst), and
+release 1.0 from bf0a25a. Release 1.2 is not released: its targets (power
+at most 200 mW at the workload, every reset path with 2.0 ns of setup
+slack, gated clock branches within 0.1 ns of their columns, the port
+latency within 0.05 ns of 1.1's, spare cells, fewer synthesized cells than
+1.1) are open in signoff/pending.
+
 **Status: release 1.1, the per-pair error monitor, built as a functional
 ECO on the signed-off database of release 1.0.** The release run of 1.1
 started `make signoff` in a clean clone of commit d813c80, which builds
@@ -122,16 +132,18 @@ The test command, which CI runs, is
 It runs the sign-off command on the lock, design, testbench, coverage and
 mutants, lays the design out through placement, holds the placed design to
 the floorplan and scan targets, proves the placed netlist equal to the RTL,
-and runs the early sign-off of the constraints on the placed layout; for
-release 1.1 it runs the lock, design, testbench, coverage and mutants of the
-1.1 level and the unit bench of the monitor's count. `make` builds the
-layout of release 1.0 through placement. `make handoff` builds the routed layout
+and runs the early sign-off of the constraints on the placed layout; it
+also runs the unit bench of the monitor's count and its failing case, and
+the failing cases of the release step. `make` builds the
+layout of the mainline through placement. `make handoff` builds the routed layout
 and every view that the integration notes list, checks the timing models,
-the constraints and the abstract, and writes a manifest. `make eco` builds release 1.1 from the routed database of release 1.0 and
-writes its views into build/bing_olivine_eco1, and `make eco-checks` runs the
-project's checks on it. `make signoff` rebuilds both releases from a clean
-checkout, runs the whole sign-off of both levels side by side with --record
-and then the project's own checks on both. `make paths` lists the worst
+the constraints and the abstract, and writes a manifest. `make release11` takes the release
+commit of 1.1 out of the history into build/release11, builds releases 1.0
+and 1.1 there and compares the final database's checksum with the release
+note's. `make signoff` builds the mainline and release 1.1 side by side from
+a clean checkout, runs the whole sign-off of the mainline with --record,
+whose frozen check holds ports, pins and outline to 1.1's final layout, and
+then the project's own checks. `make paths` lists the worst
 paths of every mode, and `make floorplan-picture` draws runs/floorplan.png.
 
 The project needs these installed tools: the `signoff` command (the project's
@@ -143,12 +155,11 @@ Verilator, and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | reference model, macro model, channel model and the self-checking testbench |
-| tests/ | gate-level checks (tests/gates) and the project's own test inputs (tests/cases) |
+| tests/ | gate-level checks (tests/gates), the monitor's unit bench (tests/monitor) and the project's own test inputs (tests/cases) |
 | constraints/ | one SDC per mode: func, eqoff, bist, shift |
-| flow/ | floorplan, pins, power grid, scan, clock, routing, ECO and view scripts, and the functional ECO of release 1.1 |
-| eco/ | the patch of release 1.1 to rtl, tb, tests and design.json, and its make rules |
+| flow/ | floorplan, pins, power grid, scan, clock, routing, ECO and view scripts |
 | tools/ | everything that names the tools, with their versions |
-| scripts/ | the project's own layout, domain, clock, view and power-intent checks, the cone copy of the ECO, and CI |
+| scripts/ | the project's own layout, domain, clock, view and power-intent checks, the release step, and CI |
 | signoff/ | the sign-off configuration, the specification's limits and the open items |
 | upf/ | power intent |
 | doc/ | specification, interface, integration notes, design review and the release note |
