@@ -58,7 +58,7 @@ STAMP_config    = flow/config.mk $(CONSTRAINTS)
 STAMP_floorplan = flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/domains.tcl
 STAMP_scan      = flow/scan.tcl flow/hooks/post_tapcell.tcl
 STAMP_grid      = flow/pdn.tcl flow/domains.tcl flow/hooks/post_pdn.tcl
-STAMP_global    = flow/domains.tcl flow/scan.tcl flow/hooks/pre_global_place.tcl \
+STAMP_global    = flow/domains.tcl flow/scan.tcl flow/spares.tcl flow/hooks/pre_global_place.tcl \
                   flow/hooks/post_global_place.tcl
 STAMP_detail    = flow/domains.tcl flow/hooks/pre_detail_place.tcl flow/hooks/post_detail_place.tcl
 STAMP_cts       = flow/domains.tcl flow/clock.tcl flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl tools/layout.mk
@@ -564,3 +564,7 @@ signoff:
 	  status=$$?; tail -40 $(SIGNOFF_LOGS)/signoff.log; test $$status -eq 0
 	$(MAKE) gates gates-fails check-domains check-domains-fails clock-report clock-report-fails \
 	  check-views check-models-fails check-sdc-fails check-abstract-fails paths monitor-unit monitor-unit-fails
+
+# Checks of release 1.2 against release 1.1: port latency, timing model
+# arcs, reset slack and gated branches
+include scripts/checks12.mk

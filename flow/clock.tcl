@@ -391,4 +391,427 @@ namespace eval tree {
     }
     return {}
   }
+
+  # Clock gates of the datapath and the registers that each one clocks
+  # through the buffers of its branch
+  proc gate_branches { pattern } {
+    set branches {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { ![string match $pattern [$inst getName]] || ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set output [$inst findITerm GCLK]
+      if { [$output getNet] eq "NULL" } {
+        continue
+      }
+      set pins {}
+      foreach entry [tree_nets [$output getNet]] {
+        foreach iterm [[lindex $entry 0] getITerms] {
+          if { ![$iterm isInputSignal] } {
+            continue
+          }
+          set pin [sta_pin $iterm]
+          if { $pin ne "" && [get_property $pin is_register_clock] } {
+            lappend pins $pin
+          }
+        }
+      }
+      if { [llength $pins] > 0 } {
+        lappend branches [list $inst $pins]
+      }
+    }
+    return $branches
+  }
+
+  # Column of a place: five columns of equal width across the core
+  proc column { x } {
+    set core [[ord::get_db_block] getCoreArea]
+    set width [expr { ([$core xMax] - [$core xMin]) / 5.0 }]
+    return [expr { min(4, max(0, int(($x - [$core xMin]) / $width))) }]
+  }
+
+  proc pin_column { pin } {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    return [column [lindex [centre [$inst getBBox]] 0]]
+  }
+
+  # Mean latency of the registers of a clock by column, those behind the
+  # gates of the datapath left out
+  proc column_latencies { clock gated } {
+    set sums [dict create]
+    foreach pin [register_pins $clock] {
+      if { [dict exists $gated [get_full_name $pin]] } {
+        continue
+      }
+      set c [pin_column $pin]
+      dict lappend sums $c [arrival $pin]
+    }
+    set means [dict create]
+    dict for { c values } $sums {
+      dict set means $c [mean $values]
+    }
+    return $means
+  }
+
+  # Take the clock gates of the datapath off the tree before the tree is
+  # built, as the macros, so that the tree is balanced over the free
+  # registers alone. Each gate keeps the name of its clock net.
+  proc detach_gates { pattern } {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { ![string match $pattern [$inst getName]] || ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set clk [$inst findITerm CLK]
+      set net [$clk getNet]
+      if { $net eq "NULL" } {
+        continue
+      }
+      odb::dbStringProperty_create $inst clock_net [$net getName]
+      $clk disconnect
+      incr count
+    }
+    puts "tree: $count clock gates taken off the clock net"
+  }
+
+  # Hang each gate of the datapath on the tree net whose arrival brings the
+  # mean latency of its registers to that of the free registers of their
+  # column, and add buffers before the gate where no net arrives late
+  # enough. A gate taken off the tree is first hung where its branch would
+  # arrive on time if the gate and its subtree took delay ns. A gate delays
+  # its branch by about 0.4 ns against 0.16 ns for a leaf buffer, so the
+  # gates hang higher in the tree than the free registers, which keep the
+  # latency of the tree. The search keeps to nets of the tree's polarity
+  # that have a pin within reach of the gate and room for one more load.
+  proc attach_gates { pattern clock cell reach fanout tolerance delay rounds } {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set branches [gate_branches $pattern]
+    if { [llength $branches] == 0 } {
+      puts "tree: no clock gate matches $pattern"
+      return
+    }
+    set gated [dict create]
+    foreach branch $branches {
+      foreach pin [lindex $branch 1] {
+        dict set gated [get_full_name $pin] 1
+      }
+    }
+    set roots {}
+    foreach inst [$block getInsts] {
+      if { [string match sg13g2_slgcp_* [[$inst getMaster] getName]] && ![string match $pattern [$inst getName]] } {
+        set net [[$inst findITerm GCLK] getNet]
+        if { $net ne "NULL" } {
+          lappend roots $net
+        }
+      }
+    }
+    if { [llength $roots] == 0 } {
+      set source [lindex [get_property [get_clocks $clock] sources] 0]
+      lappend roots [[$block findBTerm [get_full_name $source]] getNet]
+    }
+
+    estimate_parasitics -placement
+    set columns [column_latencies $clock $gated]
+    for { set round 1 } { $round <= $rounds } { incr round } {
+      # Nets of the free tree with their driver's arrival and loads
+      set taps {}
+      set loads [dict create]
+      foreach root $roots {
+        foreach entry [tree_nets $root] {
+          lassign $entry net depth upright
+          set driver [$net getFirstOutput]
+          if { !$upright || $driver eq "NULL" } {
+            continue
+          }
+          set count 0
+          set gate_net 0
+          foreach iterm [$net getITerms] {
+            if { [$iterm isInputSignal] } {
+              incr count
+            } elseif { [string match $pattern [[$iterm getInst] getName]] } {
+              set gate_net 1
+            }
+          }
+          if { !$gate_net } {
+            lappend taps [list $net [arrival [sta_pin $driver]]]
+            dict set loads [$net getName] $count
+          }
+        }
+      }
+      set moved 0
+      set padded 0
+      set unplaced 0
+      set worst 0.0
+      foreach branch $branches {
+        lassign $branch inst pins
+        set clk [$inst findITerm CLK]
+        lassign [centre [$inst getBBox]] x y
+        set c [column $x]
+        if { ![dict exists $columns $c] } {
+          continue
+        }
+        set target [dict get $columns $c]
+        if { [$clk getNet] eq "NULL" } {
+          set aim [expr { $target - $delay }]
+          set gap 1.0
+        } else {
+          set gap [expr { [mean [lmap pin $pins { arrival $pin }]] - $target }]
+          set worst [expr { max($worst, abs($gap)) }]
+          if { abs($gap) <= $tolerance } {
+            continue
+          }
+          set aim [expr { [arrival [sta_pin $clk]] - $gap }]
+        }
+        if { $gap > 0 } {
+          # The latest net within reach that arrives no later than the aim
+          set best ""
+          set best_time -1e9
+          foreach tap $taps {
+            lassign $tap net time
+            if { $time > $aim + $tolerance / 2.0 || $time <= $best_time || [dict get $loads [$net getName]] >= $fanout } {
+              continue
+            }
+            set near 0
+            foreach iterm [$net getITerms] {
+              lassign [centre [[$iterm getInst] getBBox]] tx ty
+              if { abs($tx - $x) + abs($ty - $y) <= $reach * $dbu } {
+                set near 1
+                break
+              }
+            }
+            if { $near } {
+              set best $net
+              set best_time $time
+            }
+          }
+          set old [$clk getNet]
+          if { $best eq "" && $old eq "NULL" } {
+            # No net within reach: the nearest net with room that arrives in time
+            set nearest ""
+            foreach tap $taps {
+              lassign $tap net time
+              if { $time > $aim + $tolerance / 2.0 || [dict get $loads [$net getName]] >= $fanout } {
+                continue
+              }
+              foreach iterm [$net getITerms] {
+                lassign [centre [[$iterm getInst] getBBox]] tx ty
+                set d [expr { abs($tx - $x) + abs($ty - $y) }]
+                if { $nearest eq "" || $d < [lindex $nearest 1] } {
+                  set nearest [list $net $d]
+                }
+              }
+            }
+            if { $nearest eq "" } {
+              utl::error FLW 954 "No net of the tree arrives early enough for [$inst getName]."
+            }
+            set best [lindex $nearest 0]
+            incr unplaced
+          }
+          if { $best ne "" && $best ne $old } {
+            if { $old ne "NULL" } {
+              $clk disconnect
+              if { [dict exists $loads [$old getName]] } {
+                dict incr loads [$old getName] -1
+              }
+            }
+            $clk connect $best
+            dict incr loads [$best getName]
+            incr moved
+          }
+        } else {
+          # Early: one buffer more before the gate
+          insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $clk]] \
+            -location [list [um $x] [um [expr { $y + round(4.0 * $dbu) }]]] \
+            -buffer_name clock_gate_delay -net_name clock_gate_delay
+          incr padded
+        }
+      }
+      estimate_parasitics -placement
+      puts [format "tree: gates round %d, worst branch %.3f ns from its column before it, %d gates hung anew, %d beyond reach, %d delayed" \
+        $round $worst $moved $unplaced $padded]
+      if { $moved + $padded == 0 } {
+        break
+      }
+    }
+    set worst 0.0
+    foreach branch $branches {
+      lassign $branch inst pins
+      set c [column [lindex [centre [$inst getBBox]] 0]]
+      set gap [expr { [mean [lmap pin $pins { arrival $pin }]] - [dict get $columns $c] }]
+      set worst [expr { max($worst, abs($gap)) }]
+    }
+    puts [format "tree: %d gated branches, worst %.3f ns from the mean of their column's free registers" \
+      [llength $branches] $worst]
+  }
+
+  # Build the trees below the gates that match pattern, then set the tree
+  # builder's arguments for the flow's call to the root clock gate's net
+  # and the other clocks' ports, which leaves the gated trees standing
+  proc build_gate_trees { pattern arguments } {
+    set block [ord::get_db_block]
+    set gated {}
+    set roots {}
+    foreach inst [$block getInsts] {
+      if { ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set net [[$inst findITerm GCLK] getNet]
+      if { $net eq "NULL" } {
+        continue
+      }
+      if { [string match $pattern [$inst getName]] } {
+        lappend gated [$net getName]
+      } else {
+        lappend roots [$net getName]
+      }
+    }
+    if { [llength $gated] == 0 } {
+      puts "tree: no clock gate matches $pattern"
+      return
+    }
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $source]]
+        if { $bterm eq "NULL" } {
+          continue
+        }
+        # A port that feeds a root gate is served through that gate
+        set net [$bterm getNet]
+        set through_gate 0
+        foreach iterm [$net getITerms] {
+          if { [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]] } {
+            set through_gate 1
+          }
+        }
+        if { !$through_gate } {
+          lappend roots [$net getName]
+        }
+      }
+    }
+    clock_tree_synthesis {*}$arguments -clk_nets $gated
+    puts "tree: [llength $gated] trees built below the clock gates; the flow's tree starts from [join $roots {, }]"
+    set ::env(CTS_ARGS) [concat $arguments [list -clk_nets $roots]]
+  }
+
+  # Delay the free tree behind the root clock gate by buffers at the gate's
+  # output, the gates' feed left out, until the mean latency of the clock's registers reaches the aim,
+  # so that the chip sees the insertion delay that it was timed against.
+  # The gates of the datapath then hang on nets higher in the tree.
+  proc pad_root { clock aim cell } {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set root ""
+    foreach inst [$block getInsts] {
+      if { [string match sg13g2_slgcp_* [[$inst getMaster] getName]] && [odb::dbStringProperty_find $inst clock_net] eq "NULL" } {
+        set net [[$inst findITerm GCLK] getNet]
+        if { $net ne "NULL" && [llength [tree_nets $net]] > 1 } {
+          set root $inst
+        }
+      }
+    }
+    if { $root eq "" } {
+      utl::error FLW 955 "No root clock gate drives a tree of $clock."
+    }
+    set net [[$root findITerm GCLK] getNet]
+    lassign [centre [$root getBBox]] x y
+    # The root gate is kept as instantiated; its flag is lifted for the
+    # buffers at its output
+    set kept [$root isDoNotTouch]
+    $root setDoNotTouch 0
+    estimate_parasitics -placement
+    set start [mean_latency $clock]
+    set latency $start
+    set count 0
+    set step 0.0
+    while { $count < 40 } {
+      if { $count > 0 } {
+        set step [expr { ($latency - $start) / $count }]
+      }
+      if { $aim - $latency <= $step / 2.0 || ($count == 0 && $latency >= $aim) } {
+        break
+      }
+      incr count
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_gate_feed" } {
+          lappend loads [sta_pin $iterm]
+        }
+      }
+      insert_buffer -buffer_cell $cell -load_pins $loads \
+        -location [list [um [expr { $x + $count * round(4.0 * $dbu) }]] [um [expr { $y - round(4.0 * $dbu) }]]] \
+        -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay
+      estimate_parasitics -placement
+      set latency [mean_latency $clock]
+    }
+    $root setDoNotTouch $kept
+    puts [format "tree: %s mean latency %.3f ns to %.3f ns by %d buffers behind the root gate, aim %.3f ns" \
+      $clock $start $latency $count $aim]
+  }
+
+  # The root clock gate's output net, which drives the tree
+  proc root_net {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { [string match sg13g2_slgcp_* [[$inst getMaster] getName]] && [$inst getName] eq "u_aon/u_clkgate/u_cell" } {
+        return [[$inst findITerm GCLK] getNet]
+      }
+    }
+    utl::error FLW 956 "The root clock gate u_aon/u_clkgate/u_cell drives no net."
+  }
+
+  # A tree of its own for the clock gates of the datapath: a feed buffer
+  # beside the root gate drives every gate's clock pin, and the tree
+  # builder balances the gates through it, each with its own delay and
+  # subtree. The feed buffer then leaves the clock until the free tree is
+  # built, so that the free registers are balanced alone.
+  proc feed_gates { pattern arguments } {
+    set block [ord::get_db_block]
+    set gates 0
+    foreach inst [$block getInsts] {
+      if { [string match $pattern [$inst getName]] && [string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+        incr gates
+      }
+    }
+    if { $gates == 0 } {
+      puts "tree: no clock gate matches $pattern"
+      return
+    }
+    set net [root_net]
+    set root [[$net getFirstOutput] getInst]
+    lassign [centre [$root getBBox]] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_gate_feed]
+    $buffer setLocation $x [expr { $y - round(8.0 * $dbu) }]
+    $buffer setPlacementStatus PLACED
+    set feed [odb::dbNet_create $block clock_gate_feed]
+    $feed setSigType CLOCK
+    [$buffer getFirstOutput] connect $feed
+    [$buffer findITerm A] connect $net
+    set count 0
+    foreach inst [$block getInsts] {
+      if { [string match $pattern [$inst getName]] && [string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+        set clk [$inst findITerm CLK]
+        if { [$clk getNet] ne "NULL" } {
+          $clk disconnect
+        }
+        $clk connect $feed
+        incr count
+      }
+    }
+    clock_tree_synthesis {*}$arguments -clk_nets [list clock_gate_feed]
+    [$buffer findITerm A] disconnect
+    puts "tree: $count clock gates on a tree of their own from clock_gate_feed, which leaves the clock until the free tree is built"
+  }
+
+  # The feed buffer of the gates back on the root gate's output, ahead of
+  # the free tree
+  proc connect_feed {} {
+    set buffer [[ord::get_db_block] findInst clock_gate_feed]
+    if { $buffer eq "NULL" } {
+      puts "tree: no feed buffer of clock gates"
+      return
+    }
+    [$buffer findITerm A] connect [root_net]
+    puts "tree: clock_gate_feed on [[root_net] getName]"
+  }
 }

@@ -49,6 +49,9 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/hooks/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/hooks/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/hooks/post_detail_place.tcl
 export PLACE_DENSITY          = 0.65
+# Spare gates: this many groups of eight in each band of each column and in
+# the always-on register block, about 0.5% of the placed cells
+export SPARE_GROUPS           = 3
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -57,6 +60,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_CTS_TCL      = $(FLOW_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL     = $(FLOW_DIR)/hooks/post_cts.tcl
 export CTS_CLUSTER_SIZE = 8
+# Gated branches: each gate takes a tree net with a pin within this reach,
+# in um, until its registers' mean latency lies within the tolerance, in
+# ns, of the free registers of its column
+export GATE_REACH       = 250
+export GATE_TOLERANCE   = 0.04
+# A gate and its subtree take about this, in ns, which places a gate that
+# the tree builder left off the tree for its first hanging
+export GATE_DELAY       = 0.8
+# Mean eq_clk latency of the registers that the tree aims at, in ns at the
+# slow corner on estimated wires: the port registers of release 1.1 have
+# 1.967 ns at the slow corner in its final layout
+export ROOT_LATENCY     = 1.967
 # Repair after the tree runs in the hook, once the constraints are read
 # again against the tree, and the flow unsets SDC_FILE by then
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -237,6 +237,183 @@ if { [catch {
   }
   puts ""
   puts "scan_en: $loads loads behind $buffers buffers and inverters, $depth levels, fanout at most $fanout"
+
+  # Registers by instance, with clock, latency and position
+  set core [$block getCoreArea]
+  set core_west [$core xMin]
+  set column_width [expr { ([$core xMax] - $core_west) / 5.0 }]
+  set column_names {"pair 0" "pair 1" "hub" "pair 2" "pair 3"}
+  set flops [dict create]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach pin [registers $clock] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set box [$inst getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+      dict set flops [$inst getName] [list $name [late $pin] $x [get_property $pin lib_pin_name]]
+    }
+  }
+
+  # Port registers: capture from an input or launch to an output through
+  # logic alone
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if { [lsearch -exact $clock_ports [get_full_name $port]] < 0 } {
+      lappend inputs $port
+    }
+  }
+  set port_flops [dict create]
+  set paths [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+  foreach path $paths {
+    if { [$path is_check] && [$path check_role] eq "setup" } {
+      set name [[sta::sta_to_db_inst [get_cells -of_objects [$path pin]]] getName]
+      if { [dict exists $flops $name] } {
+        dict set port_flops $name 1
+      }
+    }
+  }
+  set captured [dict size $port_flops]
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled] {
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+    if { [dict exists $flops $name] } {
+      dict set port_flops $name 1
+    }
+  }
+  set launched [expr { [dict size $port_flops] - $captured }]
+
+  # Mean latency of the port registers of each clock
+  puts ""
+  puts "port registers at the $::env(CLOCK_CORNER) corner: $captured capture from [llength $inputs] inputs,\
+    $launched more launch to [llength [all_outputs]] outputs"
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set times {}
+    dict for {flop entry} $port_flops {
+      lassign [dict get $flops $flop] flop_clock latency
+      if { $flop_clock eq $name } {
+        lappend times $latency
+      }
+    }
+    if { [llength $times] == 0 } {
+      error "no port register on $name"
+    }
+    puts [format "port latency: %s %d registers, mean %.3f ns, min %.3f ns, max %.3f ns" $name [llength $times] \
+      [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+
+  # Mean latency of every clock's registers in each column
+  set column_times [dict create]
+  dict for {flop entry} $flops {
+    lassign $entry name latency x
+    set column [expr { min(4, max(0, int(($x - $core_west) / $column_width))) }]
+    dict lappend column_times "$name $column" $latency
+  }
+
+  # Gated branches against their column
+  set limit [expr { [info exists ::env(CLOCK_GATED_LIMIT)] ? $::env(CLOCK_GATED_LIMIT) : 0.1 }]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if { ![string match *u_cg_* [$inst getName]] } {
+      continue
+    }
+    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    if { [llength $cell] == 0 || [get_property [lindex $cell 0] is_buffer] || [get_property [lindex $cell 0] is_inverter] } {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if { $output eq "NULL" } {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$output getMTerm] getName]]
+    if { [llength $pin] > 0 && [sta::is_clock $pin] } {
+      lappend gates $inst
+    }
+  }
+  puts ""
+  if { [llength $gates] == 0 } {
+    puts "gated branches: no clock gate matches *u_cg_*"
+  } else {
+    puts [format "%-40s %-8s %-7s %9s %11s %11s %10s" gate clock column registers "branch mean" "column mean" difference]
+    set worst 0.0
+    set worst_gate ""
+    set misses {}
+    foreach gate $gates {
+      # Trace the gate's clock through buffers and inverters to the flops
+      set queue [list [[$gate getFirstOutput] getNet]]
+      set times {}
+      set clocks {}
+      set x_sum 0.0
+      while { [llength $queue] > 0 } {
+        set queue [lassign $queue net]
+        if { $net eq "NULL" } {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          if { ![$iterm isInputSignal] } {
+            continue
+          }
+          set sink [$iterm getInst]
+          set sink_cell [get_lib_cells -quiet */[[$sink getMaster] getName]]
+          if { [llength $sink_cell] > 0 && ([get_property [lindex $sink_cell 0] is_buffer] \
+                || [get_property [lindex $sink_cell 0] is_inverter]) } {
+            lappend queue [[$sink getFirstOutput] getNet]
+            continue
+          }
+          set name [$sink getName]
+          if { [dict exists $flops $name] && [lindex [dict get $flops $name] 3] eq [[$iterm getMTerm] getName] } {
+            lassign [dict get $flops $name] flop_clock latency x
+            lappend times $latency
+            lappend clocks $flop_clock
+            set x_sum [expr { $x_sum + $x }]
+          }
+        }
+      }
+      set gate_name [string map {\\/ /} [$gate getName]]
+      if { [llength $times] == 0 } {
+        error "clock gate $gate_name clocks no register"
+      }
+      set clocks [lsort -unique $clocks]
+      if { [llength $clocks] != 1 } {
+        error "clock gate $gate_name clocks registers of [join $clocks { and }]"
+      }
+      set clock [lindex $clocks 0]
+      set x [expr { $x_sum / [llength $times] }]
+      set column [expr { min(4, max(0, int(($x - $core_west) / $column_width))) }]
+      set branch_mean [mean $times]
+      set column_mean [mean [dict get $column_times "$clock $column"]]
+      set difference [expr { $branch_mean - $column_mean }]
+      puts [format "%-40s %-8s %-7s %9d %11.3f %11.3f %+10.3f" $gate_name $clock [lindex $column_names $column] \
+        [llength $times] $branch_mean $column_mean $difference]
+      if { abs($difference) > abs($worst) || $worst_gate eq "" } {
+        set worst $difference
+        set worst_gate $gate_name
+      }
+      if { abs($difference) > $limit } {
+        lappend misses [format "MISS: gated branch %s is %+.3f ns from the mean of %s in %s, beyond %.3f ns" \
+          $gate_name $difference $clock [lindex $column_names $column] $limit]
+      }
+    }
+    puts [format "gated branches: %d gates, worst difference %+.3f ns at %s, limit %.3f ns, %d beyond" \
+      [llength $gates] $worst $worst_gate $limit [llength $misses]]
+    foreach line $misses {
+      puts $line
+    }
+
+    # A miss fails the report only when asked, so that trial layouts get it
+    if { [llength $misses] > 0 && [info exists ::env(CLOCK_GATED_STRICT)] && $::env(CLOCK_GATED_STRICT) eq "1" } {
+      puts "clock report: [llength $misses] gated branches beyond $limit ns"
+      exit 1
+    }
+  }
 } message] } {
   puts "clock report: stopped: $message"
   exit 1

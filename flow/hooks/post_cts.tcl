@@ -8,6 +8,16 @@ domains::assign_added_cells
 domains::connect_supplies
 estimate_parasitics -placement
 
+# The chip was timed against the clock latency of release 1.1, so the
+# free tree is delayed at its root to that latency before the gates hang
+# on it
+tree::connect_feed
+tree::pad_root eq_clk $::env(ROOT_LATENCY) sg13g2_buf_4
+
+# Balance each gated branch of the datapath to the free registers of its
+# column, by moving its gate up the tree (flow/clock.tcl)
+tree::attach_gates *u_cg_* eq_clk sg13g2_buf_4 $::env(GATE_REACH) 8 $::env(GATE_TOLERANCE) $::env(GATE_DELAY) 6
+
 # Clock each macro 0.5 ns ahead of the registers that it exchanges data
 # with, which eases the read path and the hold time into the macro. The
 # taps keep to the library's fanout limit of 8.

@@ -29,3 +29,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "domains: $moved reset synchronizer cells put beside the eq_rst_n pin"
+
+# Spare gates for later metal-only changes, in every band and in the
+# always-on register block, while the bands still stand
+source [file join [file dirname [info script]] .. spares.tcl]
+spares::place_all $::env(SPARE_GROUPS)
+domains::connect_supplies

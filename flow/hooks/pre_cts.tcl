@@ -21,5 +21,13 @@ puts "tree: root clock gate at [tree::um [[$gate getBBox] xMin]] [tree::um [[$ga
 # Clock the macros from the tree once it is built
 tree::detach_macros
 
+# Trees below the clock gates of the datapath first, then a tree that
+# feeds the gates, then (in the flow's call) the free tree from the root
+# clock gate and the cfg_clk pin. The gates' tree starts at the root gate,
+# ahead of the free tree, so that the free registers are not delayed to
+# the gated ones.
+tree::build_gate_trees *u_cg_* $::env(CTS_ARGS)
+tree::feed_gates *u_cg_* $::env(CTS_ARGS)
+
 # Keep the port buffers, so that no port meets logic directly
 domains::keep_port_buffers

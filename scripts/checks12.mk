@@ -1,0 +1,159 @@
+# Checks of release 1.2 against release 1.1
+
+.PHONY: port-latency port-latency-fails model-arcs model-arcs-fails reset-slack reset-slack-fails \
+  clock-gated-fails release11-clock
+
+# Final layout, models and clock reports of release 1.1. The results folder
+# is that of the release build (make release11).
+RELEASE11_RESULTS ?= $(RELEASE11_DIR)/build/orfs/results/ihp-sg13g2/bing_olivine/eco1
+RELEASE11_CLOCK   ?= $(BUILD)/release11_clock
+CHECKS12_TESTS    := $(BUILD)/tests/checks12
+
+RELEASE11_MISSING = echo "$@ is missing: make release11 builds the final layout of release 1.1" >&2; exit 1
+
+$(RELEASE11_RESULTS)/6_final.def $(RELEASE11_RESULTS)/6_final.odb:
+	@$(RELEASE11_MISSING)
+
+$(RELEASE11_RESULTS)/6_final_%.spef:
+	@$(RELEASE11_MISSING)
+
+$(RELEASE11_RESULTS)/bing_olivine_%.lib:
+	@$(RELEASE11_MISSING)
+
+# Clock report of release 1.1, by this clock report, at both corners
+release11-clock: $(RELEASE11_CLOCK)/6_clock_slow.rpt $(RELEASE11_CLOCK)/6_clock_fast.rpt
+
+$(RELEASE11_CLOCK)/6_clock_%.rpt: $(RELEASE11_RESULTS)/6_final.def $(RELEASE11_RESULTS)/6_final_%.spef \
+  scripts/clock_report.tcl
+	@mkdir -p $(RELEASE11_CLOCK)
+	CLOCK_DEF=$< CLOCK_LIBS="$(CORNER_LIBS_$*)" CLOCK_CORNER=$* CLOCK_SPEF=$(RELEASE11_RESULTS)/6_final_$*.spef \
+	  $(CLOCK_REPORT) > $(RELEASE11_CLOCK)/6_clock_$*.log 2>&1 || (tail -5 $(RELEASE11_CLOCK)/6_clock_$*.log; exit 1)
+	@sed -n '/^clock report:/,$$p' $(RELEASE11_CLOCK)/6_clock_$*.log > $@
+	@grep '^port latency:\|^gated branches:' $@
+
+# Mean port register latency of each clock within 0.05 ns of release 1.1,
+# at both corners. PORT_LATENCY_REPORTS can name the clock reports of
+# another layout.
+PORT_LATENCY_REPORTS ?= $(REPORTS)
+PORT_LATENCY_LIMIT   := 0.05
+COMPARE_LATENCY       = python3 scripts/compare_latency.py --limit $(PORT_LATENCY_LIMIT)
+
+port-latency: $(foreach corner,slow fast,$(PORT_LATENCY_REPORTS)/6_clock_$(corner).rpt \
+  $(RELEASE11_CLOCK)/6_clock_$(corner).rpt) scripts/compare_latency.py
+	@status=0; for corner in slow fast; do \
+	  $(COMPARE_LATENCY) $(PORT_LATENCY_REPORTS)/6_clock_$$corner.rpt $(RELEASE11_CLOCK)/6_clock_$$corner.rpt \
+	    || status=1; \
+	done; exit $$status
+
+# The comparison must fail on a report whose eq_clk port registers are
+# late by the padding of the free branches, and on one without cfg_clk
+port-latency-fails: $(RELEASE11_CLOCK)/6_clock_slow.rpt
+	@for case in port_latency_padded port_latency_no_cfg; do \
+	  if $(COMPARE_LATENCY) tests/cases/$$case.rpt $<; then \
+	    echo "port-latency-fails: the comparison passed $$case.rpt" >&2; exit 1; fi; \
+	done
+	@echo "port-latency-fails: the comparison failed both made-up reports, as it must"
+
+# The gated branch check must fail, when strict, on the 1.1 layout with the
+# buffer over six leaves of eq_clk turned into a clock gate, and must pass
+# it otherwise
+CLOCK_GATED_CASE = $(CHECKS12_TESTS)/gated_subtree
+
+clock-gated-fails: $(RELEASE11_RESULTS)/6_final.def $(RELEASE11_RESULTS)/6_final_slow.spef
+	@mkdir -p $(CLOCK_GATED_CASE)
+	sed -f tests/cases/gated_subtree_def.sed $(RELEASE11_RESULTS)/6_final.def > $(CLOCK_GATED_CASE)/6_final.def
+	sed -f tests/cases/gated_subtree_spef.sed $(RELEASE11_RESULTS)/6_final_slow.spef > $(CLOCK_GATED_CASE)/6_final_slow.spef
+	@grep -q '^    - u_eq/u_cg_subtree/u_cell sg13g2_slgcp_1 ' $(CLOCK_GATED_CASE)/6_final.def && \
+	  grep -q '^\*[0-9]* u_eq/u_cg_subtree/u_cell$$' $(CLOCK_GATED_CASE)/6_final_slow.spef || \
+	  (echo "clock-gated-fails: the edits found no buffer to turn into a gate" >&2; exit 1)
+	@if CLOCK_DEF=$(CLOCK_GATED_CASE)/6_final.def CLOCK_LIBS="$(CORNER_LIBS_slow)" CLOCK_CORNER=slow \
+	  CLOCK_SPEF=$(CLOCK_GATED_CASE)/6_final_slow.spef CLOCK_GATED_STRICT=1 $(CLOCK_REPORT) \
+	  > $(CLOCK_GATED_CASE)/strict.log 2>&1; then \
+	  echo "clock-gated-fails: the strict report passed a late gated branch" >&2; exit 1; fi
+	@grep '^gated branches:\|^MISS\|^clock report: [^s]' $(CLOCK_GATED_CASE)/strict.log
+	@grep -q '^MISS: gated branch' $(CLOCK_GATED_CASE)/strict.log || \
+	  (echo "clock-gated-fails: the strict report stopped for another reason" >&2; exit 1)
+	@CLOCK_DEF=$(CLOCK_GATED_CASE)/6_final.def CLOCK_LIBS="$(CORNER_LIBS_slow)" CLOCK_CORNER=slow \
+	  CLOCK_SPEF=$(CLOCK_GATED_CASE)/6_final_slow.spef $(CLOCK_REPORT) > $(CLOCK_GATED_CASE)/trial.log 2>&1 || \
+	  (echo "clock-gated-fails: the report failed a late gated branch without CLOCK_GATED_STRICT" >&2; exit 1)
+	@echo "clock-gated-fails: the strict report failed the late gated branch, as it must"
+
+# Port arcs of the 12 timing models against those of release 1.1: no arc
+# gone or new, and the mean difference of each kind of arc over each
+# interface within 0.05 ns. MODEL_ARCS_NEW can name the models of another
+# layout.
+MODEL_ARCS_NEW   ?= $(RESULTS)
+MODEL_ARCS_LIMIT := 0.05
+COMPARE_MODELS    = python3 scripts/compare_models.py --limit $(MODEL_ARCS_LIMIT)
+
+model-arcs: $(foreach model,$(VIEW_MODELS),$(MODEL_ARCS_NEW)/$(model).lib $(RELEASE11_RESULTS)/$(model).lib) \
+  scripts/compare_models.py
+	@mkdir -p $(REPORTS)
+	$(COMPARE_MODELS) $(MODEL_ARCS_NEW) $(RELEASE11_RESULTS) $(VIEW_MODELS) > $(REPORTS)/7_model_arcs.rpt; \
+	  status=$$?; grep -v '^model arcs: reading' $(REPORTS)/7_model_arcs.rpt; exit $$status
+
+# The comparison must fail on a 1.1 model with the adc_sample constraints
+# below 1 ns raised by 1 ns and the setup arc of pcs_tx_valid taken to the
+# other edge
+MODEL_ARCS_CASE = $(CHECKS12_TESTS)/model_arcs
+
+model-arcs-fails: $(RELEASE11_RESULTS)/bing_olivine_func_slow.lib
+	@mkdir -p $(MODEL_ARCS_CASE)
+	sed -f tests/cases/model_arcs_edits.sed $< > $(MODEL_ARCS_CASE)/bing_olivine_func_slow.lib
+	@if $(COMPARE_MODELS) $(MODEL_ARCS_CASE) $(RELEASE11_RESULTS) bing_olivine_func_slow \
+	  > $(MODEL_ARCS_CASE)/compare.log; then \
+	  echo "model-arcs-fails: the comparison passed an edited model" >&2; exit 1; fi
+	@grep '^MISS\|^model arcs: [^r]' $(MODEL_ARCS_CASE)/compare.log
+	@if grep -q '^MISS: .* is gone' $(MODEL_ARCS_CASE)/compare.log && \
+	  grep -q '^MISS: .* is new' $(MODEL_ARCS_CASE)/compare.log && \
+	  grep -q '^MISS: .* of adc_\* is' $(MODEL_ARCS_CASE)/compare.log; then \
+	  echo "model-arcs-fails: the comparison failed the edited model on all three edits, as it must"; \
+	  else echo "model-arcs-fails: the comparison missed an edit" >&2; exit 1; fi
+
+# Worst setup and recovery slack of the paths from the reset pins and the
+# reset synchronizers, every mode at the slow corner, each in a session of
+# its own. RESET_SLACK_ODB, RESET_SLACK_SPEF and RESET_SLACK_REPORTS can aim
+# the check at another layout.
+RESET_SLACK_MODES   := func eqoff bist shift
+RESET_SLACK_MIN     := 2.0
+RESET_SLACK_THREADS := 4
+RESET_SLACK_ODB     ?= $(RESULTS)/6_final.odb
+RESET_SLACK_SPEF    ?= $(RESULTS)/6_final_slow.spef
+RESET_SLACK_REPORTS ?= $(REPORTS)
+RESET_SLACK = $(ORFS) NUM_CORES=$(RESET_SLACK_THREADS) CORNERS=slow RESET_SLACK_MIN=$(RESET_SLACK_MIN)
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final_slow.spef: $(STAMPS)/6_final.md5 ;
+
+reset-slack: $(RESET_SLACK_REPORTS)/7_reset_slack.rpt
+	@cat $<
+	@if grep -q '^MISS' $<; then echo "reset-slack: a mode misses $(RESET_SLACK_MIN) ns" >&2; exit 1; fi
+
+$(RESET_SLACK_REPORTS)/7_reset_slack.rpt: $(foreach mode,$(RESET_SLACK_MODES),$(RESET_SLACK_REPORTS)/7_reset_slack_$(mode).txt)
+	cat $^ > $@
+
+# A mode's figures are kept when its slack misses, so that every mode is
+# reported, and the report above fails on them
+$(RESET_SLACK_REPORTS)/7_reset_slack_%.txt: $(RESET_SLACK_ODB) $(RESET_SLACK_SPEF) flow/reset_slack.tcl $(CONSTRAINTS)
+	@mkdir -p $(RESET_SLACK_REPORTS)
+	$(RESET_SLACK) RESET_SLACK_MODE=$* RESET_SLACK_ODB=$(abspath $(RESET_SLACK_ODB)) \
+	  RESET_SLACK_SPEF=$(abspath $(RESET_SLACK_SPEF)) run RUN_SCRIPT=flow/reset_slack.tcl \
+	  RUN_LOG_NAME_STEM=7_reset_slack_$* > $(RESET_SLACK_REPORTS)/7_reset_slack_$*.log 2>&1; \
+	  grep '^reset slack:\|^MISS' $(RESET_SLACK_REPORTS)/7_reset_slack_$*.log > $@.new; \
+	  if grep -q '^reset slack: $* worst ' $@.new; then mv $@.new $@; grep '^reset slack: $* worst \|^MISS' $@; \
+	  else rm -f $@.new; tail -20 $(RESET_SLACK_REPORTS)/7_reset_slack_$*.log; exit 1; fi
+
+# The check must fail on the final layout of release 1.1, whose reset tree
+# leaves little slack in shift
+RESET_SLACK_CASE = $(CHECKS12_TESTS)/reset_slack
+
+reset-slack-fails: $(RELEASE11_RESULTS)/6_final.odb $(RELEASE11_RESULTS)/6_final_slow.spef
+	@mkdir -p $(RESET_SLACK_CASE)
+	@if $(RESET_SLACK) FLOW_VARIANT=checks12_reset_slack RESET_SLACK_MODE=shift \
+	  RESET_SLACK_ODB=$(abspath $(RELEASE11_RESULTS)/6_final.odb) \
+	  RESET_SLACK_SPEF=$(abspath $(RELEASE11_RESULTS)/6_final_slow.spef) run RUN_SCRIPT=flow/reset_slack.tcl \
+	  RUN_LOG_NAME_STEM=7_reset_slack_shift > $(RESET_SLACK_CASE)/shift.log 2>&1; then \
+	  echo "reset-slack-fails: the check passed release 1.1 in shift" >&2; exit 1; fi
+	@grep '^reset slack: shift worst\|^MISS' $(RESET_SLACK_CASE)/shift.log
+	@if grep -q '^MISS: reset slack of mode shift' $(RESET_SLACK_CASE)/shift.log; then \
+	  echo "reset-slack-fails: the check failed release 1.1 in shift, as it must"; \
+	  else echo "reset-slack-fails: the check stopped for another reason" >&2; exit 1; fi

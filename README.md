@@ -19,6 +19,20 @@ slack, gated clock branches within 0.1 ns of their columns, the port
 latency within 0.05 ns of 1.1's, spare cells, fewer synthesized cells than
 1.1) are open in signoff/pending.
 
+Release 1.2 so far: the power of release 1.1 by unit and group
+(runs/power.rst, made by scripts/power_table.py from the sign-off power
+check of the release run of 1.1); the flow's spare gates (flow/spares.tcl,
+51 groups of eight in every band and the always-on block); the clock
+script's steps for gated branches (flow/clock.tcl: trees below the gates, a
+feed tree for the gates, the free tree delayed at its root to 1.1's
+latency, gates hung by arrival), whose trials did not yet balance the gated
+branches (runs/clock12.rst); and the checks against release 1.1 in
+scripts/checks12.mk: port-register latency at both corners, the port arcs
+of the timing models, the reset slack of every mode and the gated branches
+in the clock report, each with a failing case. The RTL of 1.2 (clock gates
+through the wrapper, idle FFE stages, reset groups) is not landed, and no
+layout of 1.2 has been routed or signed off.
+
 **Status: release 1.1, the per-pair error monitor, built as a functional
 ECO on the signed-off database of release 1.0.** The release run of 1.1
 started `make signoff` in a clean clone of commit d813c80, which builds
