@@ -31,7 +31,13 @@ scripts/checks12.mk: port-register latency at both corners, the port arcs
 of the timing models, the reset slack of every mode and the gated branches
 in the clock report, each with a failing case. The RTL of 1.2 (clock gates
 through the wrapper, idle FFE stages, reset groups) is not landed, and no
-layout of 1.2 has been routed or signed off.
+layout of 1.2 has been routed or signed off. A new layout of the
+mainline's RTL (release 1.1's, laid out by the flow rather than as the
+ECO, run on commit 64ce61b with the spare gates) failed the project's model
+check on one port: the func model at the slow corner gives
+s_axi_awaddr[10] a setup 10.4 ps tighter than flat timing, against a
+tolerance of 10 ps, so `make handoff` of the mainline stops there; the
+model errs on the safe side, and the tolerance stands.
 
 **Status: release 1.1, the per-pair error monitor, built as a functional
 ECO on the signed-off database of release 1.0.** The release run of 1.1
