@@ -29,7 +29,10 @@ latency, gates hung by arrival), whose trials did not yet balance the gated
 branches (runs/clock12.rst); and the checks against release 1.1 in
 scripts/checks12.mk: port-register latency at both corners, the port arcs
 of the timing models, the reset slack of every mode and the gated branches
-in the clock report, each with a failing case. The RTL of 1.2 (clock gates
+in the clock report, each with a failing case; and the designed reset
+trees (flow/reset_tree.tcl, not yet called by the flow), which gave at
+least +2.40 ns of reset slack on estimated wires in a trial on release
+1.0's placed database (runs/reset12.rst). The RTL of 1.2 (clock gates
 through the wrapper, idle FFE stages, reset groups) is not landed, and no
 layout of 1.2 has been routed or signed off. A new layout of the
 mainline's RTL (release 1.1's, laid out by the flow rather than as the
