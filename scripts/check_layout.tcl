@@ -321,9 +321,9 @@ if { [catch {
       set master [[$inst getMaster] getName]
       if { [string match u_aon/* $name] && !$member && ![string match sg13g2_buf_* $master] } {
         miss "$name of u_aon is not in the always-on group"
-      } elseif { $member && ![string match u_aon/* $name]
+      } elseif { $member && ![string match u_aon/* $name] && ![string match spare_aon_block_* $name]
                  && ([string match u_eq/* $name] || ![regexp {^sg13g2_(buf|inv|tie)} $master]) } {
-        miss "$name ($master) is in the always-on group but is neither a cell of u_aon nor a buffer the flow added"
+        miss "$name ($master) is in the always-on group but is neither a cell of u_aon, a spare cell of the always-on block nor a buffer the flow added"
       }
       if { $member && !$in_region } {
         miss "$name of the always-on group lies outside its region"
