@@ -180,6 +180,26 @@ record in this folder.
      - 0
      - 74,454 placed
      - 2,545,761
+   * - trial t1 of release 1.2, gated tree (clock12.rst)
+     - 6fb25f6 with work-in-progress RTL, not committed
+     - clock tree
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 52,105
+     - 2,210,180
+   * - reset tree trial on routed run 20's placed database (reset12.rst)
+     - cb249b7 (flow/reset_tree.tcl, called by a driver of its own)
+     - placement
+     - reset paths +2.40
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 1,342 tree buffers
+     - not measured
 
 Cells are those of synthesis, or the placed cells without fill where the
 column says so; area is synthesis area, or placed area without fill, macros
