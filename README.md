@@ -32,8 +32,12 @@ of the timing models, the reset slack of every mode and the gated branches
 in the clock report, each with a failing case; and the designed reset
 trees (flow/reset_tree.tcl, not yet called by the flow), which gave at
 least +2.40 ns of reset slack on estimated wires in a trial on release
-1.0's placed database (runs/reset12.rst). The RTL of 1.2 (clock gates
-through the wrapper, idle FFE stages, reset groups) is not landed, and no
+1.0's placed database (runs/reset12.rst). The RTL of 1.2 (160 clock gates
+through the wrapper, idle FFE, combiner, monitor and lane-control stages,
+1,900 pipeline flops off the reset tree) passes the locked bench bit-exact
+and synthesizes to 52,392 cells, but is not landed: the flow cannot yet lay
+it out (the clock script stops at the tree, and the layout check's scan
+rule does not yet know gated clocks), and CI lays the mainline out. No
 layout of 1.2 has been routed or signed off. A new layout of the
 mainline's RTL (release 1.1's, laid out by the flow rather than as the
 ECO, run on commit 64ce61b with the spare gates) failed the project's model
