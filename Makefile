@@ -507,6 +507,9 @@ include tools/gates.mk
 include tools/hierarchy.mk
 include tests/gates/gates.mk
 
+# Unit benches and their failing cases
+include tests/units/units.mk
+
 # Picture of the placed floorplan for the run records: macros named by row
 # and column, the always-on regions, the bands and the supply taps
 FLOORPLAN_PICTURE = runs/floorplan.png
@@ -563,7 +566,7 @@ signoff:
 	signoff run signoff/bing_olivine.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(SIGNOFF_LOGS)/signoff.log; test $$status -eq 0
 	$(MAKE) gates gates-fails check-domains check-domains-fails clock-report clock-report-fails \
-	  check-views check-models-fails check-sdc-fails check-abstract-fails paths monitor-unit monitor-unit-fails
+	  check-views check-models-fails check-sdc-fails check-abstract-fails paths monitor-unit monitor-unit-fails sram-gate-unit sram-gate-unit-fails
 
 # Checks of release 1.2 against release 1.1: port latency, timing model
 # arcs, reset slack and gated branches

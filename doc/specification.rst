@@ -433,6 +433,314 @@ clamps and the root clock gate, and drives every internally generated reset
 from its pin, so shifting through the wake sequencer and the reset
 synchronizers changes neither the supply nor any reset.
 
+Clock gates and reset groups
+----------------------------
+
+Registers that load on an enable are clocked through an integrated clock
+gate, sg13g2_slgcp_1 behind the wrapper bo_clock_gate. There is one gate for
+each enable group of about 16 flip-flops or more in one unit, so that no
+gate drives flip-flops of two columns. A gate sits in the domain and under
+the clock of its flip-flops. Each instance is named u_cg_<group>, so that you
+can find every gate in the netlist and the layout by the pattern ``*u_cg_*``. The flip-flops behind a
+gate load in every cycle in which it is open and have no recirculating
+multiplexer. Smaller groups keep their multiplexer, and synthesis inserts no
+gate of its own.
+
+The test pin SCE of every gate is driven by scan_en, so scan shift clocks
+every flip-flop and capture uses the functional enable. Each enable comes
+from a register or from a decode of at most three gate levels, because the
+clock-gating check times it at 136 MHz. A gate in front of flip-flops with an
+asynchronous reset also has that reset in its enable and stays open while the
+reset is asserted. The reset does not need a clock in silicon, but a
+simulation that starts in reset has no reset edge, and the flip-flops must
+then take their reset values from a clock edge.
+
+Idle stages
+~~~~~~~~~~~
+
+Only window cycles 0 to 7 carry an FFE tap. The window sequencer broadcasts
+bus_tap, which is high in those cycles, beside bus_cycle, and the FFE's
+column-end copies of the lane bus, its select, multiply and product stages and
+its accumulator load only for the cycles that carry a tap. The accumulator
+also loads in the cycle after the last product, which takes in the last
+carry.
+
+The combiner does the same with the registers that it reads in only part of
+the window. Its column-end copies load at the ends of window cycles 7 to 15,
+which covers the dither of cycles 8 to 11 and the parity, update enable, step
+and target of cycles 16 to 19 and 31. The FFE loads its result at the end of
+window cycle 12, and the combiner copies it at the end of cycle 13. The
+first post-cursor select, product and sum stages load only while the row is
+busy, and the monitor loads \|q\| and q^2 only in the cycle of the valid and
+the next. Every one of these registers holds, in the cycles that read it, the
+value that it held when it loaded in every cycle, so the function is unchanged
+bit for bit.
+
+Gates
+~~~~~
+
+The table counts the flip-flops of one instance. Pair units (u_ffe\ *r*,
+u_comb\ *r*, u_mon\ *r*, u_ctla\ *r*, u_ctlb\ *r* and the coefficient macro
+wrappers) exist once for each pair, in that pair's column. A reset in the
+enable column means that the gate is also open while the unit's reset is
+asserted.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Flip-flops
+     - Registers
+     - Enable
+   * - u_eq/u_ffe\ *r*/u_cg_sample
+     - 120
+     - sample history
+     - start_copy, reset
+   * - u_eq/u_ffe\ *r*/u_cg_column
+     - 28
+     - column-end copies of the lane bus
+     - bus_tap
+   * - u_eq/u_ffe\ *r*/u_cg_select
+     - 63
+     - select stage
+     - tap_cycle
+   * - u_eq/u_ffe\ *r*/u_cg_multiply
+     - 92
+     - digit products, held tap and step term
+     - select_valid
+   * - u_eq/u_ffe\ *r*/u_cg_product
+     - 28
+     - product
+     - multiply_valid
+   * - u_eq/u_ffe\ *r*/u_cg_sum
+     - 32
+     - accumulator
+     - product_valid or sum_last
+   * - u_eq/u_ffe\ *r*/u_cg_result
+     - 24
+     - result
+     - sum_done, reset
+   * - u_eq/u_ffe\ *r*/g_tap[*k*].u_cg_tap, *k* = 0 to 7
+     - 16 each
+     - tap f_r[k]
+     - multiply_valid and multiply_tap = k, reset
+   * - u_eq/u_comb\ *r*/u_cg_column
+     - 23
+     - column-end copies of the lane bus
+     - data_active and data_cycle from 7 to 15
+   * - u_eq/u_comb\ *r*/u_cg_dither
+     - 18
+     - window dither
+     - data_active and data_cycle from 8 to 11
+   * - u_eq/u_comb\ *r*/u_cg_ffe
+     - 24
+     - copy of the FFE result
+     - data_active and data_cycle = 13
+   * - u_eq/u_comb\ *r*/u_cg_terms
+     - 58
+     - combine 1 words
+     - band_a_valid and band_b_valid
+   * - u_eq/u_comb\ *r*/u_cg_y
+     - 44
+     - y
+     - y_terms_valid
+   * - u_eq/u_comb\ *r*/u_cg_recent
+     - 60
+     - recent feedback levels
+     - latest_valid, reset
+   * - u_eq/u_comb\ *r*/u_cg_post_select
+     - 21
+     - first post-cursor select
+     - post_busy
+   * - u_eq/u_comb\ *r*/u_cg_post_product
+     - 20
+     - first post-cursor product
+     - post_select_valid
+   * - u_eq/u_comb\ *r*/u_cg_post_sum
+     - 23
+     - first post-cursor sum
+     - post_select_first, post_product_valid or post_low_carry, reset
+   * - u_eq/u_comb\ *r*/g_post[*p*].u_cg_post, *p* = 0 to 3
+     - 16 each
+     - coefficient b_rp
+     - update_valid and update_index = p, reset
+   * - u_eq/u_comb\ *r*/u_cg_slice
+     - 23
+     - sample, decision, level and error signs
+     - y_valid, reset
+   * - u_eq/u_mon\ *r*/u_cg_square
+     - 24
+     - \|q\| and q^2
+     - valid or magnitude_valid
+   * - u_eq/u_mon\ *r*/u_cg_sum
+     - 32
+     - sum of squares
+     - square_valid or sum_carry, reset
+   * - u_eq/u_mon\ *r*/u_cg_mse
+     - 16
+     - MSE result
+     - result_load, reset
+   * - u_eq/u_ctla\ *r*/u_cg_snoop, u_eq/u_ctlb\ *r*/u_cg_snoop
+     - 16 each
+     - readback snoop
+     - snoop_hit, reset
+   * - u_eq/u_ram_c\ *r*\ 0, c\ *r*\ 1, d\ *r*, h0, h1/u_cg_read
+     - 32 each
+     - macro read data
+     - read_pending, BIST reset
+   * - u_eq/u_dech/u_cg_latest
+     - 20
+     - newest decisions
+     - decision_valid, reset
+   * - u_eq/u_dech/g_slot[*q*].u_cg_slot, *q* = 0, 1
+     - 20 each
+     - decision slot of window parity q
+     - latest_valid and latest_parity = q, reset
+   * - u_eq/u_dech/u_cg_history
+     - 360
+     - decision history
+     - start, reset
+   * - u_eq/u_txh/u_cg_staged
+     - 17
+     - staged transmit codes
+     - input_valid, reset
+   * - u_eq/u_txh/u_band_a/u_cg_word, u_band_b/u_cg_word
+     - 128 each
+     - newest history words
+     - start, reset
+   * - u_eq/u_txh/u_band_a/u_cg_write, u_band_b/u_cg_write
+     - 40 each
+     - history write address and data
+     - write_window, high in window cycles 1 to 4, reset
+   * - u_eq/u_win/u_cg_shadow
+     - 46
+     - register shadows and symbol index
+     - adc_valid and window_open, reset
+   * - u_eq/u_win/u_cg_position
+     - 17
+     - position in the monitor period, first and last
+     - start, reset
+   * - u_eq/u_win/u_cg_count
+     - 16
+     - period count
+     - result_load of u_mon1, reset
+   * - u_eq/u_win/u_cg_lfsr
+     - 16
+     - dither LFSR
+     - active, reset
+   * - u_aon/u_axi/u_cg_rdata
+     - 32
+     - AXI read data
+     - read_handshake, reset
+   * - u_aon/u_regs/u_cg_settle
+     - 16
+     - PWR_SETTLE
+     - write to PWR_SETTLE, reset
+   * - u_aon/u_regs/u_cg_timeout
+     - 16
+     - PWR_TIMEOUT
+     - write to PWR_TIMEOUT, reset
+
+This gives 166 gates in the switched domain and the always-on domain
+together, beside the root clock gate u_aon/u_clkgate. Four enables come
+from registers in another band or column: bus_tap from the hub,
+latest_valid from the decision history, band_a_valid from the lane
+control of band A and result_load from the monitor of pair 1 into the hub.
+Each of them passes at most one gate on its way to the clock gate.
+
+The shadow gate of the window sequencer must open in the cycle that accepts
+adc_valid, which is an input port. Its enable is therefore adc_valid and
+window_open, a register that is high whenever the window counter can accept
+a symbol (the counter is idle or in cycle 31), so that the port passes one
+gate before the reset term. The enable of u_aon/u_axi/u_cg_rdata comes from
+the AXI state register and s_axi_arvalid. The enables of u_aon/u_regs/u_cg_settle
+and u_cg_timeout decode the s_axi_awready register, both write valids and
+the ten bits of the write address, which takes four gate levels. They are
+the only enables deeper than three levels, and all three are timed at
+68 MHz.
+
+The coefficient readback (u_rdbk) keeps its multiplexers, as do the smaller
+groups of the window sequencer and the register file.
+
+Reset groups
+~~~~~~~~~~~~
+
+A pipeline register whose value is never read before a valid that the reset
+clears has marked it has no reset. Its reset pin is tied inactive, which
+takes it off the reset tree. Every other register keeps its reset, in
+particular every register whose value reaches an output, a macro write, an
+always-on register, a decision, a history or a coefficient without such a
+valid in between. The table lists every group without a reset and its
+qualifying valid. In all, 475 flip-flops of each pair and 1,900 of the block
+are off the datapath reset tree.
+
+.. list-table:: Registers without a reset, for each pair
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Flip-flops
+     - Qualifying valid
+   * - u_ffe\ *r*
+     - column-end copies (data_tap, data_parity, data_update, data_step,
+       data_dither, error_copy)
+     - 28
+     - tap_cycle
+   * - u_ffe\ *r*
+     - select stage (select_tap, select_coefficient, select_sample,
+       select_error, select_step, select_dither)
+     - 63
+     - select_valid
+   * - u_ffe\ *r*
+     - multiply stage (product_part, multiply_tap, held, delta)
+     - 92
+     - multiply_valid
+   * - u_ffe\ *r*
+     - product
+     - 28
+     - product_valid
+   * - u_ffe\ *r*
+     - accumulator (sum_low, low_carry, sum_high)
+     - 32
+     - product_first, which loads it, then product_valid and sum_done
+   * - u_comb\ *r*
+     - column-end copies (data_parity, data_update, data_step, data_target,
+       data_dither)
+     - 23
+     - data_active with data_cycle
+   * - u_comb\ *r*
+     - window_dither
+     - 18
+     - data_active with data_cycle, then update_valid
+   * - u_comb\ *r*
+     - ffe_copy
+     - 24
+     - band_a_valid and band_b_valid
+   * - u_comb\ *r*
+     - combine 1 words (y_word, y_carry)
+     - 58
+     - y_terms_valid
+   * - u_comb\ *r*
+     - y (y_low, y_low_carry, y_high_0, y_high_1)
+     - 44
+     - y_valid, and valid in the monitor
+   * - u_comb\ *r*
+     - post_coefficient, post_level
+     - 21
+     - post_select_valid
+   * - u_comb\ *r*
+     - post_product
+     - 20
+     - post_product_valid
+   * - u_mon\ *r*
+     - magnitude, square
+     - 24
+     - square_valid
+
+The first post-cursor sum keeps its reset although the row clears it before
+each sum, because the first combine after a reset reads it before any
+decision has started the row.
+
 Power domains
 -------------
 

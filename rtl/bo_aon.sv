@@ -6,9 +6,9 @@ module bo_aon (
   input  logic        eq_clk,
   input  logic        test_mode,
 
+  input  logic        scan_en,
   // Scan is stitched after synthesis, so these stay open in the RTL.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        scan_en,
   input  logic [1:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0]  scan_out,
@@ -93,6 +93,7 @@ module bo_aon (
   bo_axi_lite u_axi (
     .clk            (cfg_clk),
     .rst_n          (cfg_rst_n_sync),
+    .scan_en        (scan_en),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr),
@@ -119,6 +120,7 @@ module bo_aon (
   bo_regs u_regs (
     .clk            (cfg_clk),
     .rst_n          (cfg_rst_n_sync),
+    .scan_en        (scan_en),
     .reg_write      (reg_write),
     .reg_write_word (reg_write_word),
     .reg_write_data (reg_write_data),

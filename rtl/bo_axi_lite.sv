@@ -3,6 +3,7 @@
 module bo_axi_lite (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -46,11 +47,15 @@ module bo_axi_lite (
   state_t request;
   logic   write_handshake;
   logic   read_handshake;
+  logic   read_clk;
 
   // Every ready and valid is a register, because the port budgets leave no
   // room for a combinational path from a valid to a ready. A request is
   // seen at one edge and its ready is high in the following cycle.
-  assign write_handshake = state == WRITE_ACCEPT && s_axi_awvalid && s_axi_wvalid;
+  // s_axi_awready is high exactly in WRITE_ACCEPT. The write handshake takes
+  // it instead of decoding the state, to keep the clock gate enables of the
+  // register file short.
+  assign write_handshake = s_axi_awready && s_axi_awvalid && s_axi_wvalid;
   assign read_handshake  = state == READ_ACCEPT && s_axi_arvalid;
 
   // pick the next request, a whole write ahead of a read
@@ -115,10 +120,17 @@ module bo_axi_lite (
   end
 
   // capture the read data at the address handshake
-  always_ff @(posedge clk or negedge rst_n) begin
+  bo_clock_gate u_cg_rdata (
+    .clk         (clk),
+    .enable      (read_handshake | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axi_rdata <= 32'h0;
-    end else if (read_handshake) begin
+    end else begin
       s_axi_rdata <= reg_read_data;
     end
   end

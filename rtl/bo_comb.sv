@@ -3,6 +3,7 @@
 module bo_comb (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // lane sums: canceller lanes 0 and 1 and DFE lanes 0 and 1 from band A,
   // canceller lanes 2 and 3 from band B
@@ -84,7 +85,7 @@ module bo_comb (
   logic                     y_valid;
 
   logic [2:0][19:0]         recent;
-  logic [3:0][15:0]         post_cursor;
+  logic [15:0]              post_cursor [4];
   logic                     post_busy;
   logic [1:0]               post_index;
   logic signed [15:0]       post_coefficient;
@@ -131,25 +132,48 @@ module bo_comb (
   logic                     key_monitor_copy;
   (* keep *) logic [15:0]   coefficient_pick;
 
+  logic                     column_clk;
+  logic                     dither_clk;
+  logic                     ffe_clk;
+  logic                     terms_clk;
+  logic                     y_clk;
+  logic                     recent_clk;
+  logic                     post_select_clk;
+  logic                     post_product_clk;
+  logic                     post_sum_clk;
+  logic [3:0]               post_cursor_clk;
+  logic                     slice_clk;
+
   // column-end register of the lane bus
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_active <= 1'b0;
       data_cycle  <= 5'd0;
-      data_parity <= 1'b0;
-      data_update <= 1'b0;
-      data_step   <= 4'd0;
-      data_target <= 2'd0;
-      data_dither <= 15'd0;
     end else begin
       data_active <= bus_active;
       data_cycle  <= bus_cycle;
-      data_parity <= bus_parity;
-      data_update <= bus_update;
-      data_step   <= bus_step;
-      data_target <= bus_target;
-      data_dither <= bus_dither;
     end
+  end
+
+  // The dither is read in window cycles 8 to 11, and the parity, update,
+  // step and target, which hold for the whole window, in cycles 16 to 19
+  // and 31. Load them at the ends of cycles 7 to 15 only. These copies, the
+  // window dither, the FFE copy, the combine words, y and the post-cursor
+  // select and product have no reset, because data_active and the valids,
+  // which the reset clears, mark every value that is read.
+  bo_clock_gate u_cg_column (
+    .clk         (clk),
+    .enable      (data_active && (data_cycle[4:3] == 2'b01 || data_cycle == 5'd7)),
+    .test_enable (scan_en),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    data_parity <= bus_parity;
+    data_update <= bus_update;
+    data_step   <= bus_step;
+    data_target <= bus_target;
+    data_dither <= bus_dither;
   end
 
   // Keep the window's target from its last lane cycle until its slicing,
@@ -166,12 +190,17 @@ module bo_comb (
 
   // Collect the LFSR bits of window cycles 8 to 11. The four states overlap,
   // so D(n, 8 + p)[14:0] is window_dither[17-p:3-p].
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_dither <= 18'd0;
-    end else if (data_active && data_cycle == 5'd8) begin
+  bo_clock_gate u_cg_dither (
+    .clk         (clk),
+    .enable      (data_active && data_cycle[4:2] == 3'b010),
+    .test_enable (scan_en),
+    .gated_clk   (dither_clk)
+  );
+
+  always_ff @(posedge dither_clk) begin
+    if (data_cycle[1:0] == 2'd0) begin
       window_dither <= {3'b000, data_dither};
-    end else if (data_active && data_cycle >= 5'd9 && data_cycle <= 5'd11) begin
+    end else begin
       window_dither <= {window_dither[16:0], data_dither[0]};
     end
   end
@@ -202,18 +231,36 @@ module bo_comb (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ffe_copy      <= 24'sd0;
-      y_word        <= 29'd0;
-      y_carry       <= 29'd0;
       y_terms_valid <= 1'b0;
     end else begin
-      ffe_copy      <= ffe;
       y_terms_valid <= band_a_valid & band_b_valid;
-      if (band_a_valid & band_b_valid) begin
-        y_word  <= y_terms[0];
-        y_carry <= y_terms[1];
-      end
     end
+  end
+
+  // The FFE loads its result at the end of window cycle 12, five cycles
+  // after its last tap, and holds it for the rest of the window. Copy it in
+  // cycle 13.
+  bo_clock_gate u_cg_ffe (
+    .clk         (clk),
+    .enable      (data_active && data_cycle == 5'd13),
+    .test_enable (scan_en),
+    .gated_clk   (ffe_clk)
+  );
+
+  always_ff @(posedge ffe_clk) begin
+    ffe_copy <= ffe;
+  end
+
+  bo_clock_gate u_cg_terms (
+    .clk         (clk),
+    .enable      (band_a_valid & band_b_valid),
+    .test_enable (scan_en),
+    .gated_clk   (terms_clk)
+  );
+
+  always_ff @(posedge terms_clk) begin
+    y_word  <= y_terms[0];
+    y_carry <= y_terms[1];
   end
 
   // Combine 2 adds the two words, the high 14 bits for both carries out of
@@ -223,29 +270,40 @@ module bo_comb (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      y_valid     <= 1'b0;
-      y_low       <= 15'd0;
-      y_low_carry <= 1'b0;
-      y_high_0    <= 14'd0;
-      y_high_1    <= 14'd0;
+      y_valid <= 1'b0;
     end else begin
       y_valid <= y_terms_valid;
-      if (y_terms_valid) begin
-        y_low       <= y_low_next[14:0];
-        y_low_carry <= y_low_next[15];
-        y_high_0    <= y_word[28:15] + y_carry[28:15];
-        y_high_1    <= y_word[28:15] + y_carry[28:15] + 14'd1;
-      end
     end
+  end
+
+  bo_clock_gate u_cg_y (
+    .clk         (clk),
+    .enable      (y_terms_valid),
+    .test_enable (scan_en),
+    .gated_clk   (y_clk)
+  );
+
+  always_ff @(posedge y_clk) begin
+    y_low       <= y_low_next[14:0];
+    y_low_carry <= y_low_next[15];
+    y_high_0    <= y_word[28:15] + y_carry[28:15];
+    y_high_1    <= y_word[28:15] + y_carry[28:15] + 14'd1;
   end
 
   assign y = $signed({y_low_carry ? y_high_1 : y_high_0, y_low});
 
   // feedback levels v[m], v[m-1], v[m-2] of the last three windows
-  always_ff @(posedge clk or negedge rst_n) begin
+  bo_clock_gate u_cg_recent (
+    .clk         (clk),
+    .enable      (latest_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (recent_clk)
+  );
+
+  always_ff @(posedge recent_clk or negedge rst_n) begin
     if (!rst_n) begin
       recent <= '0;
-    end else if (latest_valid) begin
+    end else begin
       recent <= {recent[1:0], latest};
     end
   end
@@ -270,26 +328,50 @@ module bo_comb (
   // select b[p] and v_p[n-1], then multiply
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      post_coefficient   <= 16'sd0;
-      post_level         <= 5'sd0;
       post_select_valid  <= 1'b0;
       post_select_first  <= 1'b0;
-      post_product       <= 20'sd0;
       post_product_valid <= 1'b0;
     end else begin
-      post_coefficient   <= post_cursor[post_index];
-      post_level         <= recent[0][5*post_index +: 5];
       post_select_valid  <= post_busy;
       post_select_first  <= post_busy && post_index == 2'd0;
-      post_product       <= post_coefficient * post_level;
       post_product_valid <= post_select_valid;
     end
+  end
+
+  bo_clock_gate u_cg_post_select (
+    .clk         (clk),
+    .enable      (post_busy),
+    .test_enable (scan_en),
+    .gated_clk   (post_select_clk)
+  );
+
+  always_ff @(posedge post_select_clk) begin
+    post_coefficient <= post_cursor[post_index];
+    post_level       <= recent[0][5*post_index +: 5];
+  end
+
+  bo_clock_gate u_cg_post_product (
+    .clk         (clk),
+    .enable      (post_select_valid),
+    .test_enable (scan_en),
+    .gated_clk   (post_product_clk)
+  );
+
+  always_ff @(posedge post_product_clk) begin
+    post_product <= post_coefficient * post_level;
   end
 
   // Sum the products with the carry out of the low 11 bits added into the
   // high bits a cycle later, and clear the sum a cycle ahead of the first
   // product. The cycle after the last product takes in the last carry.
-  always_ff @(posedge clk or negedge rst_n) begin
+  bo_clock_gate u_cg_post_sum (
+    .clk         (clk),
+    .enable      (post_select_first | post_product_valid | post_low_carry | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (post_sum_clk)
+  );
+
+  always_ff @(posedge post_sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       post_low       <= 11'd0;
       post_low_carry <= 1'b0;
@@ -360,16 +442,27 @@ module bo_comb (
   assign update_coefficient = post_cursor[update_index];
   assign updated            = 17'(update_coefficient) - 17'(update_delta);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      post_cursor <= '0;
-    end else if (update_valid) begin
-      if (updated[16] != updated[15]) begin
-        post_cursor[update_index] <= updated[16] ? 16'h8000 : 16'h7fff;
+  for (genvar p = 0; p < 4; p++) begin : g_post
+    logic [15:0] value;
+
+    bo_clock_gate u_cg_post (
+      .clk         (clk),
+      .enable      ((update_valid && update_index == 2'(p)) | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (post_cursor_clk[p])
+    );
+
+    always_ff @(posedge post_cursor_clk[p] or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= 16'd0;
+      end else if (updated[16] != updated[15]) begin
+        value <= updated[16] ? 16'h8000 : 16'h7fff;
       end else begin
-        post_cursor[update_index] <= updated[15:0];
+        value <= updated[15:0];
       end
     end
+
+    assign post_cursor[p] = value;
   end
 
   // Slicer. Code and sample saturate together, exactly when y[28:16] is not
@@ -421,19 +514,30 @@ module bo_comb (
   // output registers and error signs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid       <= 1'b0;
-      sample      <= 10'd0;
-      decision    <= 4'd0;
-      level       <= 5'd0;
-      error_sign  <= '0;
+      valid <= 1'b0;
     end else begin
       valid <= y_valid;
-      if (y_valid) begin
-        sample                    <= sample_next;
-        decision                  <= code;
-        level                     <= target;
-        error_sign[window_parity] <= error_next;
-      end
+    end
+  end
+
+  bo_clock_gate u_cg_slice (
+    .clk         (clk),
+    .enable      (y_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slice_clk)
+  );
+
+  always_ff @(posedge slice_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample     <= 10'd0;
+      decision   <= 4'd0;
+      level      <= 5'd0;
+      error_sign <= '0;
+    end else begin
+      sample                    <= sample_next;
+      decision                  <= code;
+      level                     <= target;
+      error_sign[window_parity] <= error_next;
     end
   end
 

@@ -3,6 +3,7 @@
 module bo_dech (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic        parity,
@@ -22,40 +23,78 @@ module bo_dech (
 );
 
   logic                  latest_parity;
-  logic [1:0][19:0]      slot;
+  logic [19:0]           slot [2];
   logic [3:0][17:0][4:0] history;
   logic [1:0]            pair;
   logic [2:0]            row;
+  logic                  latest_clk;
+  logic [1:0]            slot_clk;
+  logic                  history_clk;
 
   // receive the decisions
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      latest        <= 20'd0;
       latest_valid  <= 1'b0;
       latest_parity <= 1'b0;
     end else begin
-      latest        <= decision;
       latest_valid  <= decision_valid;
       latest_parity <= decision_parity;
+    end
+  end
+
+  // The combiners load their levels together with their valid, so the
+  // levels change only where decision_valid is high.
+  bo_clock_gate u_cg_latest (
+    .clk         (clk),
+    .enable      (decision_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (latest_clk)
+  );
+
+  always_ff @(posedge latest_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latest <= 20'd0;
+    end else begin
+      latest <= decision;
     end
   end
 
   // Keep each decision in the slot of its window parity. Window n takes
   // v[n-2] at its start, which was complete well before, whether or not
   // v[n-1] has arrived yet.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot <= '0;
-    end else if (latest_valid) begin
-      slot[latest_parity] <= latest;
+  for (genvar q = 0; q < 2; q++) begin : g_slot
+    logic [19:0] value;
+
+    bo_clock_gate u_cg_slot (
+      .clk         (clk),
+      .enable      ((latest_valid && latest_parity == 1'(q)) | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[q])
+    );
+
+    always_ff @(posedge slot_clk[q] or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= 20'd0;
+      end else begin
+        value <= latest;
+      end
     end
+
+    assign slot[q] = value;
   end
 
   // shift v[n-2] in at the start of window n, so entry h holds v[n-2-h]
-  always_ff @(posedge clk or negedge rst_n) begin
+  bo_clock_gate u_cg_history (
+    .clk         (clk),
+    .enable      (start | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       history <= '0;
-    end else if (start) begin
+    end else begin
       for (int p = 0; p < 4; p++) begin
         history[p] <= {history[p][16:0], slot[parity][5*p +: 5]};
       end

@@ -7,9 +7,9 @@ module bo_eq #(
   input  logic        eq_rst_n,
   input  logic        seq_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   // scan is stitched after synthesis
-  input  logic        scan_en,
   input  logic [15:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0] scan_out,
@@ -68,6 +68,7 @@ module bo_eq #(
   logic [4:0]  cycle_1;
   logic        bus_active;
   logic [4:0]  bus_cycle;
+  logic        bus_tap;
   logic        bus_zero;
   logic        bus_parity;
   logic [2:0]  bus_update;
@@ -209,6 +210,7 @@ module bo_eq #(
   bo_win u_win (
     .clk             (clk),
     .rst_n           (dp_rst_n),
+    .scan_en         (scan_en),
     .adc_valid       (adc_valid),
     .ctrl            (ctrl),
     .step            (step),
@@ -225,6 +227,7 @@ module bo_eq #(
     .cycle_1         (cycle_1),
     .bus_active      (bus_active),
     .bus_cycle       (bus_cycle),
+    .bus_tap         (bus_tap),
     .bus_zero        (bus_zero),
     .bus_parity      (bus_parity),
     .bus_update      (bus_update),
@@ -240,6 +243,7 @@ module bo_eq #(
   bo_txh u_txh (
     .clk           (clk),
     .rst_n         (dp_rst_n),
+    .scan_en       (scan_en),
     .tx_valid      (pcs_tx_valid),
     .tx_symbol     (pcs_tx_symbol),
     .start         (start),
@@ -267,6 +271,7 @@ module bo_eq #(
   bo_dech u_dech (
     .clk             (clk),
     .rst_n           (dp_rst_n),
+    .scan_en         (scan_en),
     .start           (start),
     .parity          (symbol[0]),
     .cycle_1         (cycle_1),
@@ -302,6 +307,7 @@ module bo_eq #(
   bo_sram_2p u_ram_h0 (
     .clk          (clk),
     .rst_n        (bist_rst_n),
+    .scan_en      (scan_en),
     .rd_en        (h0_rd_en),
     .rd_addr      (h0_rd_addr),
     .rd_data      (h0_rd_data),
@@ -324,6 +330,7 @@ module bo_eq #(
   bo_sram_2p u_ram_h1 (
     .clk          (clk),
     .rst_n        (bist_rst_n),
+    .scan_en      (scan_en),
     .rd_en        (h1_rd_en),
     .rd_addr      (h1_rd_addr),
     .rd_data      (h1_rd_data),
@@ -346,10 +353,11 @@ module bo_eq #(
   bo_ffe u_ffe0 (
     .clk         (clk),
     .rst_n       (dp_rst_n),
+    .scan_en     (scan_en),
     .adc_sample  (adc_sample[11:0]),
     .start       (start),
-    .bus_active  (bus_active),
-    .bus_cycle   (bus_cycle),
+    .bus_tap     (bus_tap),
+    .bus_cycle   (bus_cycle[2:0]),
     .bus_parity  (bus_parity),
     .bus_update  (bus_update[0]),
     .bus_step    (bus_step[3:0]),
@@ -363,6 +371,7 @@ module bo_eq #(
   bo_lane_ctrl #(.CHANNELS(2)) u_ctla0 (
     .clk         (clk),
     .rst_n       (dp_rst_n),
+    .scan_en     (scan_en),
     .active      (active),
     .cycle       (cycle),
     .bus_active  (bus_active),
@@ -395,6 +404,7 @@ module bo_eq #(
   bo_lane_ctrl #(.CHANNELS(1)) u_ctlb0 (
     .clk         (clk),
     .rst_n       (dp_rst_n),
+    .scan_en     (scan_en),
     .active      (active),
     .cycle       (cycle),
     .bus_active  (bus_active),
@@ -428,6 +438,7 @@ module bo_eq #(
   bo_sram_2p u_ram_c00 (
     .clk          (clk),
     .rst_n        (bist_rst_n),
+    .scan_en      (scan_en),
     .rd_en        (a_rd_en[0]),
     .rd_addr      (a_rd_addr[0]),
     .rd_data      (canc_rd_data[0][0]),
@@ -450,6 +461,7 @@ module bo_eq #(
   bo_sram_2p u_ram_c01 (
     .clk          (clk),
     .rst_n        (bist_rst_n),
+    .scan_en      (scan_en),
     .rd_en        (b_rd_en[0]),
     .rd_addr      (b_rd_addr[0]),
     .rd_data      (canc_rd_data[0][1]),
@@ -472,6 +484,7 @@ module bo_eq #(
   bo_sram_2p u_ram_d0 (
     .clk          (clk),
     .rst_n        (bist_rst_n),
+    .scan_en      (scan_en),
     .rd_en        (a_rd_en[0]),
     .rd_addr      (a_rd_addr[0]),
     .rd_data      (dfe_rd_data[0]),
@@ -595,6 +608,7 @@ module bo_eq #(
   bo_comb u_comb0 (
     .clk                (clk),
     .rst_n              (dp_rst_n),
+    .scan_en            (scan_en),
     .band_a_sum         ({dfe_sum[0], canc_sum[0][1], canc_sum[0][0]}),
     .band_a_carry       ({dfe_sum_carry[0], canc_sum_carry[0][1], canc_sum_carry[0][0]}),
     .band_a_valid       (a_sum_valid[0]),
@@ -631,6 +645,7 @@ module bo_eq #(
   bo_mon u_mon0 (
     .clk         (clk),
     .rst_n       (dp_rst_n),
+    .scan_en     (scan_en),
     .y           (y[0]),
     .target      (level[0]),
     .valid       (comb_valid[0]),
@@ -645,10 +660,11 @@ module bo_eq #(
   bo_ffe u_ffe1 (
     .clk         (clk),
     .rst_n       (dp_rst_n),
+    .scan_en     (scan_en),
     .adc_sample  (adc_sample[23:12]),
     .start       (start),
-    .bus_active  (bus_active),
-    .bus_cycle   (bus_cycle),
+    .bus_tap     (bus_tap),
+    .bus_cycle   (bus_cycle[2:0]),
     .bus_parity  (bus_parity),
     .bus_update  (bus_update[0]),
     .bus_step    (bus_step[3:0]),
@@ -662,6 +678,7 @@ module bo_eq #(
   bo_lane_ctrl #(.CHANNELS(2)) u_ctla1 (
     .clk         (clk),
     .rst_n       (dp_rst_n),
+    .scan_en     (scan_en),
     .active      (active),
     .cycle       (cycle),
     .bus_active  (bus_active),
@@ -694,6 +711,7 @@ module bo_eq #(
   bo_lane_ctrl #(.CHANNELS(1)) u_ctlb1 (
     .clk         (clk),
     .rst_n       (dp_rst_n),
+    .scan_en     (scan_en),
     .active      (active),
     .cycle       (cycle),
     .bus_active  (bus_active),
@@ -727,6 +745,7 @@ module bo_eq #(
   bo_sram_2p u_ram_c10 (
     .clk          (clk),
     .rst_n        (bist_rst_n),
+    .scan_en      (scan_en),
     .rd_en        (a_rd_en[1]),
     .rd_addr      (a_rd_addr[1]),
     .rd_data      (canc_rd_data[1][0]),
@@ -749,6 +768,7 @@ module bo_eq #(
   bo_sram_2p u_ram_c11 (
     .clk          (clk),
     .rst_n        (bist_rst_n),
+    .scan_en      (scan_en),
     .rd_en        (b_rd_en[1]),
     .rd_addr      (b_rd_addr[1]),
     .rd_data      (canc_rd_data[1][1]),
@@ -771,6 +791,7 @@ module bo_eq #(
   bo_sram_2p u_ram_d1 (
     .clk          (clk),
     .rst_n        (bist_rst_n),
+    .scan_en      (scan_en),
     .rd_en        (a_rd_en[1]),
     .rd_addr      (a_rd_addr[1]),
     .rd_data      (dfe_rd_data[1]),
@@ -894,6 +915,7 @@ module bo_eq #(
   bo_comb u_comb1 (
     .clk                (clk),
     .rst_n              (dp_rst_n),
+    .scan_en            (scan_en),
     .band_a_sum         ({dfe_sum[1], canc_sum[1][1], canc_sum[1][0]}),
     .band_a_carry       ({dfe_sum_carry[1], canc_sum_carry[1][1], canc_sum_carry[1][0]}),
     .band_a_valid       (a_sum_valid[1]),
@@ -930,6 +952,7 @@ module bo_eq #(
   bo_mon u_mon1 (
     .clk         (clk),
     .rst_n       (dp_rst_n),
+    .scan_en     (scan_en),
     .y           (y[1]),
     .target      (level[1]),
     .valid       (comb_valid[1]),
@@ -944,10 +967,11 @@ module bo_eq #(
   bo_ffe u_ffe2 (
     .clk         (clk),
     .rst_n       (dp_rst_n),
+    .scan_en     (scan_en),
     .adc_sample  (adc_sample[35:24]),
     .start       (start),
-    .bus_active  (bus_active),
-    .bus_cycle   (bus_cycle),
+    .bus_tap     (bus_tap),
+    .bus_cycle   (bus_cycle[2:0]),
     .bus_parity  (bus_parity),
     .bus_update  (bus_update[0]),
     .bus_step    (bus_step[3:0]),
@@ -961,6 +985,7 @@ module bo_eq #(
   bo_lane_ctrl #(.CHANNELS(2)) u_ctla2 (
     .clk         (clk),
     .rst_n       (dp_rst_n),
+    .scan_en     (scan_en),
     .active      (active),
     .cycle       (cycle),
     .bus_active  (bus_active),
@@ -993,6 +1018,7 @@ module bo_eq #(
   bo_lane_ctrl #(.CHANNELS(1)) u_ctlb2 (
     .clk         (clk),
     .rst_n       (dp_rst_n),
+    .scan_en     (scan_en),
     .active      (active),
     .cycle       (cycle),
     .bus_active  (bus_active),
@@ -1026,6 +1052,7 @@ module bo_eq #(
   bo_sram_2p u_ram_c20 (
     .clk          (clk),
     .rst_n        (bist_rst_n),
+    .scan_en      (scan_en),
     .rd_en        (a_rd_en[2]),
     .rd_addr      (a_rd_addr[2]),
     .rd_data      (canc_rd_data[2][0]),
@@ -1048,6 +1075,7 @@ module bo_eq #(
   bo_sram_2p u_ram_c21 (
     .clk          (clk),
     .rst_n        (bist_rst_n),
+    .scan_en      (scan_en),
     .rd_en        (b_rd_en[2]),
     .rd_addr      (b_rd_addr[2]),
     .rd_data      (canc_rd_data[2][1]),
@@ -1070,6 +1098,7 @@ module bo_eq #(
   bo_sram_2p u_ram_d2 (
     .clk          (clk),
     .rst_n        (bist_rst_n),
+    .scan_en      (scan_en),
     .rd_en        (a_rd_en[2]),
     .rd_addr      (a_rd_addr[2]),
     .rd_data      (dfe_rd_data[2]),
@@ -1193,6 +1222,7 @@ module bo_eq #(
   bo_comb u_comb2 (
     .clk                (clk),
     .rst_n              (dp_rst_n),
+    .scan_en            (scan_en),
     .band_a_sum         ({dfe_sum[2], canc_sum[2][1], canc_sum[2][0]}),
     .band_a_carry       ({dfe_sum_carry[2], canc_sum_carry[2][1], canc_sum_carry[2][0]}),
     .band_a_valid       (a_sum_valid[2]),
@@ -1229,6 +1259,7 @@ module bo_eq #(
   bo_mon u_mon2 (
     .clk         (clk),
     .rst_n       (dp_rst_n),
+    .scan_en     (scan_en),
     .y           (y[2]),
     .target      (level[2]),
     .valid       (comb_valid[2]),
@@ -1243,10 +1274,11 @@ module bo_eq #(
   bo_ffe u_ffe3 (
     .clk         (clk),
     .rst_n       (dp_rst_n),
+    .scan_en     (scan_en),
     .adc_sample  (adc_sample[47:36]),
     .start       (start),
-    .bus_active  (bus_active),
-    .bus_cycle   (bus_cycle),
+    .bus_tap     (bus_tap),
+    .bus_cycle   (bus_cycle[2:0]),
     .bus_parity  (bus_parity),
     .bus_update  (bus_update[0]),
     .bus_step    (bus_step[3:0]),
@@ -1260,6 +1292,7 @@ module bo_eq #(
   bo_lane_ctrl #(.CHANNELS(2)) u_ctla3 (
     .clk         (clk),
     .rst_n       (dp_rst_n),
+    .scan_en     (scan_en),
     .active      (active),
     .cycle       (cycle),
     .bus_active  (bus_active),
@@ -1292,6 +1325,7 @@ module bo_eq #(
   bo_lane_ctrl #(.CHANNELS(1)) u_ctlb3 (
     .clk         (clk),
     .rst_n       (dp_rst_n),
+    .scan_en     (scan_en),
     .active      (active),
     .cycle       (cycle),
     .bus_active  (bus_active),
@@ -1325,6 +1359,7 @@ module bo_eq #(
   bo_sram_2p u_ram_c30 (
     .clk          (clk),
     .rst_n        (bist_rst_n),
+    .scan_en      (scan_en),
     .rd_en        (a_rd_en[3]),
     .rd_addr      (a_rd_addr[3]),
     .rd_data      (canc_rd_data[3][0]),
@@ -1347,6 +1382,7 @@ module bo_eq #(
   bo_sram_2p u_ram_c31 (
     .clk          (clk),
     .rst_n        (bist_rst_n),
+    .scan_en      (scan_en),
     .rd_en        (b_rd_en[3]),
     .rd_addr      (b_rd_addr[3]),
     .rd_data      (canc_rd_data[3][1]),
@@ -1369,6 +1405,7 @@ module bo_eq #(
   bo_sram_2p u_ram_d3 (
     .clk          (clk),
     .rst_n        (bist_rst_n),
+    .scan_en      (scan_en),
     .rd_en        (a_rd_en[3]),
     .rd_addr      (a_rd_addr[3]),
     .rd_data      (dfe_rd_data[3]),
@@ -1492,6 +1529,7 @@ module bo_eq #(
   bo_comb u_comb3 (
     .clk                (clk),
     .rst_n              (dp_rst_n),
+    .scan_en            (scan_en),
     .band_a_sum         ({dfe_sum[3], canc_sum[3][1], canc_sum[3][0]}),
     .band_a_carry       ({dfe_sum_carry[3], canc_sum_carry[3][1], canc_sum_carry[3][0]}),
     .band_a_valid       (a_sum_valid[3]),
@@ -1528,6 +1566,7 @@ module bo_eq #(
   bo_mon u_mon3 (
     .clk         (clk),
     .rst_n       (dp_rst_n),
+    .scan_en     (scan_en),
     .y           (y[3]),
     .target      (level[3]),
     .valid       (comb_valid[3]),

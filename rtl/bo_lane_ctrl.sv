@@ -5,6 +5,7 @@ module bo_lane_ctrl #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // address bus from the hub
   input  logic                       active,
@@ -61,9 +62,10 @@ module bo_lane_ctrl #(
   logic                      sum_active;
   logic [4:0]                sum_cycle;
   logic [4:0]                write_cycle;
-  logic [CHANNELS-1:0]       key_enable_copy;
-  logic [CHANNELS-1:0][4:0]  key_addr_copy;
+  logic [CHANNELS-1:0]       snoop_next;
+  logic [CHANNELS-1:0]       snoop_hit;
   logic [CHANNELS-1:0]       key_half_copy;
+  logic                      snoop_clk;
 
   // address stage
   always_ff @(posedge clk or negedge rst_n) begin
@@ -150,25 +152,37 @@ module bo_lane_ctrl #(
 
   assign wr_addr = {3'b000, write_cycle};
 
-  // capture the selected coefficient as it is written back
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      key_enable_copy <= '0;
-      key_addr_copy   <= '0;
-      key_half_copy   <= '0;
-    end else begin
-      key_enable_copy <= key_enable;
-      key_addr_copy   <= key_addr;
-      key_half_copy   <= key_half;
-    end
+  // Match the keys against the accumulate stage, a cycle ahead of the
+  // write, so that the snoop register loads only on a hit. The keys come
+  // straight from the hub, and the match ends at a register.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_hit
+    assign snoop_next[c] = sum_active && key_enable[c] && sum_cycle == key_addr[c];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      snoop_hit     <= '0;
+      key_half_copy <= '0;
+    end else begin
+      snoop_hit     <= snoop_next;
+      key_half_copy <= key_half;
+    end
+  end
+
+  // capture the selected coefficient as it is written back
+  bo_clock_gate u_cg_snoop (
+    .clk         (clk),
+    .enable      (|snoop_hit | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (snoop_clk)
+  );
+
+  always_ff @(posedge snoop_clk or negedge rst_n) begin
+    if (!rst_n) begin
       snoop <= 16'd0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        if (wr_en && key_enable_copy[c] && write_cycle == key_addr_copy[c]) begin
+        if (snoop_hit[c]) begin
           snoop <= key_half_copy[c] ? snoop_data[c][31:16] : snoop_data[c][15:0];
         end
       end

@@ -3,6 +3,7 @@
 module bo_mon (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // symbol from the combiner: exact sum, target level and valid
   // The error is taken in steps of 2^7, so the low bits of y are not read.
@@ -40,6 +41,9 @@ module bo_mon (
   logic [14:0] sum_high;
   logic        sum_end;
   logic [30:0] sum;
+  logic        square_clk;
+  logic        sum_clk;
+  logic        mse_clk;
 
   // Form q = floor(y / 2^7) - 32 T. q is in range only if floor(y / 4096)
   // lies within eight levels of T, so the subtraction takes its low six
@@ -54,16 +58,20 @@ module bo_mon (
   assign saturated      = !near | |folded[10:8] | (error[11] & &folded[7:0]);
   assign magnitude_next = saturated ? 8'hff : folded[7:0] + {7'd0, error[11]};
 
-  // y and the target hold for a window after the valid, so the data
-  // registers run free and only the strobes follow the symbol.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      magnitude <= 8'd0;
-      square    <= 16'd0;
-    end else begin
-      magnitude <= magnitude_next;
-      square    <= magnitude * magnitude;
-    end
+  // y and the target hold for a window after the valid. Both registers
+  // load in the cycle of the valid and in the next, and the second load
+  // gives the square of the symbol. square_valid marks it, so neither
+  // register needs a reset.
+  bo_clock_gate u_cg_square (
+    .clk         (clk),
+    .enable      (valid | magnitude_valid),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
+    magnitude <= magnitude_next;
+    square    <= magnitude * magnitude;
   end
 
   // Copy the period of the symbol beside the monitor. The hub holds it for
@@ -99,7 +107,14 @@ module bo_mon (
   // Accumulate with the carry out of the low half added into the high half a
   // cycle later. Squares come at least 32 cycles apart, so no carry is left
   // over when the next one is added.
-  always_ff @(posedge clk or negedge rst_n) begin
+  bo_clock_gate u_cg_sum (
+    .clk         (clk),
+    .enable      (square_valid | sum_carry | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_low   <= 16'd0;
       sum_carry <= 1'b0;
@@ -116,10 +131,17 @@ module bo_mon (
   assign sum = {sum_high, sum_low};
 
   // divide by the period of 2^(8 + length) symbols
-  always_ff @(posedge clk or negedge rst_n) begin
+  bo_clock_gate u_cg_mse (
+    .clk         (clk),
+    .enable      (result_load | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (mse_clk)
+  );
+
+  always_ff @(posedge mse_clk or negedge rst_n) begin
     if (!rst_n) begin
       mse <= 16'd0;
-    end else if (result_load) begin
+    end else begin
       mse <= 16'(sum >> (5'd8 + {2'd0, length_copy}));
     end
   end

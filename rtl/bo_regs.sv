@@ -3,6 +3,7 @@
 module bo_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        reg_write,
   input  logic [9:0]  reg_write_word,
@@ -51,6 +52,8 @@ module bo_regs (
   logic        bist_complete;
   logic        bist_aborted;
   logic [13:0] bist_flags;
+  logic        settle_clk;
+  logic        timeout_clk;
 
   assign eq_on      = seq_state == STATE_ON;
 
@@ -59,21 +62,48 @@ module bo_regs (
     if (!rst_n) begin
       ctrl        <= 6'h07;
       step        <= 12'haac;
-      pwr_settle  <= 16'h0040;
-      pwr_timeout <= 16'h1000;
       coef_sel    <= 12'h000;
       mon_length  <= 3'd4;
     end else if (reg_write) begin
       case (reg_write_word)
         ADDR_CTRL:        ctrl        <= reg_write_data[5:0];
         ADDR_STEP:        step        <= reg_write_data[11:0];
-        ADDR_PWR_SETTLE:  pwr_settle  <= reg_write_data[15:0];
-        ADDR_PWR_TIMEOUT: pwr_timeout <= reg_write_data[15:0];
         ADDR_COEF_SEL:    coef_sel    <= reg_write_data[11:0];
         ADDR_MON_CTRL:    mon_length  <= reg_write_data[2:0];
         default: begin
         end
       endcase
+    end
+  end
+
+  // power sequencer times, each behind its own gate
+  bo_clock_gate u_cg_settle (
+    .clk         (clk),
+    .enable      ((reg_write && reg_write_word == ADDR_PWR_SETTLE) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (settle_clk)
+  );
+
+  always_ff @(posedge settle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pwr_settle <= 16'h0040;
+    end else begin
+      pwr_settle <= reg_write_data[15:0];
+    end
+  end
+
+  bo_clock_gate u_cg_timeout (
+    .clk         (clk),
+    .enable      ((reg_write && reg_write_word == ADDR_PWR_TIMEOUT) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (timeout_clk)
+  );
+
+  always_ff @(posedge timeout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pwr_timeout <= 16'h1000;
+    end else begin
+      pwr_timeout <= reg_write_data[15:0];
     end
   end
 

@@ -3,6 +3,7 @@
 module bo_sram_2p (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        rd_en,
   input  logic [7:0]  rd_addr,
@@ -30,6 +31,7 @@ module bo_sram_2p (
   logic        read_pending;
   logic        check;
   logic [1:0]  expect_pair;
+  logic        read_clk;
 
   // Port A only reads and port B only writes, in both modes. Port B's read
   // data is left open.
@@ -81,10 +83,17 @@ module bo_sram_2p (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  bo_clock_gate u_cg_read (
+    .clk         (clk),
+    .enable      (read_pending | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_data <= 32'h0;
-    end else if (read_pending) begin
+    end else begin
       rd_data <= macro_dout;
     end
   end

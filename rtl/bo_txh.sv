@@ -3,6 +3,7 @@
 module bo_txh (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        tx_valid,
   input  logic [15:0] tx_symbol,
@@ -40,6 +41,7 @@ module bo_txh (
   logic [15:0] code;
   logic        code_valid;
   logic [5:0]  known;
+  logic        staged_clk;
 
   // transmit input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -53,11 +55,18 @@ module bo_txh (
   end
 
   // stage the latest codes until their adc_valid
-  always_ff @(posedge clk or negedge rst_n) begin
+  bo_clock_gate u_cg_staged (
+    .clk         (clk),
+    .enable      (input_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_valid  <= 1'b0;
       staged_symbol <= 16'd0;
-    end else if (input_valid) begin
+    end else begin
       staged_valid  <= 1'b1;
       staged_symbol <= input_symbol;
     end
@@ -79,6 +88,7 @@ module bo_txh (
   bo_txh_band #(.FIRST_CODE(0)) u_band_a (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (start),
     .code        (code),
     .active      (active),
@@ -99,6 +109,7 @@ module bo_txh (
   bo_txh_band #(.FIRST_CODE(2)) u_band_b (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (start),
     .code        (code),
     .active      (active),

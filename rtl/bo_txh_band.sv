@@ -5,6 +5,7 @@ module bo_txh_band #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [15:0] code,
@@ -35,12 +36,22 @@ module bo_txh_band #(
   logic [2:0]       row;
   logic [15:0]      selected;
   logic [19:0]      levels_next;
+  logic             word_clk;
+  logic             write_window;
+  logic             write_clk;
 
   // shift the new codes into the words of the newest symbol
-  always_ff @(posedge clk or negedge rst_n) begin
+  bo_clock_gate u_cg_word (
+    .clk         (clk),
+    .enable      (start | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       word <= '0;
-    end else if (start) begin
+    end else begin
       for (int t = 0; t < 4; t++) begin
         word[t] <= {code[4*t +: 4], word[t][31:4]};
       end
@@ -68,13 +79,31 @@ module bo_txh_band #(
   // write the four new words in window cycles 2 to 5
   assign stream = cycle[1:0] - 2'd1;
 
+  // Mark window cycles 1 to 4 from cycles 0 to 3, which they always follow,
+  // so that the write gate takes a register as its enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_en   <= 1'b0;
+      write_window <= 1'b0;
+      wr_en        <= 1'b0;
+    end else begin
+      write_window <= active && cycle <= 5'd3;
+      wr_en        <= write_window;
+    end
+  end
+
+  // address and data move only with a write
+  bo_clock_gate u_cg_write (
+    .clk         (clk),
+    .enable      (write_window | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       wr_addr <= 8'd0;
       wr_data <= 32'd0;
     end else begin
-      wr_en   <= active && cycle >= 5'd1 && cycle <= 5'd4;
       wr_addr <= {stream, symbol};
       wr_data <= word[stream];
     end

@@ -3,6 +3,7 @@
 module bo_win (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        adc_valid,
   input  logic [5:0]  ctrl,
@@ -28,6 +29,8 @@ module bo_win (
   // two cycles behind, broadcast to the column-end registers
   output logic        bus_active,
   output logic [4:0]  bus_cycle,
+  // FFE taps, window cycles 0 to 7
+  output logic        bus_tap,
   output logic        bus_zero,
   output logic        bus_parity,
   output logic [2:0]  bus_update,
@@ -44,6 +47,7 @@ module bo_win (
 );
 
   logic        accept;
+  logic        window_open;
   logic        active_1;
   logic        started;
   logic [5:0]  ctrl_shadow;
@@ -71,8 +75,13 @@ module bo_win (
   logic [1:0]  stage_target;
   logic [14:0] stage_dither;
 
+  logic        shadow_clk;
+  logic        position_clk;
+  logic        count_clk;
+  logic        lfsr_clk;
+
   // accept a symbol at least 32 cycles after the last one
-  assign accept = adc_valid & (~active | (cycle == 5'd31));
+  assign accept = adc_valid & window_open;
 
   assign next_symbol = symbol + 6'd1;
 
@@ -94,13 +103,35 @@ module bo_win (
     end
   end
 
-  // symbol index, so that the first window after reset is symbol 0
+  // Register the test of the window counter, so that the shadow gate's
+  // enable is adc_valid and one register. window_open is high exactly when
+  // active is low or cycle is 31.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_open <= 1'b1;
+    end else if (accept) begin
+      window_open <= 1'b0;
+    end else if (active) begin
+      window_open <= cycle[4:1] == 4'b1111;
+    end else begin
+      window_open <= 1'b1;
+    end
+  end
+
+  bo_clock_gate u_cg_shadow (
+    .clk         (clk),
+    .enable      (accept | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  // symbol index, so that the first window after reset is symbol 0
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       started     <= 1'b0;
       symbol      <= 6'd63;
       zero_window <= 1'b0;
-    end else if (accept) begin
+    end else begin
       started     <= 1'b1;
       symbol      <= next_symbol;
       zero_window <= ~started;
@@ -108,7 +139,7 @@ module bo_win (
   end
 
   // register shadows, taken at the edge that samples adc_valid
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_shadow     <= 6'd0;
       step_shadow     <= 12'd0;
@@ -117,7 +148,7 @@ module bo_win (
       toggle_shadow   <= 1'b0;
       length_previous <= 3'd0;
       toggle_previous <= 1'b0;
-    end else if (accept) begin
+    end else begin
       ctrl_shadow     <= ctrl;
       step_shadow     <= step;
       coef_sel_shadow <= coef_sel;
@@ -136,15 +167,22 @@ module bo_win (
   assign period_mask   = {~(7'h7f << length_shadow), 8'hff};
   assign position_next = period_start ? 15'd0 : period_position + 15'd1;
 
+  bo_clock_gate u_cg_position (
+    .clk         (clk),
+    .enable      (start | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
   // Place the symbol in its monitor period in the cycle after the shadows
   // are taken, because MON_CTRL comes from the register file at the west
   // edge with no time left for logic.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       period_position <= 15'd0;
       period_first    <= 1'b0;
       period_last     <= 1'b0;
-    end else if (start) begin
+    end else begin
       period_position <= position_next;
       period_first    <= period_start;
       period_last     <= position_next == period_mask;
@@ -165,20 +203,34 @@ module bo_win (
     end
   end
 
+  bo_clock_gate u_cg_count (
+    .clk         (clk),
+    .enable      (result_load | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
   // count completed periods in the cycle that the results load
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       period_count <= 16'd0;
-    end else if (result_load) begin
+    end else begin
       period_count <= period_count + 16'd1;
     end
   end
 
+  bo_clock_gate u_cg_lfsr (
+    .clk         (clk),
+    .enable      (active | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lfsr_clk)
+  );
+
   // dither LFSR, advancing in window cycles only
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lfsr_clk or negedge rst_n) begin
     if (!rst_n) begin
       lfsr <= 16'hACE1;
-    end else if (active) begin
+    end else begin
       lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[14] ^ lfsr[12] ^ lfsr[3]};
     end
   end
@@ -201,6 +253,7 @@ module bo_win (
       stage_dither <= 15'd0;
       bus_active   <= 1'b0;
       bus_cycle    <= 5'd0;
+      bus_tap      <= 1'b0;
       bus_zero     <= 1'b0;
       bus_parity   <= 1'b0;
       bus_update   <= 3'd0;
@@ -218,6 +271,7 @@ module bo_win (
       stage_dither <= lfsr[14:0];
       bus_active   <= active_1;
       bus_cycle    <= cycle_1;
+      bus_tap      <= active_1 && cycle_1[4:3] == 2'd0;
       bus_zero     <= stage_zero;
       bus_parity   <= stage_parity;
       bus_update   <= stage_update;

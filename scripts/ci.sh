@@ -48,6 +48,10 @@ step lock_design_bench signoff_step signoff/bing_olivine.toml "$OUT/function" \
 step monitor_unit make monitor-unit
 step monitor_unit_fails make monitor-unit-fails
 
+# The unit bench of the macro wrapper's read gate, and its planted faults
+step sram_gate_unit make sram-gate-unit
+step sram_gate_unit_fails make sram-gate-unit-fails
+
 # The release step fails on a commit that the history lacks and on a checksum
 # that differs from the release note's
 step release_fails make release11-fails

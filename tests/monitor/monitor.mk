@@ -5,9 +5,14 @@ ifeq ($(origin GATES_SIM),undefined)
 include tools/gates.mk
 endif
 
+PDK_ROOT ?= /opt/pdk
+
 MONITOR_WORK  ?= build/monitor_unit
 MONITOR_TOP    = monitor_unit_tb
-MONITOR_FILES  = rtl/bo_win.sv rtl/bo_rdbk.sv rtl/bo_regs.sv tests/monitor/monitor_unit_tb.sv
+MONITOR_CELLS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+MONITOR_FILES  = rtl/bo_clock_gate.sv rtl/bo_win.sv rtl/bo_rdbk.sv rtl/bo_regs.sv $(MONITOR_CELLS) \
+                 tests/monitor/monitor_unit_tb.sv
 
 # the simulator command for a work folder, with the file list in it
 monitor_sim = $(subst {work},$(1),$(subst {seed},1,$(subst {top},$(MONITOR_TOP),$(subst {files},$(1)/files.f,$(GATES_SIM)))))

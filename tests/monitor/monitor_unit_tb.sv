@@ -31,9 +31,9 @@ module monitor_unit_tb;
 
   /* verilator lint_off PINCONNECTEMPTY */
   bo_win u_win (
-    .clk, .rst_n, .adc_valid, .ctrl, .step, .coef_sel, .mon_length, .mon_toggle, .result_load,
+    .clk, .rst_n, .scan_en(1'b0), .adc_valid, .ctrl, .step, .coef_sel, .mon_length, .mon_toggle, .result_load,
     .start(), .active(), .cycle(), .symbol(), .next_symbol(), .coef_sel_shadow, .cycle_1(),
-    .bus_active(), .bus_cycle(), .bus_zero(), .bus_parity(), .bus_update(), .bus_step(), .bus_target(),
+    .bus_active(), .bus_cycle(), .bus_tap(), .bus_zero(), .bus_parity(), .bus_update(), .bus_step(), .bus_target(),
     .bus_dither(), .slice_first(), .slice_last(), .slice_length(), .period_count
   );
 
@@ -43,7 +43,7 @@ module monitor_unit_tb;
   );
 
   bo_regs u_regs (
-    .clk, .rst_n, .reg_write, .reg_write_word, .reg_write_data, .reg_read_word(WORD_COEF_DATA), .reg_read_data,
+    .clk, .rst_n, .scan_en(1'b0), .reg_write, .reg_write_word, .reg_write_data, .reg_read_word(WORD_COEF_DATA), .reg_read_data,
     .seq_state(STATE_ON), .seq_error_set(1'b0), .pwr_error(), .pwr_settle(), .pwr_timeout(), .ctrl, .step,
     .coef_sel, .mon_length, .mon_toggle, .bist_run(), .bist_done(1'b0), .bist_fail(14'h0), .coef_data
   );
