@@ -453,12 +453,14 @@ upf-readback:
 	@grep -h '^upf: [^ ]' $(UPF_WORK)/openroad.log $(UPF_WORK)/openroad_whole.log \
 	  $(UPF_WORK)/layout.log $(UPF_WORK)/layout_whole.log | grep -v '^upf: tcl'
 
-# Power domains of the final layout
+# Power domains of the final layout; CHECK_FINAL_DEF takes another final
+# DEF, such as one of a trial layout
 CHECK_DOMAINS = CHECK_LEFS="$(LEFS)" CHECK_LIBS="$(CORNER_LIBS_slow)" openroad -no_splash -exit scripts/check_domains.tcl
+CHECK_FINAL_DEF ?= $(RESULTS)/6_final.def
 
 check-domains: $(REPORTS)/6_domains.rpt
 
-$(REPORTS)/6_domains.rpt: $(RESULTS)/6_final.def scripts/check_domains.tcl
+$(REPORTS)/6_domains.rpt: $(CHECK_FINAL_DEF) scripts/check_domains.tcl
 	CHECK_DEF=$< $(CHECK_DOMAINS) > $(LOGS)/6_domains.log 2>&1; status=$$?; \
 	  grep -v '^\[' $(LOGS)/6_domains.log; exit $$status
 	@grep -v '^\[' $(LOGS)/6_domains.log > $@
@@ -468,7 +470,9 @@ check-domains-placed: $(HANDOFF)/placed.def
 	CHECK_DEF=$< $(CHECK_DOMAINS)
 
 # The domain check must fail on a layout that crosses a domain unclamped,
-# and on one with switched diodes on nets that stay high with VDD_EQ off
+# on one with switched diodes on nets that stay high with VDD_EQ off, and
+# on clock gates and spare cells outside the domain of their names while
+# it passes the sound ones beside them
 check-domains-fails:
 	@if CHECK_DEF=tests/cases/unclamped_crossing.def $(CHECK_DOMAINS); then \
 	  echo "check-domains-fails: the check passed a bad layout" >&2; exit 1; \
@@ -478,6 +482,14 @@ check-domains-fails:
 	  elif [ "$$(grep -c '^MISS: antenna diode' $(BUILD)/switched_diode.log)" != 2 ]; then \
 	  cat $(BUILD)/switched_diode.log; echo "check-domains-fails: the check did not name both diodes" >&2; exit 1; \
 	  else echo "check-domains-fails: the check failed both switched diodes, as it must"; fi
+	@if CHECK_DEF=tests/cases/misplaced_gate_spare.def $(CHECK_DOMAINS) > $(BUILD)/misplaced_gate_spare.log 2>&1; then \
+	  echo "check-domains-fails: the check passed misplaced clock gates and spares" >&2; exit 1; \
+	  elif [ "$$(grep -c '^MISS: clock gate u_eq/u_ffe0/u_cg_taps/' $(BUILD)/misplaced_gate_spare.log)" != 2 ] \
+	  || [ "$$(grep -c '^MISS: spare cell spare_\(pair0_a_0\|aon_block_0\)_' $(BUILD)/misplaced_gate_spare.log)" != 4 ] \
+	  || grep -q '^MISS: .*\(u_cg_load\|spare_pair0_a_1\)' $(BUILD)/misplaced_gate_spare.log; then \
+	  cat $(BUILD)/misplaced_gate_spare.log; \
+	  echo "check-domains-fails: the check did not tell the misplaced gate and spares from the sound ones" >&2; exit 1; \
+	  else echo "check-domains-fails: the check failed the misplaced clock gate and spares, as it must"; fi
 
 # Picture of the placed layout, drawn by OpenROAD from the DEF
 picture: $(BUILD)/bing_olivine.png
@@ -486,17 +498,32 @@ $(BUILD)/bing_olivine.png: $(RESULTS)/3_5_place_dp.def flow/picture.tcl
 	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 \
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
-# Floorplan and scan targets of the placed design
+# Floorplan and scan targets of the placed design; CHECK_PLACED_DEF takes
+# another placed DEF, such as one of a trial layout
 CHECK = openroad -no_splash -exit scripts/check_layout.tcl
+CHECK_PLACED_DEF ?= $(RESULTS)/3_5_place_dp.def
 
-check: $(RESULTS)/3_5_place_dp.def
+check: $(CHECK_PLACED_DEF)
 	CHECK_LEFS="$(LEFS)" CHECK_DEF=$< CHECK_SETTINGS=flow/config.mk $(CHECK)
 
-# The check must fail on a layout that breaks the targets
+# The check must fail on a layout that breaks the targets, and on flops
+# clocked through a gate whose SCE is not on scan_en, a gate of the other
+# domain and a gate on the other clock, while it passes the sound gates
+# in front of them
 check-fails:
 	@if CHECK_LEFS="$(LEFS)" CHECK_DEF=tests/cases/turned_macro.def CHECK_SETTINGS=tests/cases/turned_macro.mk \
 	  $(CHECK); then echo "check-fails: the check passed a bad layout" >&2; exit 1; \
 	  else echo "check-fails: the check failed the bad layout, as it must"; fi
+	@mkdir -p $(BUILD)
+	@if CHECK_LEFS="$(LEFS)" CHECK_DEF=tests/cases/clock_gate_faults.def CHECK_SETTINGS=flow/config.mk \
+	  $(CHECK) > $(BUILD)/clock_gate_faults.log 2>&1; then \
+	  echo "check-fails: the check passed flops behind faulty clock gates" >&2; exit 1; \
+	  elif [ "$$(grep -c '^MISS: chain [0-9]* passes [^ ]*_reg, clocked ' $(BUILD)/clock_gate_faults.log)" != 3 ] \
+	  || grep -q '^MISS: chain [0-9]* passes [^ ]*good_reg' $(BUILD)/clock_gate_faults.log; then \
+	  grep '^MISS: chain' $(BUILD)/clock_gate_faults.log; \
+	  echo "check-fails: the check did not tell the three faulty gates from the sound ones" >&2; exit 1; \
+	  else grep '^MISS: chain [0-9]* passes [^ ]*_reg, clocked ' $(BUILD)/clock_gate_faults.log; \
+	  echo "check-fails: the check failed the three faulty clock gates, as it must"; fi
 
 clean:
 	rm -rf $(BUILD)/*

@@ -97,6 +97,9 @@ if { [catch {
     }
     error "[$inst getName] has no input"
   }
+  proc is_group_gate { inst } {
+    return [expr { [string match *u_cg_* [$inst getName]] && [string match sg13g2_slgcp_* [[$inst getMaster] getName]] }]
+  }
   proc is_clamp_input { iterm } {
     set inst [$iterm getInst]
     return [expr { [string match u_aon/u_clamp_* [$inst getName]]
@@ -202,10 +205,14 @@ if { [catch {
   puts "check: $clamps clamps, [expr { $misses - $start }] with an always-on buffer in front"
 
   # Every clock buffer in the domain of the registers, macros and clock
-  # gates that it drives
+  # gates that it drives. The walk passes the clock gate of a register
+  # group as if it were a buffer, so that the gate is held to the domain of
+  # its registers too. The root clock gate of eq_clk stops the walk, because
+  # it is always-on by design and drives the switched tree.
   set start $misses
   set sinks 0
   set buffer_domains [dict create]
+  set gate_domains [dict create]
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
       if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![is_clock_pin $iterm] } {
@@ -216,12 +223,19 @@ if { [catch {
       set net [$iterm getNet]
       for { set depth 0 } { $depth < 64 } { incr depth } {
         set driver [$net getFirstOutput]
-        if { $driver eq "NULL" || [kind [$driver getInst]] ne "buffer" } {
+        if { $driver eq "NULL" } {
           break
         }
         set source [$driver getInst]
-        dict set buffer_domains $source $want [$inst getName]
-        set net [[input_of $source] getNet]
+        if { [is_group_gate $source] } {
+          dict set gate_domains $source $want [$inst getName]
+          set net [[$source findITerm CLK] getNet]
+        } elseif { [kind $source] eq "buffer" } {
+          dict set buffer_domains $source $want [$inst getName]
+          set net [[input_of $source] getNet]
+        } else {
+          break
+        }
         if { $net eq "NULL" } {
           break
         }
@@ -236,10 +250,51 @@ if { [catch {
       }
     }
   }
+  dict for { source wanted } $gate_domains {
+    dict for { want sink } $wanted {
+      if { [dict get $domain_of $source] ne $want } {
+        miss clock "clock gate [$source getName] ([dict get $domain_of $source]) drives $sink on $want"
+      }
+    }
+  }
   if { $sinks == 0 } {
     miss clock "the layout holds no register clock pin"
   }
-  puts "check: $clock_buffers clock buffers over $sinks clock pins, [expr { $misses - $start }] outside the domain of their registers"
+  puts "check: $clock_buffers clock buffers and [dict size $gate_domains] clock gates over $sinks clock pins, [expr { $misses - $start }] outside the domain of their registers"
+
+  # Check clock gates and spare cells against the domain of their names
+  # A gate of u_eq or u_aon lies in that block's domain. A spare group and
+  # its tie cells lie in the region whose name the group carries, so that a
+  # later metal fix finds a spare on the supply of the logic around it.
+  set start $misses
+  set gates 0
+  set spares 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [is_group_gate $inst] } {
+      incr gates
+      if { [string match u_aon/* $name] } {
+        set want VDD
+      } elseif { [string match u_eq/* $name] } {
+        set want VDD_EQ
+      } else {
+        miss gate "clock gate $name belongs to neither u_eq nor u_aon"
+        continue
+      }
+      if { ![dict exists $gate_domains $inst] } {
+        miss gate "clock gate $name clocks no register"
+      }
+    } elseif { [string match spare_* $name] } {
+      incr spares
+      set want [expr { [string match spare_aon_* $name] ? "VDD" : "VDD_EQ" }]
+    } else {
+      continue
+    }
+    if { [dict get $domain_of $inst] ne $want } {
+      miss gate "[expr { [string match spare_* $name] ? "spare cell" : "clock gate" }] $name lies on [dict get $domain_of $inst], not on $want of its name"
+    }
+  }
+  puts "check: $gates clock gates of register groups and $spares spare cells, [expr { $misses - $start }] outside the domain of their names"
 
   # Check the antenna diodes of the switched domain
   # A diode in a VDD_EQ row sits in that domain's well, so a net that can

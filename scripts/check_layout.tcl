@@ -405,9 +405,9 @@ if { [catch {
     return 0
   }
   set start $misses
-  # The root of a clock net, back through buffers: a port or a clock gate
-  proc clock_root { net } {
-    for { set step 0 } { $step < 64 } { incr step } {
+  # The source of a net, back through buffers: a port or a cell
+  proc net_source { net } {
+    for { set step 0 } { $step < 64 && $net ne "NULL" } { incr step } {
       if { [$net getBTermCount] > 0 } {
         return [[lindex [$net getBTerms] 0] getName]
       }
@@ -423,6 +423,34 @@ if { [catch {
     }
     return ""
   }
+
+  # The clock root of a flop, through the clock gates of its own domain.
+  # Such a gate must be a *u_cg_* gate with its test enable on scan_en,
+  # because a gate that opens on its functional enable alone stops the
+  # chain in shift. Returns the root, the reason where a gate breaks the
+  # rule, and the gates passed.
+  proc clock_root { flop domain } {
+    set root [net_source [[$flop findITerm CLK] getNet]]
+    set gates {}
+    for { set step 0 } { $step < 8 } { incr step } {
+      set gate [[ord::get_db_block] findInst $root]
+      if { $gate eq "NULL" || ![string match *u_cg_* $root]
+           || ![string match sg13g2_slgcp_* [[$gate getMaster] getName]] } {
+        return [list $root "" $gates]
+      }
+      if { ![string match $domain/* $root] } {
+        return [list $root "clocked through $root of another domain" $gates]
+      }
+      set enable [net_source [[$gate findITerm SCE] getNet]]
+      if { $enable ne "scan_en" } {
+        set enable [expr { $enable eq "" ? "no driver" : $enable }]
+        return [list $root "clocked through $root, whose SCE comes from $enable, not scan_en" $gates]
+      }
+      lappend gates $root
+      set root [net_source [[$gate findITerm CLK] getNet]]
+    }
+    return [list $root "clocked through more than 8 gates" $gates]
+  }
   set flops 0
   foreach inst [$block getInsts] {
     incr flops [scan_flop $inst]
@@ -431,6 +459,7 @@ if { [catch {
     miss "the layout holds no scan flop"
   }
   set stitched 0
+  set gated [dict create]
   for { set c 0 } { $c < $chains_switched + $chains_always_on } { incr c } {
     set domain [expr { $c < $chains_switched ? "u_eq" : "u_aon" }]
     set clock  [expr { $c < $chains_switched ? "u_aon/u_clkgate/*" : "cfg_clk" }]
@@ -465,7 +494,15 @@ if { [catch {
         break
       }
       set seen([$last getName]) $c
-      set root [clock_root [[$last findITerm CLK] getNet]]
+      lassign [clock_root $last $domain] root reason gates
+      foreach gate $gates {
+        dict set gated $gate $c
+      }
+      if { $reason ne "" } {
+        miss "chain $c passes [$last getName], $reason"
+        set broken 1
+        break
+      }
       if { ![string match $clock $root] } {
         miss "chain $c passes [$last getName], clocked from $root"
         set broken 1
@@ -500,7 +537,7 @@ if { [catch {
   if { $stitched != $flops } {
     miss "[expr { $flops - $stitched }] of $flops scan flops are on no chain"
   }
-  section_end $start "[expr { $chains_switched + $chains_always_on }] chains through $stitched of $flops scan flops"
+  section_end $start "[expr { $chains_switched + $chains_always_on }] chains through $stitched of $flops scan flops, [dict size $gated] clock gates in their clock paths"
 
   # Routing layers of the flow's settings
   foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {

@@ -13,8 +13,10 @@ GATES_PYTHON = PYTHONDONTWRITEBYTECODE=1 python3
 GATES_RUN    = $(GATES_PYTHON) tests/gates/run_check.py
 GATES_CASE   = $(GATES_PYTHON) tests/cases
 
-# the hand-stitched case: two chains on eq_clk, one on cfg_clk
+# the hand-stitched cases: two chains on eq_clk, one on cfg_clk, the
+# second case with clock gates of register groups in their clock paths
 GATES_SCAN_CASE   = tests/cases/scan_three_chains.v
+GATES_GATED_CASE  = tests/cases/scan_gated_chains.v
 GATES_CASE_CHAINS = 0,1,16
 
 .PHONY: gates gates-power gates-reset gates-scan gates-synth gates-scan-case gates-fails
@@ -37,9 +39,12 @@ gates-synth: $(GATES_SYNTH_NETLIST)
 gates-scan-case:
 	$(GATES_RUN) scan --netlist $(GATES_SCAN_CASE) --chains $(GATES_CASE_CHAINS) \
 	  --work $(GATES_WORK)/scan_case --cells $(GATES_CELLS)
+	$(GATES_RUN) scan --netlist $(GATES_GATED_CASE) --chains $(GATES_CASE_CHAINS) \
+	  --work $(GATES_WORK)/scan_gated_case --cells $(GATES_CELLS)
 
 # Each check must fail on a netlist copy with a planted fault: an open clamp,
-# a sequencer without reset, and two scan links swapped between chains.
+# a sequencer without reset, two scan links swapped between chains, and a
+# clock gate whose test enable is tied low.
 GATES_FAILS = $(GATES_WORK)/fails
 
 define gates_must_fail
@@ -60,3 +65,7 @@ gates-fails: $(GATES_SYNTH_NETLIST)
 	  --chains $(GATES_CASE_CHAINS) --models $(GATES_CELLS)
 	$(call gates_must_fail,$(GATES_RUN) scan --netlist $(GATES_FAILS)/swapped_links.v \
 	  --chains $(GATES_CASE_CHAINS) --work $(GATES_FAILS)/scan --cells $(GATES_CELLS),scan)
+	$(GATES_CASE)/tie_gate_test.py $(GATES_GATED_CASE) $(GATES_FAILS)/tied_gate.v --gate u_cg_taps \
+	  --models $(GATES_CELLS) $(GATES_MACRO)
+	$(call gates_must_fail,$(GATES_RUN) scan --netlist $(GATES_FAILS)/tied_gate.v \
+	  --chains $(GATES_CASE_CHAINS) --work $(GATES_FAILS)/scan_gate --cells $(GATES_CELLS),scan_gate)

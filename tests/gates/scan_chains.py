@@ -19,6 +19,8 @@ PASS_THROUGH = (
     (re.compile(r"sg13g2_dl[hl]\w*"), "D", False),
 )
 
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\w+")
+
 CLOCK_THROUGH = (
     (re.compile(r"sg13g2_(buf|dlygate)\w*"), "A"),
     (re.compile(r"sg13g2_inv_\w+"), "A"),
@@ -90,7 +92,7 @@ def trace_back(design, net, through):
     return "loop", net, inverted, passed
 
 
-def clock_root(design, leaf, pin="CLK"):
+def clock_root(design, leaf, pin="CLK", gates=None):
     net = design.pin_net(leaf, pin)
     for _ in range(64):
         if net is None or isinstance(net, str):
@@ -104,6 +106,8 @@ def clock_root(design, leaf, pin="CLK"):
         cell = driver[0]
         for pattern, input_pin in CLOCK_THROUGH:
             if pattern.fullmatch(cell.cell):
+                if gates is not None and input_pin == "CLK" and "u_cg_" in cell.name():
+                    gates.add(cell.name())
                 net = design.pin_net(cell, input_pin)
                 break
         else:
@@ -111,12 +115,14 @@ def clock_root(design, leaf, pin="CLK"):
     return "loop"
 
 
-def trace(design, chains, groups, scan_in="scan_in", scan_out="scan_out", scan_enable="scan_en"):
+def trace(design, chains, groups, scan_in="scan_in", scan_out="scan_out", scan_enable="scan_en", gated=None):
     faults = []
     found = []
     on_chain = {}
     scan_flops = [leaf for leaf in design.leaves if is_scan_flop(design, leaf)]
     domains = netlist.assign_domains(design)
+    if gated is None:
+        gated = set()
 
     for chain in chains:
         record = {"chain": chain, "length": 0, "inverted": False, "start": None, "flops": [],
@@ -154,7 +160,7 @@ def trace(design, chains, groups, scan_in="scan_in", scan_out="scan_out", scan_e
         record["inverted"] = inverted
         record["flops"] = [leaf.name() for leaf in flops]
         record["passed"] = passed
-        record["clocks"] = sorted({clock_root(design, leaf) for leaf in flops})
+        record["clocks"] = sorted({clock_root(design, leaf, gates=gated) for leaf in flops})
         record["domains"] = sorted({domains[id(leaf)] for leaf in flops})
         if not flops:
             faults.append("chain %d holds no flops" % chain)
@@ -180,6 +186,18 @@ def trace(design, chains, groups, scan_in="scan_in", scan_out="scan_out", scan_e
     for key, names in enable_roots.items():
         if key != scan_enable:
             faults.append("%d scan enables come from %s, such as %s" % (len(names), key, names[0]))
+    # Every clock gate of a register group must open on scan_en, because its
+    # functional enable comes from shifted bits and would drop shift edges.
+    clock_gates = [leaf for leaf in design.leaves if CLOCK_GATE.fullmatch(leaf.cell) and "u_cg_" in leaf.name()]
+    for leaf in clock_gates:
+        kind, what, inverted, _ = trace_back(design, design.pin_net(leaf, "SCE"), PASS_THROUGH[:2])
+        source = port_name(what) if kind == "port" else "a %s net" % kind
+        source = ("inverted " if inverted else "") + source
+        if source != scan_enable:
+            faults.append("clock gate %s opens on %s, not %s" % (leaf.name(), source, scan_enable))
+    ungated = [leaf.name() for leaf in clock_gates if leaf.name() not in gated]
+    if ungated:
+        faults.append("%d clock gates clock no chain flop, such as %s" % (len(ungated), ungated[0]))
     plain = [leaf for leaf in design.leaves if design.cells[leaf.cell].sequential and not is_scan_flop(design, leaf)
              and "RESET_B" in design.cells[leaf.cell].pins and "CLK" in design.cells[leaf.cell].pins]
     if plain:
@@ -212,12 +230,14 @@ def main():
     netlist.progress("%d cells, read in %.1f s" % (len(design.leaves), time.time() - started))
 
     # follow every chain from its scan output back to a scan input
-    found, faults, scan_flops = trace(design, chains, groups)
+    gated = set()
+    found, faults, scan_flops = trace(design, chains, groups, gated=gated)
     for record in found:
         netlist.progress("chain %2d: %4d flops from %s, %s, clock %s%s"
                          % (record["chain"], record["length"], record["start"], "/".join(record["domains"]) or "-",
                             "/".join(record["clocks"]) or "-", ", inverted" if record["inverted"] else ""))
-    netlist.progress("%d scan flops in the netlist, %d on the chains" % (scan_flops, sum(r["length"] for r in found)))
+    netlist.progress("%d scan flops in the netlist, %d on the chains, %d clock gates in their clock paths"
+                     % (scan_flops, sum(r["length"] for r in found), len(gated)))
     for fault in faults:
         netlist.progress("fault: " + fault)
 
