@@ -58,10 +58,10 @@ STAMP_config    = flow/config.mk $(CONSTRAINTS)
 STAMP_floorplan = flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/domains.tcl
 STAMP_scan      = flow/scan.tcl flow/hooks/post_tapcell.tcl
 STAMP_grid      = flow/pdn.tcl flow/domains.tcl flow/hooks/post_pdn.tcl
-STAMP_global    = flow/domains.tcl flow/scan.tcl flow/spares.tcl flow/hooks/pre_global_place.tcl \
+STAMP_global    = flow/domains.tcl flow/scan.tcl flow/spares.tcl flow/reset_tree.tcl flow/hooks/pre_global_place.tcl \
                   flow/hooks/post_global_place.tcl
 STAMP_detail    = flow/domains.tcl flow/hooks/pre_detail_place.tcl flow/hooks/post_detail_place.tcl
-STAMP_cts       = flow/domains.tcl flow/clock.tcl flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl tools/layout.mk
+STAMP_cts       = flow/domains.tcl flow/clock.tcl flow/reset_tree.tcl flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl tools/layout.mk
 STAMP_groute    = flow/domains.tcl flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl
 STAMP_droute    = flow/domains.tcl flow/hooks/post_detail_route.tcl
 STAMP_fill      = flow/domains.tcl flow/hooks/post_fillcell.tcl
@@ -303,14 +303,19 @@ check-views: check-models check-sdc check-abstract
 MODEL_TOLERANCE_NS := 0.010
 CHECK_MODEL = MODEL_TOLERANCE_NS=$(MODEL_TOLERANCE_NS) sta -no_splash -exit scripts/check_model.tcl
 
+# A model that misses keeps its report, so that the views and their
+# manifest are still written and say so; check-models then fails
 check-models: $(foreach model,$(VIEW_MODELS),$(REPORTS)/7_model_$(model).rpt)
 	@cat $^
+	@! grep -q '^MISS' $^
 
 $(REPORTS)/7_model_%.rpt: $(RESULTS)/%.lib $(RESULTS)/%.ports $(RESULTS)/%_wrapper.sdc scripts/check_model.tcl
 	MODEL_LIB=$(RESULTS)/$*.lib MODEL_SDC=$(RESULTS)/$*_wrapper.sdc MODEL_PORTS=$(RESULTS)/$*.ports \
 	  MODEL_NETLIST=$(RESULTS)/$*_wrapper.v $(CHECK_MODEL) > $(LOGS)/7_model_$*.log 2>&1; status=$$?; \
-	  grep -h '^MISS\|^model:' $(LOGS)/7_model_$*.log | head -20; exit $$status
-	@grep '^model:' $(LOGS)/7_model_$*.log > $@
+	  grep -h '^MISS\|^model:' $(LOGS)/7_model_$*.log | head -20; \
+	  grep -q '^model: .*\(PASS\|FAIL\)$$' $(LOGS)/7_model_$*.log || exit 1; \
+	  if [ $$status -ne 0 ] && ! grep -q '^MISS' $(LOGS)/7_model_$*.log; then exit $$status; fi
+	@grep -h '^MISS\|^model:' $(LOGS)/7_model_$*.log > $@
 
 # The model check must fail on a model whose arc was edited after its flat
 # figures were taken
@@ -592,7 +597,8 @@ signoff:
 	  test $$own -eq 0 && test $$r11_status -eq 0
 	signoff run signoff/bing_olivine.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(SIGNOFF_LOGS)/signoff.log; test $$status -eq 0
-	$(MAKE) gates gates-fails check-domains check-domains-fails clock-report clock-report-fails \
+	$(MAKE) -k gates gates-fails check-domains check-domains-fails clock-report clock-report-fails \
+	  port-latency port-latency-fails reset-slack reset-slack-fails model-arcs model-arcs-fails clock-gated-fails \
 	  check-views check-models-fails check-sdc-fails check-abstract-fails paths monitor-unit monitor-unit-fails sram-gate-unit sram-gate-unit-fails
 
 # Checks of release 1.2 against release 1.1: port latency, timing model

@@ -71,8 +71,61 @@ namespace eval tree {
     return $pins
   }
 
+  # Mean latency of the registers that no gate of the datapath clocks
+  proc free_latency { clock gated } {
+    set values {}
+    foreach pin [register_pins $clock] {
+      if { ![dict exists $gated [get_full_name $pin]] } {
+        lappend values [arrival $pin]
+      }
+    }
+    return [mean $values]
+  }
+
+  # Clock pins of the registers of a clock that capture from an input port
+  # or launch to an output port, which set the chip's port timing
+  proc port_register_pins { clock } {
+    set clock_ports {}
+    foreach source [get_property [get_clocks $clock] sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+    set inputs {}
+    foreach port [all_inputs] {
+      if { [lsearch -exact $clock_ports [get_full_name $port]] < 0 } {
+        lappend inputs $port
+      }
+    }
+    set names [dict create]
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+      if { [$path is_check] && [$path check_role] eq "setup" } {
+        dict set names [get_full_name [get_cells -of_objects [$path pin]]] 1
+      }
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled] {
+      if { ![get_property $pin is_port] } {
+        dict set names [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+    set pins {}
+    foreach pin [register_pins $clock] {
+      if { [dict exists $names [get_full_name [get_cells -of_objects $pin]]] } {
+        lappend pins $pin
+      }
+    }
+    return $pins
+  }
+
+  # Mean latency of a clock's registers, those behind the gates of the
+  # datapath left out: a few late gated branches would otherwise set the
+  # balance of the two clocks
   proc mean_latency { clock } {
-    return [mean [lmap pin [register_pins $clock] { arrival $pin }]]
+    set gated [dict create]
+    foreach branch [gate_branches u_eq/*u_cg_*] {
+      foreach pin [lindex $branch 1] {
+        dict set gated [get_full_name $pin] 1
+      }
+    }
+    return [free_latency $clock $gated]
   }
 
   # Take the macros' clock pins off the tree, so that the tree builder does
@@ -159,6 +212,27 @@ namespace eval tree {
       }
     }
     return $found
+  }
+
+  # Put a macro's clock buffer beside the pin of the tap net nearest to the
+  # macro, so that the tap net takes a short stub and the buffer drives the
+  # wire to the macro. A buffer beside the macro on a net high in the tree
+  # loaded that net with the whole wire, which delayed the free registers
+  # by 0.3 ns in one layout.
+  proc tap_beside { buffer net x y } {
+    set best ""
+    foreach iterm [$net getITerms] {
+      lassign [centre [[$iterm getInst] getBBox]] tx ty
+      set d [expr { abs($tx - $x) + abs($ty - $y) }]
+      if { $best eq "" || $d < [lindex $best 0] } {
+        set best [list $d $tx $ty]
+      }
+    }
+    lassign $best d tx ty
+    set keep_out [concat [reset_tree::macro_boxes] [reset_tree::always_on_boxes]]
+    set master [$buffer getMaster]
+    lassign [reset_tree::spot $tx [expr { $ty + [$master getHeight] }] [$master getWidth] [$master getHeight] $keep_out] lx ly
+    $buffer setLocation [expr { round($lx) }] [expr { round($ly) }]
   }
 
   # Hang each macro's clock pins on the tree net whose arrival lies the
@@ -260,6 +334,7 @@ namespace eval tree {
       # buffer
       set input [$buffer findITerm A]
       foreach net $candidates {
+        tap_beside $buffer $net $x $y
         $input connect $net
         estimate_parasitics -placement
         set time [arrival [lindex $pins 0]]
@@ -269,6 +344,7 @@ namespace eval tree {
         $input disconnect
       }
       if { [$input getNet] eq "NULL" } {
+        tap_beside $buffer [lindex $candidates end] $x $y
         $input connect [lindex $candidates end]
         estimate_parasitics -placement
         set time [arrival [lindex $pins 0]]
@@ -294,7 +370,7 @@ namespace eval tree {
 
   # Delay a clock at its port until its registers' mean latency is that of
   # the reference clock, by buffers in a chain along the port's edge
-  proc balance { clock reference cell } {
+  proc balance { clock reference cell { offset 0.0 } } {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set source [lindex [get_property [get_clocks $clock] sources] 0]
@@ -305,7 +381,7 @@ namespace eval tree {
     set x [expr { max($x, [$core xMin]) }]
     set y [expr { min(max($y, [$core yMin]), [$core yMax] - 1) }]
 
-    set target [mean_latency $reference]
+    set target [expr { [mean [lmap pin [port_register_pins $reference] { arrival $pin }]] + $offset }]
     set start [mean_latency $clock]
     set count 0
     set latency $start
@@ -325,8 +401,25 @@ namespace eval tree {
       estimate_parasitics -placement
       set latency [mean_latency $clock]
     }
-    puts [format "tree: %s mean latency %.3f ns to %.3f ns by %d buffers, %s %.3f ns" \
-      $clock $start $latency $count $reference $target]
+
+    # Size the buffer at the port for the latency nearest the target
+    set first [lindex [port_chain $clock] 0]
+    if { $first ne "" } {
+      set best [list [expr { abs($latency - $target) }] [$first getMaster]]
+      foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+        $first swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set trial [mean_latency $clock]
+        if { abs($trial - $target) < [lindex $best 0] } {
+          set best [list [expr { abs($trial - $target) }] [$first getMaster]]
+        }
+      }
+      $first swapMaster [lindex $best 1]
+      estimate_parasitics -placement
+      set latency [mean_latency $clock]
+    }
+    puts [format "tree: %s mean latency %.3f ns to %.3f ns by %d buffers, %s %.3f ns and %+.3f ns" \
+      $clock $start $latency $count $reference [expr { $target - $offset }] $offset]
   }
 
   # The chain of buffers behind a clock's port that each drive one
@@ -359,15 +452,24 @@ namespace eval tree {
   # Bring a clock's mean latency back to that of the reference clock, after
   # routing, by one buffer more or less at the port. Returns the nets whose
   # pins changed.
-  proc rebalance { clock reference cell } {
+  proc rebalance { clock reference cell { offset 0.0 } } {
     set block [ord::get_db_block]
-    set gap [expr { [mean_latency $clock] - [mean_latency $reference] }]
+    set gap [expr { [mean_latency $clock] - [mean_latency $reference] - $offset }]
     set chain [port_chain $clock]
     if { [llength $chain] == 0 } {
       return {}
     }
     set first [lindex $chain 0]
-    set step [expr { [arrival [sta_pin [$first getFirstOutput]]] - [arrival [sta_pin [$first findITerm A]]] }]
+    # The step is the delay of a buffer of the given cell in the chain; the
+    # one at the port may have been sized for the balance
+    set sample $first
+    foreach inst $chain {
+      if { [[$inst getMaster] getName] eq $cell } {
+        set sample $inst
+        break
+      }
+    }
+    set step [expr { [arrival [sta_pin [$sample getFirstOutput]]] - [arrival [sta_pin [$sample findITerm A]]] }]
     set input [[$first findITerm A] getNet]
     if { $gap > $step / 2.0 && [llength $chain] > 1 } {
       set output [[$first getFirstOutput] getNet]
@@ -455,7 +557,7 @@ namespace eval tree {
 
   # Take the clock gates of the datapath off the tree before the tree is
   # built, as the macros, so that the tree is balanced over the free
-  # registers alone. Each gate keeps the name of its clock net.
+  # registers alone.
   proc detach_gates { pattern } {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -467,186 +569,107 @@ namespace eval tree {
       if { $net eq "NULL" } {
         continue
       }
-      odb::dbStringProperty_create $inst clock_net [$net getName]
       $clk disconnect
       incr count
     }
     puts "tree: $count clock gates taken off the clock net"
   }
 
-  # Hang each gate of the datapath on the tree net whose arrival brings the
-  # mean latency of its registers to that of the free registers of their
-  # column, and add buffers before the gate where no net arrives late
-  # enough. A gate taken off the tree is first hung where its branch would
-  # arrive on time if the gate and its subtree took delay ns. A gate delays
-  # its branch by about 0.4 ns against 0.16 ns for a leaf buffer, so the
-  # gates hang higher in the tree than the free registers, which keep the
-  # latency of the tree. The search keeps to nets of the tree's polarity
-  # that have a pin within reach of the gate and room for one more load.
-  proc attach_gates { pattern clock cell reach fanout tolerance delay rounds } {
+  # Trees below the gates that match pattern: the registers in clusters of
+  # up to eight behind a buffer each, and the buffers again in clusters
+  # while the gate would drive more than eight. A gate with 16 to 64
+  # registers then drives its leaf buffers itself, where the tree builder
+  # built three levels below each gate (0.35 ns against about 0.15).
+  proc gate_subtrees { pattern cell } {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set branches [gate_branches $pattern]
-    if { [llength $branches] == 0 } {
-      puts "tree: no clock gate matches $pattern"
-      return
-    }
-    set gated [dict create]
-    foreach branch $branches {
-      foreach pin [lindex $branch 1] {
-        dict set gated [get_full_name $pin] 1
-      }
-    }
-    set roots {}
+    set keep_out [concat [reset_tree::macro_boxes] [reset_tree::always_on_boxes]]
+    set first [llength $reset_tree::buffers]
+    set gates 0
+    set deepest 0
     foreach inst [$block getInsts] {
-      if { [string match sg13g2_slgcp_* [[$inst getMaster] getName]] && ![string match $pattern [$inst getName]] } {
-        set net [[$inst findITerm GCLK] getNet]
-        if { $net ne "NULL" } {
-          lappend roots $net
+      if { ![string match $pattern [$inst getName]] || ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set net [[$inst findITerm GCLK] getNet]
+      if { $net eq "NULL" } {
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads $iterm
         }
       }
+      set levels 0
+      while { [llength $loads] > 8 } {
+        set points [lmap iterm $loads { concat [reset_tree::location $iterm] [list $iterm] }]
+        set next {}
+        foreach cluster [reset_tree::clusters $points 8] {
+          set x [expr { [tcl::mathop::+ {*}[lmap point $cluster { lindex $point 0 }]] / double([llength $cluster]) }]
+          set y [expr { [tcl::mathop::+ {*}[lmap point $cluster { lindex $point 1 }]] / double([llength $cluster]) }]
+          set buffer [reset_tree::add_buffer $cell clock_gate_tree $x $y $keep_out]
+          set output [[$buffer findITerm X] getNet]
+          $output setSigType CLOCK
+          foreach point $cluster {
+            domains::move_load [lindex $point 2] $output
+          }
+          [$buffer findITerm A] connect $net
+          lappend next [$buffer findITerm A]
+        }
+        set loads $next
+        incr levels
+      }
+      set deepest [expr { max($deepest, $levels) }]
+      incr gates
     }
-    if { [llength $roots] == 0 } {
-      set source [lindex [get_property [get_clocks $clock] sources] 0]
-      lappend roots [[$block findBTerm [get_full_name $source]] getNet]
+    foreach inst [lrange $reset_tree::buffers $first end] {
+      reset_tree::join_band $inst
     }
+    puts "tree: [expr { [llength $reset_tree::buffers] - $first }] buffers below $gates clock gates, up to $deepest levels"
+    set reset_tree::buffers [lrange $reset_tree::buffers 0 [expr { $first - 1 }]]
+  }
 
-    estimate_parasitics -placement
-    set columns [column_latencies $clock $gated]
-    for { set round 1 } { $round <= $rounds } { incr round } {
-      # Nets of the free tree with their driver's arrival and loads
-      set taps {}
-      set loads [dict create]
-      foreach root $roots {
-        foreach entry [tree_nets $root] {
-          lassign $entry net depth upright
-          set driver [$net getFirstOutput]
-          if { !$upright || $driver eq "NULL" } {
-            continue
-          }
-          set count 0
-          set gate_net 0
-          foreach iterm [$net getITerms] {
-            if { [$iterm isInputSignal] } {
-              incr count
-            } elseif { [string match $pattern [[$iterm getInst] getName]] } {
-              set gate_net 1
-            }
-          }
-          if { !$gate_net } {
-            lappend taps [list $net [arrival [sta_pin $driver]]]
-            dict set loads [$net getName] $count
-          }
+  # Trees below the gates of the always-on block, inside its region. The
+  # tree builder keeps its buffers out of every region, so it left one
+  # buffer for each of these gates.
+  proc always_on_gate_trees { pattern cells } {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+      if { ![string match $pattern [$inst getName]] || ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set net [[$inst findITerm GCLK] getNet]
+      set group [$inst getGroup]
+      if { $net eq "NULL" || $group eq "NULL" } {
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads $iterm
         }
       }
-      set moved 0
-      set padded 0
-      set unplaced 0
-      set worst 0.0
-      foreach branch $branches {
-        lassign $branch inst pins
-        set clk [$inst findITerm CLK]
-        lassign [centre [$inst getBBox]] x y
-        set c [column $x]
-        if { ![dict exists $columns $c] } {
-          continue
-        }
-        set target [dict get $columns $c]
-        if { [$clk getNet] eq "NULL" } {
-          set aim [expr { $target - $delay }]
-          set gap 1.0
-        } else {
-          set gap [expr { [mean [lmap pin $pins { arrival $pin }]] - $target }]
-          set worst [expr { max($worst, abs($gap)) }]
-          if { abs($gap) <= $tolerance } {
-            continue
-          }
-          set aim [expr { [arrival [sta_pin $clk]] - $gap }]
-        }
-        if { $gap > 0 } {
-          # The latest net within reach that arrives no later than the aim
-          set best ""
-          set best_time -1e9
-          foreach tap $taps {
-            lassign $tap net time
-            if { $time > $aim + $tolerance / 2.0 || $time <= $best_time || [dict get $loads [$net getName]] >= $fanout } {
-              continue
-            }
-            set near 0
-            foreach iterm [$net getITerms] {
-              lassign [centre [[$iterm getInst] getBBox]] tx ty
-              if { abs($tx - $x) + abs($ty - $y) <= $reach * $dbu } {
-                set near 1
-                break
-              }
-            }
-            if { $near } {
-              set best $net
-              set best_time $time
-            }
-          }
-          set old [$clk getNet]
-          if { $best eq "" && $old eq "NULL" } {
-            # No net within reach: the nearest net with room that arrives in time
-            set nearest ""
-            foreach tap $taps {
-              lassign $tap net time
-              if { $time > $aim + $tolerance / 2.0 || [dict get $loads [$net getName]] >= $fanout } {
-                continue
-              }
-              foreach iterm [$net getITerms] {
-                lassign [centre [[$iterm getInst] getBBox]] tx ty
-                set d [expr { abs($tx - $x) + abs($ty - $y) }]
-                if { $nearest eq "" || $d < [lindex $nearest 1] } {
-                  set nearest [list $net $d]
-                }
-              }
-            }
-            if { $nearest eq "" } {
-              utl::error FLW 954 "No net of the tree arrives early enough for [$inst getName]."
-            }
-            set best [lindex $nearest 0]
-            incr unplaced
-          }
-          if { $best ne "" && $best ne $old } {
-            if { $old ne "NULL" } {
-              $clk disconnect
-              if { [dict exists $loads [$old getName]] } {
-                dict incr loads [$old getName] -1
-              }
-            }
-            $clk connect $best
-            dict incr loads [$best getName]
-            incr moved
-          }
-        } else {
-          # Early: one buffer more before the gate
-          insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $clk]] \
-            -location [list [um $x] [um [expr { $y + round(4.0 * $dbu) }]]] \
-            -buffer_name clock_gate_delay -net_name clock_gate_delay
-          incr padded
-        }
+      if { [llength $loads] <= 8 } {
+        continue
       }
-      estimate_parasitics -placement
-      puts [format "tree: gates round %d, worst branch %.3f ns from its column before it, %d gates hung anew, %d beyond reach, %d delayed" \
-        $round $worst $moved $unplaced $padded]
-      if { $moved + $padded == 0 } {
-        break
+      set part [lindex [[$group getRegion] getBoundaries] 0]
+      set fence [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+      set first [llength $reset_tree::buffers]
+      lassign [reset_tree::branch $loads $cells clock_gate_tree {} $fence] top levels
+      [$top findITerm A] connect $net
+      foreach buffer [lrange $reset_tree::buffers $first end] {
+        [[$buffer findITerm X] getNet] setSigType CLOCK
+        $group addInst $buffer
       }
+      set reset_tree::buffers [lrange $reset_tree::buffers 0 [expr { $first - 1 }]]
+      incr count
     }
-    set worst 0.0
-    foreach branch $branches {
-      lassign $branch inst pins
-      set c [column [lindex [centre [$inst getBBox]] 0]]
-      set gap [expr { [mean [lmap pin $pins { arrival $pin }]] - [dict get $columns $c] }]
-      set worst [expr { max($worst, abs($gap)) }]
-    }
-    puts [format "tree: %d gated branches, worst %.3f ns from the mean of their column's free registers" \
-      [llength $branches] $worst]
+    puts "tree: trees below $count clock gates of the always-on block"
   }
 
   # Build the trees below the gates that match pattern, then set the tree
-  # builder's arguments for the flow's call to the root clock gate's net
+  # builder's arguments for the flow's call to the root clock gates' nets
   # and the other clocks' ports, which leaves the gated trees standing
   proc build_gate_trees { pattern arguments } {
     set block [ord::get_db_block]
@@ -662,13 +685,9 @@ namespace eval tree {
       }
       if { [string match $pattern [$inst getName]] } {
         lappend gated [$net getName]
-      } else {
+      } elseif { ![string match *u_cg_* [$inst getName]] } {
         lappend roots [$net getName]
       }
-    }
-    if { [llength $gated] == 0 } {
-      puts "tree: no clock gate matches $pattern"
-      return
     }
     foreach clock [all_clocks] {
       foreach source [get_property $clock sources] {
@@ -680,7 +699,8 @@ namespace eval tree {
         set net [$bterm getNet]
         set through_gate 0
         foreach iterm [$net getITerms] {
-          if { [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]] } {
+          set inst [$iterm getInst]
+          if { [string match sg13g2_slgcp_* [[$inst getMaster] getName]] && ![string match *u_cg_* [$inst getName]] } {
             set through_gate 1
           }
         }
@@ -689,29 +709,30 @@ namespace eval tree {
         }
       }
     }
-    clock_tree_synthesis {*}$arguments -clk_nets $gated
-    puts "tree: [llength $gated] trees built below the clock gates; the flow's tree starts from [join $roots {, }]"
+    if { [llength $gated] > 0 } {
+      clock_tree_synthesis {*}$arguments -clk_nets $gated
+    }
+    puts "tree: [llength $gated] trees built below the clock gates that match $pattern; the flow's tree starts from [join $roots {, }]"
     set ::env(CTS_ARGS) [concat $arguments [list -clk_nets $roots]]
   }
 
   # Delay the free tree behind the root clock gate by buffers at the gate's
-  # output, the gates' feed left out, until the mean latency of the clock's registers reaches the aim,
-  # so that the chip sees the insertion delay that it was timed against.
-  # The gates of the datapath then hang on nets higher in the tree.
-  proc pad_root { clock aim cell } {
+  # output, the gates' feed left out, until the mean latency of the free
+  # port registers reaches the aim, so that the chip sees the insertion
+  # delay that it was timed against. The mean over every free register
+  # came out 0.05 ns above to 0.02 ns below the port registers' after
+  # extraction, from one layout to the next.
+  proc pad_root { clock aim cell { gates "" } } {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set root ""
-    foreach inst [$block getInsts] {
-      if { [string match sg13g2_slgcp_* [[$inst getMaster] getName]] && [odb::dbStringProperty_find $inst clock_net] eq "NULL" } {
-        set net [[$inst findITerm GCLK] getNet]
-        if { $net ne "NULL" && [llength [tree_nets $net]] > 1 } {
-          set root $inst
+    set root [[[root_net] getFirstOutput] getInst]
+    set gated [dict create]
+    if { $gates ne "" } {
+      foreach branch [gate_branches $gates] {
+        foreach pin [lindex $branch 1] {
+          dict set gated [get_full_name $pin] 1
         }
       }
-    }
-    if { $root eq "" } {
-      utl::error FLW 955 "No root clock gate drives a tree of $clock."
     }
     set net [[$root findITerm GCLK] getNet]
     lassign [centre [$root getBBox]] x y
@@ -720,7 +741,8 @@ namespace eval tree {
     set kept [$root isDoNotTouch]
     $root setDoNotTouch 0
     estimate_parasitics -placement
-    set start [mean_latency $clock]
+    set ports [lmap pin [port_register_pins $clock] { if { [dict exists $gated [get_full_name $pin]] } { continue } { set pin } }]
+    set start [mean [lmap pin $ports { arrival $pin }]]
     set latency $start
     set count 0
     set step 0.0
@@ -734,7 +756,7 @@ namespace eval tree {
       incr count
       set loads {}
       foreach iterm [$net getITerms] {
-        if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_gate_feed" } {
+        if { [$iterm isInputSignal] && ![string match clock_gate_feed* [[$iterm getInst] getName]] } {
           lappend loads [sta_pin $iterm]
         }
       }
@@ -742,11 +764,34 @@ namespace eval tree {
         -location [list [um [expr { $x + $count * round(4.0 * $dbu) }]] [um [expr { $y - round(4.0 * $dbu) }]]] \
         -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay
       estimate_parasitics -placement
-      set latency [mean_latency $clock]
+      set latency [mean [lmap pin $ports { arrival $pin }]]
+    }
+
+    # Size the buffer next to the root gate for the latency nearest the aim,
+    # since one buffer of the chain takes about 0.12 ns
+    set first ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [string match *${clock}_root_delay* [[$iterm getInst] getName]] } {
+        set first [$iterm getInst]
+      }
+    }
+    if { $first ne "" } {
+      set best [list [expr { abs($latency - $aim) }] [$first getMaster]]
+      foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+        $first swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set trial [mean [lmap pin $ports { arrival $pin }]]
+        if { abs($trial - $aim) < [lindex $best 0] } {
+          set best [list [expr { abs($trial - $aim) }] [$first getMaster]]
+        }
+      }
+      $first swapMaster [lindex $best 1]
+      estimate_parasitics -placement
+      set latency [mean [lmap pin $ports { arrival $pin }]]
     }
     $root setDoNotTouch $kept
-    puts [format "tree: %s mean latency %.3f ns to %.3f ns by %d buffers behind the root gate, aim %.3f ns" \
-      $clock $start $latency $count $aim]
+    puts [format "tree: %s mean latency of %d port registers %.3f ns to %.3f ns by %d buffers behind the root gate, aim %.3f ns" \
+      $clock [llength $ports] $start $latency $count $aim]
   }
 
   # The root clock gate's output net, which drives the tree
@@ -759,59 +804,235 @@ namespace eval tree {
     utl::error FLW 956 "The root clock gate u_aon/u_clkgate/u_cell drives no net."
   }
 
-  # A tree of its own for the clock gates of the datapath: a feed buffer
-  # beside the root gate drives every gate's clock pin, and the tree
-  # builder balances the gates through it, each with its own delay and
-  # subtree. The feed buffer then leaves the clock until the free tree is
-  # built, so that the free registers are balanced alone.
-  proc feed_gates { pattern arguments } {
+  # A tree of the gates' own from the root gate's output, ahead of the
+  # delay of the free tree: a trunk along the core's centreline with a tap
+  # in each channel between macro columns, and the gates of each column
+  # in clusters of up to eight, each behind a buffer on the nearest tap
+  # with room. The free tree is too deep to feed them: below 0.9 ns it
+  # splits into inverted branches, and its upright nets arrive after
+  # 1.7 ns. A clustered tree of three levels reached the far gates
+  # 0.25 ns too late over the 4.4 mm of the core.
+  proc feed_gates { pattern trunk_cell cluster_cell cluster_size spacing_um } {
     set block [ord::get_db_block]
-    set gates 0
+    set fanout 8
+    set pins {}
     foreach inst [$block getInsts] {
       if { [string match $pattern [$inst getName]] && [string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
-        incr gates
+        lappend pins [$inst findITerm CLK]
       }
     }
-    if { $gates == 0 } {
+    if { [llength $pins] == 0 } {
       puts "tree: no clock gate matches $pattern"
       return
     }
-    set net [root_net]
-    set root [[$net getFirstOutput] getInst]
-    lassign [centre [$root getBBox]] x y
-    set dbu [$block getDbUnitsPerMicron]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_gate_feed]
-    $buffer setLocation $x [expr { $y - round(8.0 * $dbu) }]
-    $buffer setPlacementStatus PLACED
-    set feed [odb::dbNet_create $block clock_gate_feed]
-    $feed setSigType CLOCK
-    [$buffer getFirstOutput] connect $feed
-    [$buffer findITerm A] connect $net
-    set count 0
-    foreach inst [$block getInsts] {
-      if { [string match $pattern [$inst getName]] && [string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
-        set clk [$inst findITerm CLK]
-        if { [$clk getNet] ne "NULL" } {
-          $clk disconnect
+    set core [$block getCoreArea]
+    set keep_out [concat [reset_tree::macro_boxes] [reset_tree::always_on_boxes]]
+    set centre [expr { ([$core yMin] + [$core yMax]) / 2 }]
+    set tap_xs [reset_tree::taps $centre [expr { $spacing_um * [$block getDbUnitsPerMicron] }] $keep_out]
+    set first [llength $reset_tree::buffers]
+
+    # Clusters by column, each with its buffer at the centroid
+    set points [dict create]
+    foreach pin $pins {
+      lassign [centre [[$pin getInst] getBBox]] x y
+      dict lappend points [column $x] [list $x $y $pin]
+    }
+    set tops {}
+    dict for { c members } $points {
+      foreach cluster [reset_tree::clusters $members $cluster_size] {
+        set x [expr { [tcl::mathop::+ {*}[lmap point $cluster { lindex $point 0 }]] / double([llength $cluster]) }]
+        set y [expr { [tcl::mathop::+ {*}[lmap point $cluster { lindex $point 1 }]] / double([llength $cluster]) }]
+        set buffer [reset_tree::add_buffer $cluster_cell clock_gate_feed $x $y $keep_out]
+        set net [[$buffer findITerm X] getNet]
+        foreach point $cluster {
+          domains::move_load [lindex $point 2] $net
         }
-        $clk connect $feed
-        incr count
+        lappend tops $buffer
       }
     }
-    clock_tree_synthesis {*}$arguments -clk_nets [list clock_gate_feed]
-    [$buffer findITerm A] disconnect
-    puts "tree: $count clock gates on a tree of their own from clock_gate_feed, which leaves the clock until the free tree is built"
+
+    # Root beside the root gate, trunk taps chained west and east
+    set net [root_net]
+    lassign [centre [[[$net getFirstOutput] getInst] getBBox]] root_x root_y
+    set root [reset_tree::add_buffer $trunk_cell clock_gate_feed $root_x $root_y $keep_out]
+    [$root findITerm A] connect $net
+    set west [lsort -real -decreasing [lmap x $tap_xs { if { $x < $root_x } { set x } else { continue } }]]
+    set east [lsort -real -increasing [lmap x $tap_xs { if { $x >= $root_x } { set x } else { continue } }]]
+    set drivers [list $root]
+    set room [dict create $root [expr { $fanout - ([llength $west] > 0) - ([llength $east] > 0) }]]
+    foreach side [list $west $east] {
+      set previous $root
+      set index 0
+      foreach x $side {
+        incr index
+        set tap [reset_tree::add_buffer $trunk_cell clock_gate_feed $x $centre $keep_out]
+        reset_tree::anchor $tap
+        [$tap findITerm A] connect [[$previous findITerm X] getNet]
+        dict set room $tap [expr { $fanout - ($index < [llength $side]) }]
+        lappend drivers $tap
+        set previous $tap
+      }
+    }
+
+    # Hang each cluster on the nearest driver with room
+    set pairs {}
+    foreach top $tops {
+      lassign [reset_tree::location [$top findITerm A]] x y
+      foreach tap $drivers {
+        lassign [reset_tree::location [$tap findITerm X]] tap_x tap_y
+        lappend pairs [list [expr { abs($x - $tap_x) + abs($y - $tap_y) }] $top $tap]
+      }
+    }
+    set hung [dict create]
+    foreach pair [lsort -real -index 0 $pairs] {
+      lassign $pair distance top tap
+      if { [dict exists $hung $top] || [dict get $room $tap] == 0 } {
+        continue
+      }
+      [$top findITerm A] connect [[$tap findITerm X] getNet]
+      dict incr room $tap -1
+      dict set hung $top $tap
+    }
+    if { [dict size $hung] != [llength $tops] } {
+      utl::error FLW 954 "The gates' trunk has no room for [expr { [llength $tops] - [dict size $hung] }] clusters."
+    }
+    foreach inst [lrange $reset_tree::buffers $first end] {
+      [[$inst findITerm X] getNet] setSigType CLOCK
+      reset_tree::join_band $inst
+    }
+    set reset_tree::buffers [lrange $reset_tree::buffers 0 [expr { $first - 1 }]]
+    puts "tree: [llength $pins] clock gates in [llength $tops] clusters on a trunk of [llength $drivers] buffers"
   }
 
-  # The feed buffer of the gates back on the root gate's output, ahead of
-  # the free tree
-  proc connect_feed {} {
-    set buffer [[ord::get_db_block] findInst clock_gate_feed]
-    if { $buffer eq "NULL" } {
-      puts "tree: no feed buffer of clock gates"
+  # Hang each late gate of a clock that is delayed at its port on the
+  # latest net of the port's buffer chain that brings its registers to the
+  # mean of the clock's free registers or ahead of it
+  proc raise_gates { pattern clock tolerance } {
+    set branches [gate_branches $pattern]
+    if { [llength $branches] == 0 } {
+      puts "tree: no clock gate matches $pattern"
       return
     }
-    [$buffer findITerm A] connect [root_net]
-    puts "tree: clock_gate_feed on [[root_net] getName]"
+    set gated [dict create]
+    foreach branch $branches {
+      foreach pin [lindex $branch 1] {
+        dict set gated [get_full_name $pin] 1
+      }
+    }
+    estimate_parasitics -placement
+    set target [free_latency $clock $gated]
+    set taps [lmap inst [port_chain $clock] { list [[$inst findITerm X] getNet] [arrival [sta_pin [$inst findITerm X]]] }]
+    set raised 0
+    foreach branch $branches {
+      lassign $branch inst pins
+      set clk [$inst findITerm CLK]
+      set gap [expr { [mean [lmap pin $pins { arrival $pin }]] - $target }]
+      if { $gap <= $tolerance } {
+        continue
+      }
+      set aim [expr { [arrival [sta_pin $clk]] - $gap }]
+      set best ""
+      foreach tap $taps {
+        if { [lindex $tap 1] <= $aim } {
+          set best [lindex $tap 0]
+        }
+      }
+      if { $best ne "" } {
+        domains::move_load $clk $best
+        incr raised
+      }
+    }
+    puts [format "tree: %d of %d gates of %s hung on its port's buffer chain, aim %.3f ns" $raised [llength $branches] $clock $target]
+  }
+
+  # Delay each gated branch that is early against the free registers of
+  # its column, less the bias, by buffers before its gate until it lies
+  # within the tolerance. A late branch cannot be mended here and is
+  # reported.
+  proc balance_gates { pattern clock cell step tolerance bias rounds } {
+    set block [ord::get_db_block]
+    set branches [gate_branches $pattern]
+    if { [llength $branches] == 0 } {
+      puts "tree: no clock gate matches $pattern"
+      return
+    }
+    set gated [dict create]
+    foreach branch $branches {
+      foreach pin [lindex $branch 1] {
+        dict set gated [get_full_name $pin] 1
+      }
+    }
+    set keep_out [concat [reset_tree::macro_boxes] [reset_tree::always_on_boxes]]
+    set master [[ord::get_db] findMaster $cell]
+    set added 0
+    for { set round 1 } { $round <= $rounds } { incr round } {
+      estimate_parasitics -placement
+      set columns [column_latencies $clock $gated]
+      set early {}
+      set late 0
+      set worst 0.0
+      foreach branch $branches {
+        lassign $branch inst pins
+        set c [column [lindex [centre [$inst getBBox]] 0]]
+        set gap [expr { [mean [lmap pin $pins { arrival $pin }]] - [dict get $columns $c] + $bias }]
+        set worst [expr { max($worst, abs($gap)) }]
+        if { $gap < -$tolerance } {
+          lappend early [list $inst $gap]
+        } elseif { $gap > $tolerance } {
+          incr late
+        }
+      }
+      puts [format "tree: gates round %d, worst branch %.3f ns from its column, %d early, %d late" \
+        $round $worst [llength $early] $late]
+      if { [llength $early] == 0 } {
+        break
+      }
+      foreach entry $early {
+        lassign $entry inst gap
+        set clk [$inst findITerm CLK]
+        lassign [centre [$inst getBBox]] x y
+        # A gate of the always-on block keeps its buffers in its region
+        set group [$inst getGroup]
+        set fence ""
+        set avoid $keep_out
+        if { $group ne "NULL" && [string match aon_* [$group getName]] } {
+          set part [lindex [[$group getRegion] getBoundaries] 0]
+          set fence [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+          set avoid {}
+        }
+        for { set i 0 } { $i < max(1, round(-$gap / $step)) } { incr i } {
+          set name [domains::free_name clock_gate_delay]
+          set buffer [odb::dbInst_create $block $master $name]
+          lassign [reset_tree::spot [expr { $x + 2 * $i * [$master getWidth] }] [expr { $y + [$master getHeight] }] [$master getWidth] [$master getHeight] $avoid $fence] lx ly
+          $buffer setLocation [expr { round($lx) }] [expr { round($ly) }]
+          $buffer setPlacementStatus PLACED
+          set net [odb::dbNet_create $block $name]
+          $net setSigType CLOCK
+          [$buffer findITerm A] connect [$clk getNet]
+          [$buffer findITerm X] connect $net
+          domains::move_load $clk $net
+          if { $fence ne "" } {
+            $group addInst $buffer
+          } else {
+            reset_tree::join_band $buffer
+          }
+          incr added
+        }
+      }
+    }
+    estimate_parasitics -placement
+    set columns [column_latencies $clock $gated]
+    set worst 0.0
+    foreach branch $branches {
+      lassign $branch inst pins
+      set c [column [lindex [centre [$inst getBBox]] 0]]
+      set gap [expr { [mean [lmap pin $pins { arrival $pin }]] - [dict get $columns $c] + $bias }]
+      set worst [expr { max($worst, abs($gap)) }]
+      if { $gap > $tolerance } {
+        puts [format "tree: %s late by %.3f ns against column %d" [$inst getName] $gap $c]
+      }
+    }
+    puts [format "tree: %d gated branches, worst %.3f ns from the mean of their column's free registers, %d delay buffers" \
+      [llength $branches] $worst $added]
   }
 }

@@ -26,6 +26,13 @@ export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl
 export CORE_UTILIZATION_TARGET = 0.52
+# Release 1.2 drops into the chip in place of release 1.1, so it keeps the
+# outline of 1.1's final layout, which the cell area would now make smaller
+export KEEP_DIE_AREA  = 0 0 4384.8 1096.2
+export KEEP_CORE_AREA = 10.08 11.34 4374.72 1084.86
+# and the height of 1.1's always-on register block, beside which the west
+# pins lie at a pitch that the height sets
+export KEEP_AON_BLOCK_HEIGHT = 158.76
 # Share of the standard-cell area that placement adds in buffers and
 # sizing, mostly the reset and scan enable trees (8% in the first placement)
 export PLACE_CELL_GROWTH  = 0.08
@@ -60,18 +67,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_CTS_TCL      = $(FLOW_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL     = $(FLOW_DIR)/hooks/post_cts.tcl
 export CTS_CLUSTER_SIZE = 8
-# Gated branches: each gate takes a tree net with a pin within this reach,
-# in um, until its registers' mean latency lies within the tolerance, in
-# ns, of the free registers of its column
-export GATE_REACH       = 250
-export GATE_TOLERANCE   = 0.04
-# A gate and its subtree take about this, in ns, which places a gate that
-# the tree builder left off the tree for its first hanging
-export GATE_DELAY       = 0.8
-# Mean eq_clk latency of the registers that the tree aims at, in ns at the
-# slow corner on estimated wires: the port registers of release 1.1 have
-# 1.967 ns at the slow corner in its final layout
+# A gated branch is delayed before its gate, by buffers of about 0.13 ns,
+# while it is more than this, in ns, ahead of the mean latency of the
+# free registers of its column
+export GATE_TOLERANCE   = 0.065
+# Extraction put the gated branches of the datapath 0.06 ns later against
+# their columns than the estimate after the tree (slow corner, mean over
+# 163 gates of the first routed layout of release 1.2), so they aim that
+# far ahead
+export GATE_BIAS        = 0.06
+# Mean eq_clk latency of the free port registers that the tree aims at,
+# in ns at the slow corner on estimated wires: the port registers of
+# release 1.1 have 1.967 ns at the slow corner in its final layout
 export ROOT_LATENCY     = 1.967
+# cfg_clk's mean latency less eq_clk's, in ns: -0.033 at the port
+# registers of release 1.1 at the slow corner, which 1.2 keeps
+export CFG_CLOCK_OFFSET = -0.033
 # Repair after the tree runs in the hook, once the constraints are read
 # again against the tree, and the flow unsets SDC_FILE by then
 export SKIP_CTS_REPAIR_TIMING = 1

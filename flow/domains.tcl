@@ -382,6 +382,7 @@ namespace eval domains {
     set block [ord::get_db_block]
     set count 0
     set joined 0
+    set always_on_count 0
     foreach bterm [$block getBTerms] {
       set net [$bterm getNet]
       if { [$bterm getSigType] in {POWER GROUND} || $net eq "NULL" } {
@@ -389,7 +390,31 @@ namespace eval domains {
       }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if { ![is_buffer $inst] || [always_on $inst] } {
+        if { ![is_buffer $inst] } {
+          continue
+        }
+        # An always-on buffer goes to its pin too where its region reaches
+        # the pin, so that the port net stays short. Left among its loads,
+        # 1.4 mm from the pin, it made the router put an antenna diode on
+        # the port net in the switched rows.
+        if { [always_on $inst] } {
+          lassign [$inst getLocation] old_x old_y
+          place_at_port $inst $bterm
+          lassign [$inst getLocation] x y
+          set inside 0
+          if { [$inst getGroup] ne "NULL" && [[$inst getGroup] getRegion] ne "NULL" } {
+            foreach part [[[$inst getGroup] getRegion] getBoundaries] {
+              if { $x >= [$part xMin] && $x + [[$inst getMaster] getWidth] <= [$part xMax]
+                   && $y >= [$part yMin] && $y + [[$inst getMaster] getHeight] <= [$part yMax] } {
+                set inside 1
+              }
+            }
+          }
+          if { $inside } {
+            incr always_on_count
+          } else {
+            $inst setLocation $old_x $old_y
+          }
           continue
         }
         place_at_port $inst $bterm
@@ -417,7 +442,7 @@ namespace eval domains {
         }
       }
     }
-    puts "domains: $count switched port buffers put back at their pins, $joined of them in a band"
+    puts "domains: $count switched port buffers put back at their pins, $joined of them in a band, and $always_on_count always-on port buffers"
   }
 
   # Keep the buffer at each port through the repairs, which would otherwise

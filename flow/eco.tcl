@@ -48,7 +48,7 @@ proc test_reset_slack {} {
 proc figures {} {
   return [dict create \
     setup [sta::worst_slack -max] hold [sta::worst_slack -min] test_reset [test_reset_slack] \
-    balance [expr { [tree::mean_latency cfg_clk] - [tree::mean_latency eq_clk] }] \
+    balance [expr { [tree::mean_latency cfg_clk] - [tree::mean_latency eq_clk] - $::env(CFG_CLOCK_OFFSET) }] \
     tns [expr { [sta::total_negative_slack_cmd max] * 1e9 }] \
     slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count]]
@@ -94,7 +94,7 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
 
   set state [snapshot]
   global_route -start_incremental
-  set rewired [tree::rebalance cfg_clk eq_clk sg13g2_buf_4]
+  set rewired [tree::rebalance cfg_clk eq_clk sg13g2_buf_4 $::env(CFG_CLOCK_OFFSET)]
   if { [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0 } {
     repair_design_helper
   }

@@ -142,6 +142,11 @@ foreach inst [$block getInsts] {
   }
 }
 set block_height [expr { min($strip_bottom - $band_b_bottom - 4.0 * $row_height, sqrt($block_area)) }]
+# A release that replaces another keeps its block height, which sets the
+# west pins beside the block
+if { [info exists ::env(KEEP_AON_BLOCK_HEIGHT)] } {
+  set block_height $::env(KEEP_AON_BLOCK_HEIGHT)
+}
 set block_bottom [snap [expr { $strip_bottom - $block_height }] $vss_pitch $core_ly]
 set block_width  [expr { $block_area / ($strip_bottom - $block_bottom) }]
 set block_east   [snap [expr { $core_lx + $block_width }] $site_width $core_lx]

@@ -63,3 +63,12 @@ puts [format "cells %.0f um2 (flops as scan flops, with %.0f%% for placement), m
   $cell_area [expr { 100.0 * $::env(PLACE_CELL_GROWTH) }] $macro_area]
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%%" \
   $die_width $die_height $core_width $core_height [expr { 100.0 * $used }]]
+
+# A release that replaces another in the chip keeps its outline
+if { [info exists ::env(KEEP_DIE_AREA)] } {
+  set ::env(DIE_AREA)  $::env(KEEP_DIE_AREA)
+  set ::env(CORE_AREA) $::env(KEEP_CORE_AREA)
+  lassign $::env(CORE_AREA) x0 y0 x1 y1
+  puts [format "outline kept: die %s, core %s, utilization %.2f%%" $::env(DIE_AREA) $::env(CORE_AREA) \
+    [expr { 100.0 * ($cell_area + $macro_area) / (($x1 - $x0) * ($y1 - $y0)) }]]
+}

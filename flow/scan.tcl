@@ -93,6 +93,16 @@ namespace eval scan {
     return 1
   }
 
+  # The flop's reset pin is driven by logic, not tied off
+  proc has_reset { inst } {
+    set reset [$inst findITerm RESET_B]
+    if { $reset eq "NULL" || [$reset getNet] eq "NULL" } {
+      return 0
+    }
+    set driver [[$reset getNet] getFirstOutput]
+    return [expr { $driver ne "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] }]
+  }
+
   # Order flops along a serpentine of bands of the given height, going
   # north when up is 1 and south otherwise
   proc serpentine { flops band up } {
@@ -135,10 +145,11 @@ namespace eval scan {
       set half  [expr { [llength $slice] / 2 }]
       set chain [concat [serpentine [lrange $slice 0 [expr { $half - 1 }]] $band 0] \
                         [serpentine [lrange $slice $half end] $band 1]]
-      # End no chain on a synchronizer's first stage: move the last flop
-      # that is none to the end
+      # End no chain on a synchronizer's first stage, nor on a flop whose
+      # reset is tied off, which would leave the scan output unknown after
+      # reset: move the last flop that is neither to the end
       set last [expr { [llength $chain] - 1 }]
-      for { set j $last } { $j >= 0 && [is_first_stage [lindex $chain $j]] } { incr j -1 } {}
+      for { set j $last } { $j >= 0 && ([is_first_stage [lindex $chain $j]] || ![has_reset [lindex $chain $j]]) } { incr j -1 } {}
       if { $j >= 0 && $j < $last } {
         set chain [concat [lreplace $chain $j $j] [list [lindex $chain $j]]]
       }

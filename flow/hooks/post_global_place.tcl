@@ -30,6 +30,17 @@ foreach inst [$block getInsts] {
 }
 puts "domains: $moved reset synchronizer cells put beside the eq_rst_n pin"
 
+# Reset trees in place of the repair's slew chains: the datapath reset as
+# a trunk along the centreline with a branch per column and band, the
+# cfg_rst_n tree inside the always-on block. Every reset path then has
+# 2 ns of setup slack in every mode.
+source [file join [file dirname [info script]] .. reset_tree.tcl]
+reset_tree::gather eq_rst_n {u_eq/u_rst_dp u_eq/u_rst_bist}
+reset_tree::build_datapath {u_eq/u_rst_dp u_eq/u_rst_bist} sg13g2_buf_16 {sg13g2_buf_2 sg13g2_buf_4}
+reset_tree::build_always_on u_aon/u_rst_cfg {sg13g2_buf_2 sg13g2_buf_4}
+reset_tree::finish {{sg13g2_buf_2 sg13g2_buf_4} {sg13g2_buf_8 sg13g2_buf_16}} 0.4
+domains::connect_supplies
+
 # Spare gates for later metal-only changes, in every band and in the
 # always-on register block, while the bands still stand
 source [file join [file dirname [info script]] .. spares.tcl]

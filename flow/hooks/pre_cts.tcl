@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. domains.tcl]
 source [file join [file dirname [info script]] .. clock.tcl]
+source [file join [file dirname [info script]] .. reset_tree.tcl]
 
 # Drop the bands: the tree builder keeps its cells out of every region, so
 # the registers in a band would get their leaves from far outside it
@@ -21,13 +22,13 @@ puts "tree: root clock gate at [tree::um [[$gate getBBox] xMin]] [tree::um [[$ga
 # Clock the macros from the tree once it is built
 tree::detach_macros
 
-# Trees below the clock gates of the datapath first, then a tree that
-# feeds the gates, then (in the flow's call) the free tree from the root
-# clock gate and the cfg_clk pin. The gates' tree starts at the root gate,
-# ahead of the free tree, so that the free registers are not delayed to
-# the gated ones.
-tree::build_gate_trees *u_cg_* $::env(CTS_ARGS)
-tree::feed_gates *u_cg_* $::env(CTS_ARGS)
+# Trees below the clock gates first, then (in the flow's call) the free
+# tree from the root clock gate and the cfg_clk pin. The gates of the
+# datapath leave the clock until the free tree is built, so that the
+# free registers are balanced alone.
+tree::always_on_gate_trees u_aon/*u_cg_* {sg13g2_buf_4 sg13g2_buf_8}
+tree::build_gate_trees u_eq/*u_cg_* $::env(CTS_ARGS)
+tree::detach_gates u_eq/*u_cg_*
 
 # Keep the port buffers, so that no port meets logic directly
 domains::keep_port_buffers
