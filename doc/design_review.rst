@@ -9,6 +9,8 @@ every fix. The last five rows are faults found later on the signed-off
 layout of routed run 15 and during its closure, fixed in the layout of
 routed run 20.
 
+The last four rows are the findings on the plan of release 1.2.
+
 The coverage column gives the state on commit 63df465 and the layout of
 routed run 15 unless a row names a later run. "Whole sign-off run 6" means
 its bench on the RTL and its gate-level runs on the synthesized and final
@@ -297,3 +299,44 @@ that ``make eco`` builds from routed run 20.
        restarts the period in any case.
      - bench run shadow (two, three and two changing writes before one
        symbol)
+   * - Release 1.2: the frozen check needs the final layout of release 1.1,
+       which the 1.2 checkout does not hold, because its mainline carries
+       the 1.1 sources and not the 1.0 RTL or the ECO rules.
+     - serious
+     - ``make signoff`` extracts release commit 38e9703 into build/release11,
+       builds 1.0 and its ECO there, and compares the final database's
+       checksum with the one that doc/release.rst records; a missing commit
+       or another checksum fails the step, and the frozen check then has no
+       start.
+     - ``make release11`` (release: PASS) and ``make release11-fails`` (CI);
+       the frozen check of the 1.2 release run against that layout
+   * - Release 1.2: a cfg_rst_n tree along the centreline would stand on
+       VDD_EQ, so in standby the register file and the wake sequencer would
+       see an unknown reset.
+     - serious
+     - flow/reset_tree.tcl builds the cfg_rst_n tree inside the always-on
+       block, its buffers members of that region, and stops the flow if a
+       datapath reset buffer lies in the always-on domain.
+     - the domain check and the power-cycle simulation of the 1.2 final
+       netlist (``make check-domains``, ``make gates``)
+   * - Release 1.2: clock gates that synthesis inserts from an enable have no
+       test input, so in shift the flops behind them miss edges and the
+       chains break.
+     - serious
+     - Every gate is instantiated in the RTL through the wrapper, one per
+       enable group and column, as sg13g2_slgcp_1 with scan_en on SCE, and
+       synthesis inserts none.
+     - the scan shift simulation through every chain of the 1.2 final
+       netlist, the layout check's scan rule with gated clocks, and the
+       gate-level trace of every gate's SCE to scan_en (``make gates``,
+       ``make check``), each with a failing case
+   * - Release 1.2: padding the free branches to the gated ones would raise
+       the mean latency by about 0.27 ns and move the chip's port timing,
+       while every check of the block still passes.
+     - moderate
+     - The gates get a clock trunk of their own from the root gate, the free
+       tree is delayed only to the latency of release 1.1, and each early
+       gated branch is delayed before its gate.
+     - ``make port-latency`` (both clocks within 0.05 ns of 1.1 at both
+       corners) and ``make model-arcs`` (misses listed in signoff/pending)
+       on the 1.2 final layout
