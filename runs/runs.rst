@@ -10,6 +10,12 @@ without buffers; 56,856 by the sign-off's count) with 8,960 registers, on a die 
 routed, macros included. Whole sign-off run 4 found nothing in it to change. A later RTL
 change needs a reason from a report, a review or a failing test.
 
+The RTL of release 1.2 is frozen at commit 79cafca, the RTL of its first
+routed layouts (the layouts of the flow as it took shape, up to commit
+5b0e492, all from that RTL). It synthesizes to 52,128 cells by the sign-off's
+count with 9,279 registers. A later RTL change needs a reason from a
+report, a review or a failing test.
+
 Run table
 ---------
 
@@ -200,6 +206,17 @@ record in this folder.
      - not routed
      - 1,342 tree buffers
      - not measured
+   * - release run of 1.2 (release12.rst)
+     - f01a97e
+     - sign-off
+     - +0.556 (all modes)
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 52,128 synthesized, 70,613 placed
+     - 1.2095e6 (sign-off cell area)
+
 
 Cells are those of synthesis, or the placed cells without fill where the
 column says so; area is synthesis area, or placed area without fill, macros
