@@ -9,6 +9,79 @@ clock gate of eq_clk sit on the always-on supply VDD. VSS is common.
 ``make handoff`` builds the views of the layout of routed run 20 into
 build/bing_olivine/.
 
+Release 1.2
+-----------
+
+Release 1.2 replaces release 1.1 in the chip without change to it. Its
+ports, pin positions, pin order, outline, supply taps, register map (ID
+0x424F0110) and function are those of 1.1, which the sign-off's frozen
+check holds against the final layout of 1.1. The layout is new, so take
+every view of 1.2 from build/bing_olivine/ after ``make handoff`` in place
+of the views of 1.1. The sections below describe 1.1 where they name
+routed run 20; what differs in 1.2 is given here.
+
+Power at the training workload, typical corner, is 192.7 mW in 1.2
+against 223.5 mW in 1.1 (runs/power.rst). The supply taps and the grid are
+those of 1.1.
+
+Release 1.2 clocks its enable groups through 166 integrated clock gates
+with scan_en on their test input, so scan shift clocks every flip-flop. The
+mean latency of the port registers stays within 0.05 ns of 1.1's. The
+project's clock report on the release layout gives 1.952 ns on eq_clk and
+1.920 ns on cfg_clk at the slow corner (1.1: 1.967 and 1.934), and 0.835 ns
+and 0.799 ns at the fast corner (1.1: 0.837 and 0.807). The latest gated
+branches arrive up to 0.77 ns after their columns' free registers at the
+slow corner, so the maximum clock tree path of eq_clk in the 1.2 timing
+models is larger than 1.1's.
+
+.. list-table:: Clock insertion delay in the func timing models of release
+   1.2 (ns, rising, input transition 0)
+   :header-rows: 1
+
+   * - Corner
+     - eq_clk, min
+     - eq_clk, max
+     - cfg_clk, min
+     - cfg_clk, max
+   * - slow (1.08 V, 125 C)
+     - 1.177
+     - 2.594
+     - 1.784
+     - 1.818
+   * - typ (1.20 V, 25 C)
+     - 0.768
+     - 1.678
+     - 1.107
+     - 1.127
+   * - fast (1.32 V, -40 C)
+     - 0.525
+     - 1.138
+     - 0.743
+     - 0.754
+
+Some port arcs of the 1.2 models differ from 1.1's by more than 0.05 ns on
+the mean of their port group (``make model-arcs``). At the slow corner the
+setup of pcs_tx_* is 0.24 ns larger and its hold 0.22 ns smaller, the setup
+of pwr_* is 0.33 ns smaller and that of s_axi_* 0.16 ns smaller, and the
+scan ports move by up to 0.12 ns. Every port still meets the budget of the
+Bing-Olivine interface, which the sign-off checks, so time the chip with the
+1.2 models.
+
+Spare cells
+~~~~~~~~~~~
+
+For metal-only changes, release 1.2 carries 51 groups of spare gates, three
+in each band of each of the five columns and three in the always-on register
+block: 408 gates, 0.58% of the 70,613 placed cells without fill, taps and
+diodes. Each group holds two sg13g2_inv_2, two sg13g2_nand2_2, two
+sg13g2_nor2_2, one sg13g2_a21oi_2 and one sg13g2_mux2_2, with their inputs
+on two sg13g2_tielo cells. The cells of a group are named spare_REGION_N_*, where REGION is
+the band (pair0_south, pair0_band_a, pair0_band_b, the same for pair1, hub,
+pair2 and pair3, and hub_row1 in the hub column) or aon_block, and N is 0
+to 2. The spares of a band are on VDD_EQ, those of aon_block on VDD. They
+are marked dont_touch, so that repair leaves them, and final.def gives
+their places.
+
 Placement
 ---------
 

@@ -1,10 +1,49 @@
 Releases
 ========
 
-Release 1.1 is the current release. Release 1.2, power recovery, is in
-work in the mainline and not released. Release 1.1 adds the per-pair error monitor of
-the specification, section Error monitor, to release 1.0 as a functional
-ECO on the routed database of release 1.0.
+Release 1.2, power recovery, is the current release. It replaces release
+1.1 in the chip without change to the chip: the same ports, pins, pin
+order, outline, supply taps, register map and function, at 192.7 mW
+against 223.5 mW at the training workload. Release 1.1 added the per-pair
+error monitor of the specification, section Error monitor, to release 1.0
+as a functional ECO on the routed database of release 1.0.
+
+Release 1.2
+-----------
+
+The RTL of release 1.2 is release 1.1's with the changes of the
+specification, section Clock gates and reset groups: 166 clock gates
+through the wrapper, the idle stages of the FFE, combiner, monitor,
+histories and lane control held, and 1,900 pipeline flip-flops off the
+reset tree. The bench of 1.1 passes unchanged. The layout is new, from
+the flow of the mainline, on the floorplan, outline and pins of 1.1. The
+gates get a clock trunk of their own, the reset trees are built by
+flow/reset_tree.tcl in place of slew-repair chains, and 51 groups of spare
+gates are placed for metal-only changes (the integration notes, section
+Release 1.2).
+
+The release run of 1.2 (runs/release12.rst) started ``make signoff`` in a
+clean clone of commit f01a97e. It rebuilt release 1.1 from its release
+commit and checked its checksum, built 1.2 to GDS and every view, and ran
+the whole sign-off of 1.2 with --record, which gave SIGNOFF PASS, and the
+project's checks, which passed but the port-arc comparison with 1.1 (open,
+below). Its figures are in the README and runs/release12.rst.
+
+Release 1.2 is built from its release commit by ``make handoff``, which
+writes every view into build/bing_olivine/ with its manifest, and signed
+off by ``make signoff``.
+
+Release 1.2 leaves these open (signoff/pending):
+
+- Gated clock branches: 48 of 166 lie more than 0.1 ns from the mean of
+  their column at the slow corner (worst +0.77 ns) and 8 at the fast
+  corner. Sign-off's clocks check passes.
+- Port arcs of the timing models: some port groups differ from 1.1's by
+  more than 0.05 ns on their mean (``make model-arcs``), up to 0.33 ns, and
+  the port budgets of the interface still hold.
+- The project's model check missed its 10 ps tolerance on two ports in
+  earlier layouts of 1.2, by up to 7.2 ps, in the safe direction; it passes
+  on the release layout.
 
 Release 1.1
 -----------

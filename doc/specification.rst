@@ -948,10 +948,18 @@ chip. The block's supply pins are the chip's taps and nothing else: five
 VDD_EQ and five VSS taps on TopMetal1 along the horizontal centreline, and
 four VDD taps over the always-on strip.
 
-The macros dominate the power. Each read costs about 26 pJ and each write
-about 33 pJ at the typical corner, so the 12 coefficient macros draw about
-97 mW in training and the history macros 7 mW. About 6,000 scan flip-flops,
-the clock net and the logic add 40 to 55 mW, so the block draws 145 to 160 mW.
+The macros dominate the power. At the training workload and the typical
+corner, the sign-off power check measured 105.9 mW in the 14 macros of
+release 1.1 and 117.6 mW in its cells: 68.6 mW in the 9,343 scan flip-flops
+(22.0 mW in those that loaded on an enable through a recirculating
+multiplexer), 22.5 mW in the clock tree, 17.9 mW in the logic and 8.6 mW in
+repair and hold buffers, 223.5 mW in all. Release 1.2 puts the enable groups
+behind clock gates and holds the idle stages (section Clock gates and reset
+groups), and must draw at most 200 mW at that workload. Its release layout
+draws 105.6 mW in the macros and 87.1 mW in the cells (45.7 mW in the
+flip-flops, 17.2 mW in the clock tree, 14.1 mW in the logic, 10.0 mW in
+repair and hold buffers), 192.7 mW in all. The canceller and DFE lanes are
+busy in every cycle and take 37.5 mW of it.
 The static drop limit of 2% applies at 1.25 times the power of the training
 workload. The sign-off check runs at the workload's own power, and static
 drop scales with the current, so its limit is 1.6%. The grid is sized for
