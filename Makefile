@@ -296,10 +296,11 @@ $(HANDOFF)/MANIFEST.rst: $(foreach view,$(VIEWS),$(HANDOFF)/$(view)) $(VIEW_CHEC
 check-views: check-models check-sdc check-abstract
 
 # Each model, as the one cell of a wrapper with the same port budgets, must
-# give the flat slack at every budgeted port within 10 ps. Its tables are
-# read between their points, which puts it a few picoseconds off; the
-# credit for a clock path that a port path shares with its reference
-# register is left out of the flat figures, because a model cannot give it.
+# give the flat slack at every budgeted port within 10 ps (specification,
+# section Timing views). The flat setup of an input is taken with the other
+# inputs at their slew limits, as the model times it. The credit for a clock
+# path that a port path shares with its reference register is left out of
+# the flat figures, because a model cannot give it.
 MODEL_TOLERANCE_NS := 0.010
 CHECK_MODEL = MODEL_TOLERANCE_NS=$(MODEL_TOLERANCE_NS) sta -no_splash -exit scripts/check_model.tcl
 
@@ -318,13 +319,20 @@ $(REPORTS)/7_model_%.rpt: $(RESULTS)/%.lib $(RESULTS)/%.ports $(RESULTS)/%_wrapp
 	@grep -h '^MISS\|^model:' $(LOGS)/7_model_$*.log > $@
 
 # The model check must fail on a model whose arc was edited after its flat
-# figures were taken
+# figures were taken, and on one whose setup arc at an input leaves out the
+# slew that another input brings to a shared gate
 check-models-fails:
 	@mkdir -p $(BUILD)/tests
 	@if MODEL_LIB=tests/cases/edited_arc.lib MODEL_SDC=tests/cases/edited_arc.sdc \
 	  MODEL_PORTS=tests/cases/edited_arc.ports MODEL_NETLIST=$(BUILD)/tests/edited_arc.v $(CHECK_MODEL); then \
 	  echo "check-models-fails: the check passed a bad model" >&2; exit 1; \
 	  else echo "check-models-fails: the check failed the bad model, as it must"; fi
+	@MODEL_LIB=tests/cases/input_slew.lib MODEL_SDC=tests/cases/input_slew.sdc \
+	  MODEL_PORTS=tests/cases/input_slew.ports MODEL_NETLIST=$(BUILD)/tests/input_slew.v $(CHECK_MODEL) \
+	  > $(BUILD)/tests/input_slew.log 2>&1; cat $(BUILD)/tests/input_slew.log; \
+	  if ! grep -q '^MISS: din_a setup' $(BUILD)/tests/input_slew.log || ! grep -q '^model: .*FAIL$$' $(BUILD)/tests/input_slew.log; then \
+	  echo "check-models-fails: the check passed an input arc without the other input's slew" >&2; exit 1; \
+	  else echo "check-models-fails: the check failed the input arc without the other input's slew, as it must"; fi
 
 # Each written SDC, read into a fresh session on the final netlist and both
 # sign-off corners, must name no missing object, leave no endpoint

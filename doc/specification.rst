@@ -1239,3 +1239,111 @@ repair buffers) and is 53.1% utilized routed (2,487,769 um2, release run).
 The canceller lanes set the size, and each lane adds eight taps of span per
 pair. Only 16 lanes give the 14 macros of the floorplan, so the lane count
 stays at 16 and the outline grows instead.
+
+Timing views
+------------
+
+The block is handed over with a timing model for each mode (func, eqoff,
+bist and shift) at each corner (slow, typ and fast). Each model is written
+by the layout tool's write_timing_model in a session that loads only its
+own mode and corner, from the mode's written constraints without driving
+cells, with propagated clocks and without the source latency of the
+constraints, which the model adds itself. The integration notes, section
+Views, tell you how to time a model at the next level.
+
+Input slews in a model
+~~~~~~~~~~~~~~~~~~~~~~
+
+The setup and hold tables of an input are indexed by the transition at that
+input and at its clock. The slew at the output of a gate is that of its
+slower input edge, and the drivers of the chip are not known when the model
+is written. The setup table of an input is therefore computed with every
+other data input at its slew limit (its max_transition, 2.507 ns at every
+corner), and the hold table with every other input sharp.
+
+Where an input meets another input in a gate, its setup in the model is
+pessimistic against flat timing in which the chip drives the other inputs
+faster. In the layouts of release 1.2, s_axi_araddr[4] and s_axi_araddr[5]
+meet in one NAND2, which drives a NOR2 with a fanout of eight. At the slow
+corner the slow edge of the other address bit costs s_axi_araddr[5] 7.4 ps
+of setup in the release layout and up to 9.7 ps in five trial layouts. The
+cost depends on the cells that placement and repair put at and after the
+shared gate, so it changes from layout to layout. It is on the safe side,
+and the model check reports it for every model.
+
+Model check
+~~~~~~~~~~~
+
+``make check-models`` times each model as the only cell of a wrapper in
+OpenSTA. The wrapper has the port budgets of the mode, moved to the pins of
+the block, because each budget counts from the clock at a register inside
+the block. The check compares the setup and hold slack of every budgeted
+port with the flat timing of the layout in the session that wrote the
+model, taken under the conditions of the model.
+
+.. list-table:: Flat figures of the model check
+   :header-rows: 1
+
+   * - Figure
+     - Flat timing
+   * - Setup at an input
+     - that input sharp, every other data input at its slew limit
+   * - Hold at an input
+     - every input sharp
+   * - Setup and hold at an output
+     - every input sharp, 20 fF load, without the credit for the clock path
+       that the output path shares with the reference register of its
+       budget
+
+A model passes when every figure lies within 10 ps of the flat figure. A
+figure that only one side times is a miss.
+
+The tolerance is set by what remains when both sides work under the same
+conditions. The table gives the largest difference over the four modes of
+the release layout of 1.2 and of five trial layouts of 1.2. The input
+figures agree within 0.05 ps. The outputs that leave through the clamps
+(pcs_rx_*, scan_out) read up to 6.1 ps lower in the model. The clamp
+enable is the OR of the wake sequencer's clamp_open and test_mode, and the
+late clock-to-output arcs of the model carry the slew of test_mode at that
+gate, which flat timing holds constant. Timed flat with test_mode free,
+pcs_rx_decision[11] of the release layout (func, slow corner) comes within
+0.5 ps of its model. Reading the tables between their points at the 20 fF
+load moves a figure by about 0.3 ps.
+
+.. list-table:: Largest difference between model and flat timing, and the
+   setup that the slew limits of other inputs cost (ps)
+   :header-rows: 1
+
+   * - Layout of 1.2
+     - Inputs
+     - Outputs, slow / typ / fast
+     - Slew limits of other inputs, slow
+   * - Release layout
+     - 0.0
+     - 5.3 / 1.0 / 0.8
+     - 7.4
+   * - Trial s1
+     - 0.0
+     - 5.1 / 1.5 / 1.2
+     - 8.4
+   * - Trial s2
+     - 0.0
+     - 5.1 / 1.0 / 0.7
+     - 7.8
+   * - Trial g2
+     - 0.0
+     - 6.1 / 1.9 / 1.3
+     - 7.8
+   * - Trial gtest
+     - 0.0
+     - 5.4 / 1.1 / 1.1
+     - 9.7
+   * - Trial t1
+     - 0.0
+     - 5.6 / 1.4 / 1.1
+     - 7.5
+
+The tolerance of 10 ps leaves 3.9 ps above the largest difference at the
+slow corner. It is less than a ninth of the smallest port hold slack of
+these models (94 ps, fast corner), so an arc error that the check lets
+through cannot hide a hold miss at the next level.

@@ -66,24 +66,66 @@ foreach line [split $text "\n"] {
 }
 close $out
 
+# Read the slew limit of each data input from the model. A gate that two
+# inputs share passes on the slower edge, so the model times the setup of an
+# input with every other input at its limit, and hold and the outputs with
+# sharp inputs. The flat figures are taken the same way.
+set file [open $lib]
+set pins [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;[^\}]*?max_transition : ([0-9.]+);} [read $file]]
+close $file
+set limits {}
+foreach { -> pin limit } $pins {
+  dict set limits $pin $limit
+}
+set inputs {}
+foreach object [all_inputs -no_clocks] {
+  set port [get_name $object]
+  if { ![dict exists $limits $port] } {
+    utl::error FLW 972 "views: the model in $lib gives $port no slew limit."
+  }
+  dict set inputs $port $object
+}
+
+# Time every budgeted port with sharp inputs, then the setup of each input
+# with the other inputs at their limits
+proc port_slacks { ports inputs limits } {
+  set slacks {}
+  foreach port $ports {
+    set object [get_ports $port]
+    set setup [get_property $object slack_max]
+    dict set slacks $port [list $setup [get_property $object slack_min] $setup]
+  }
+  dict for { port object } $inputs {
+    set_input_transition -max [dict get $limits $port] $object
+  }
+  foreach port $ports {
+    if { [dict exists $inputs $port] } {
+      set object [dict get $inputs $port]
+      set_input_transition -max 0 $object
+      dict set slacks $port [lreplace [dict get $slacks $port] 0 0 [get_property $object slack_max]]
+      set_input_transition -max [dict get $limits $port] $object
+    }
+  }
+  set_input_transition -max 0 [dict values $inputs]
+  return $slacks
+}
+
 # Write the flat figures at each budgeted port, as timed and without the
 # credit for the clock path that a port path shares with its reference
 # register, which the model cannot give
 set figures $::env(RESULTS_DIR)/${name}.ports
 set ports [lsort [dict keys [dict remove $budgeted {*}[dict keys $constant]]]]
-set shared {}
-foreach port $ports {
-  set object [get_ports $port]
-  dict set shared $port [list [get_property $object slack_max] [get_property $object slack_min]]
-}
+set shared [port_slacks $ports $inputs $limits]
 set sta_crpr_enabled 0
+set flat [port_slacks $ports $inputs $limits]
+set sta_crpr_enabled 1
 set out [open $figures w]
-puts $out "# port direction setup_ns hold_ns setup_with_shared_clock_ns hold_with_shared_clock_ns"
+puts $out "# port direction setup_ns hold_ns setup_with_shared_clock_ns hold_with_shared_clock_ns setup_with_sharp_inputs_ns"
 foreach port $ports {
-  set object [get_ports $port]
-  puts $out [list $port [get_property $object direction] [get_property $object slack_max] \
-    [get_property $object slack_min] {*}[dict get $shared $port]]
+  lassign [dict get $flat $port] setup hold sharp
+  lassign [dict get $shared $port] shared_setup shared_hold
+  puts $out [list $port [get_property [get_ports $port] direction] $setup $hold $shared_setup $shared_hold $sharp]
 }
 close $out
-set sta_crpr_enabled 1
-puts "views: [llength $ports] port figures in $figures, budgets at the pins in $wrapper"
+puts "views: [llength $ports] port figures in $figures, budgets at the pins in $wrapper,\
+  slew limits of [dict size $inputs] inputs"

@@ -60,11 +60,16 @@ foreach line [split [read $file] "\n"] {
   if { $line eq "" || [string index $line 0] eq "#" } {
     continue
   }
-  if { [llength $line] != 6 } {
+  # A line without the setup at sharp inputs has six fields
+  if { [llength $line] ni {6 7} } {
     puts "MISS: cannot read the figures line '$line'"
     exit 1
   }
-  dict set flat [lindex $line 0] [lrange $line 1 end]
+  set figures [lrange $line 1 end]
+  if { [llength $figures] == 5 } {
+    lappend figures [lindex $figures 1]
+  }
+  dict set flat [lindex $line 0] $figures
 }
 close $file
 if { ![dict size $flat] } {
@@ -79,6 +84,7 @@ set compared 0
 set untimed 0
 set largest 0.0
 set credit 0.0
+set slew 0.0
 set worst [dict create flat_setup INF model_setup INF flat_hold INF model_hold INF]
 proc lower { a b } {
   if { $a eq "INF" } { return $b }
@@ -86,7 +92,10 @@ proc lower { a b } {
   return [expr { min($a, $b) }]
 }
 dict for { name figures } $flat {
-  lassign $figures direction flat_setup flat_hold shared_setup shared_hold
+  lassign $figures direction flat_setup flat_hold shared_setup shared_hold sharp_setup
+  if { $flat_setup ne "INF" && $sharp_setup ne "INF" } {
+    set slew [expr { max($slew, $sharp_setup - $flat_setup) }]
+  }
   set port [get_ports -quiet $name]
   if { $port eq "" } {
     puts "MISS: $name is no port of the wrapper"
@@ -127,8 +136,8 @@ proc ns { value } {
   return [format %.4f $value]
 }
 set verdict [expr { $misses ? "FAIL" : "PASS" }]
-puts [format "model: %s %d figures at %d ports, %d untimed on both sides; worst setup flat %s model %s, worst hold flat %s model %s; largest difference %.1f ps; shared clock credit up to %.1f ps; %d misses; %s" \
+puts [format "model: %s %d figures at %d ports, %d untimed on both sides; worst setup flat %s model %s, worst hold flat %s model %s; largest difference %.1f ps; shared clock credit up to %.1f ps; slew limits of other inputs up to %.1f ps; %d misses; %s" \
   $label $compared [dict size $flat] $untimed [ns [dict get $worst flat_setup]] [ns [dict get $worst model_setup]] \
   [ns [dict get $worst flat_hold]] [ns [dict get $worst model_hold]] [expr { $largest * 1000 }] \
-  [expr { $credit * 1000 }] $misses $verdict]
+  [expr { $credit * 1000 }] [expr { $slew * 1000 }] $misses $verdict]
 exit [expr { $misses ? 1 : 0 }]
