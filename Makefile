@@ -397,11 +397,17 @@ check-abstract-fails: $(RESULTS)/bing_olivine.lef
 # the slow corner after the tree, at both corners on the final layout
 CORNER_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 CORNER_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
-CLOCK_REPORT = CLOCK_LEFS="$(LEFS)" CLOCK_SDC=$(SDC) CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl \
-  openroad -no_splash -exit scripts/clock_report.tcl
+CLOCK_SCRIPT = CLOCK_LEFS="$(LEFS)" CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl openroad -no_splash -exit scripts/clock_report.tcl
+CLOCK_REPORT = CLOCK_SDC=$(SDC) $(CLOCK_SCRIPT)
+CLOCK_GATED_MISSES = ^clock report: [0-9]* gated branches beyond
 
+# The final reports are run strict. A report with gated branches beyond the
+# limit is still kept, because the port-latency check reads it, and
+# clock-report fails on it at every run.
 clock-report: $(REPORTS)/4_clock_slow.rpt $(REPORTS)/6_clock_slow.rpt $(REPORTS)/6_clock_fast.rpt
 	@cat $^
+	@if grep '$(CLOCK_GATED_MISSES)' $(REPORTS)/6_clock_slow.rpt $(REPORTS)/6_clock_fast.rpt >&2; then \
+	  echo "clock-report: gated branches lie beyond the limit from their column's free registers" >&2; exit 1; fi
 
 $(REPORTS)/4_clock_slow.rpt: $(RESULTS)/4_1_cts.def scripts/clock_report.tcl
 	CLOCK_DEF=$< CLOCK_LIBS="$(CORNER_LIBS_slow)" CLOCK_CORNER=slow $(CLOCK_REPORT) > $(LOGS)/4_clock_slow.log 2>&1 \
@@ -410,9 +416,12 @@ $(REPORTS)/4_clock_slow.rpt: $(RESULTS)/4_1_cts.def scripts/clock_report.tcl
 	@cat $@
 
 $(REPORTS)/6_clock_%.rpt: $(RESULTS)/6_final.def scripts/clock_report.tcl
-	CLOCK_DEF=$< CLOCK_LIBS="$(CORNER_LIBS_$*)" CLOCK_CORNER=$* CLOCK_SPEF=$(RESULTS)/6_final_$*.spef \
-	  $(CLOCK_REPORT) > $(LOGS)/6_clock_$*.log 2>&1 || (tail -5 $(LOGS)/6_clock_$*.log; exit 1)
-	@sed -n '/^clock report:/,$$p' $(LOGS)/6_clock_$*.log > $@
+	@rm -f $@
+	CLOCK_DEF=$< CLOCK_LIBS="$(CORNER_LIBS_$*)" CLOCK_CORNER=$* CLOCK_SPEF=$(RESULTS)/6_final_$*.spef CLOCK_GATED_STRICT=1 \
+	  $(CLOCK_REPORT) > $(LOGS)/6_clock_$*.log 2>&1; status=$$?; \
+	  sed -n '/^clock report:/,$$p' $(LOGS)/6_clock_$*.log > $@.new; \
+	  if [ $$status -eq 0 ] || grep -q '$(CLOCK_GATED_MISSES)' $@.new; then mv $@.new $@; \
+	  else rm -f $@.new; tail -5 $(LOGS)/6_clock_$*.log; exit 1; fi
 	@cat $@
 
 # Ten worst paths of each mode, setup at the slow corner and hold at the
@@ -606,7 +615,7 @@ signoff:
 	signoff run signoff/bing_olivine.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(SIGNOFF_LOGS)/signoff.log; test $$status -eq 0
 	$(MAKE) -k gates gates-fails check-domains check-domains-fails clock-report clock-report-fails \
-	  port-latency port-latency-fails reset-slack reset-slack-fails model-arcs model-arcs-fails clock-gated-fails \
+	  port-latency port-latency-fails reset-slack reset-slack-fails model-arcs model-arcs-fails clock-gated-fails clock-late-column-fails \
 	  check-views check-models-fails check-sdc-fails check-abstract-fails paths monitor-unit monitor-unit-fails sram-gate-unit sram-gate-unit-fails
 
 # Checks of release 1.2 against release 1.1: port latency, timing model

@@ -1,7 +1,7 @@
 # Checks of release 1.2 against release 1.1
 
 .PHONY: port-latency port-latency-fails model-arcs model-arcs-fails reset-slack reset-slack-fails \
-  clock-gated-fails release11-clock
+  clock-gated-fails clock-late-column-fails release11-clock
 
 # Final layout, models and clock reports of release 1.1. The results folder
 # is that of the release build (make release11).
@@ -78,37 +78,93 @@ clock-gated-fails: $(RELEASE11_RESULTS)/6_final.def $(RELEASE11_RESULTS)/6_final
 	  (echo "clock-gated-fails: the report failed a late gated branch without CLOCK_GATED_STRICT" >&2; exit 1)
 	@echo "clock-gated-fails: the strict report failed the late gated branch, as it must"
 
-# Port arcs of the 12 timing models against those of release 1.1: no arc
-# gone or new, and the mean difference of each kind of arc over each
-# interface within 0.05 ns. MODEL_ARCS_NEW can name the models of another
-# layout.
+# The strict report must fail a layout whose gated branches in one column
+# are all 0.2 ns late, which against the mean of all of the column's
+# registers would read about +0.09 ns. The delay is added to the clock arc
+# of each gate of that column by the case's constraints, and the gates are
+# taken from the report of the unchanged layout.
+# CLOCK_LATE_RESULTS can name the final layout of another release.
+CLOCK_LATE_CASE    = $(CHECKS12_TESTS)/late_column
+CLOCK_LATE_RESULTS ?= $(RESULTS)
+CLOCK_LATE_COLUMN  := pair 1
+CLOCK_LATE_DELAY   := 0.2
+CLOCK_LATE_LAYOUT   = CLOCK_DEF=$(CLOCK_LATE_RESULTS)/6_final.def CLOCK_LIBS="$(CORNER_LIBS_slow)" CLOCK_CORNER=slow \
+  CLOCK_SPEF=$(CLOCK_LATE_RESULTS)/6_final_slow.spef
+
+clock-late-column-fails: $(CLOCK_LATE_RESULTS)/6_final.def $(CLOCK_LATE_RESULTS)/6_final_slow.spef
+	@mkdir -p $(CLOCK_LATE_CASE)
+	$(CLOCK_LATE_LAYOUT) $(CLOCK_REPORT) > $(CLOCK_LATE_CASE)/layout.log 2>&1 || \
+	  { tail -5 $(CLOCK_LATE_CASE)/layout.log; exit 1; }
+	@awk '/^gate /{table=1; next} table && /^$$/{exit} table && index($$0, " eq_clk ") && index($$0, " $(CLOCK_LATE_COLUMN) ") \
+	  {print $$1}' $(CLOCK_LATE_CASE)/layout.log > $(CLOCK_LATE_CASE)/gates.txt
+	@test -s $(CLOCK_LATE_CASE)/gates.txt || \
+	  { echo "clock-late-column-fails: the report lists no eq_clk gate in $(CLOCK_LATE_COLUMN)" >&2; exit 1; }
+	@echo "clock-late-column-fails: $$(wc -l < $(CLOCK_LATE_CASE)/gates.txt) gates of $(CLOCK_LATE_COLUMN) $(CLOCK_LATE_DELAY) ns late"
+	@if $(CLOCK_LATE_LAYOUT) CLOCK_GATED_STRICT=1 CLOCK_SDC=tests/cases/late_gates.sdc \
+	  CLOCK_LATE_GATES=$(CLOCK_LATE_CASE)/gates.txt CLOCK_LATE_DELAY=$(CLOCK_LATE_DELAY) $(CLOCK_SCRIPT) \
+	  > $(CLOCK_LATE_CASE)/strict.log 2>&1; then \
+	  echo "clock-late-column-fails: the strict report passed a late column" >&2; exit 1; fi
+	@grep '^clock  *column \|^eq_clk *$(CLOCK_LATE_COLUMN) ' $(CLOCK_LATE_CASE)/layout.log | sed 's/^/layout:  /'
+	@grep '^eq_clk *$(CLOCK_LATE_COLUMN) \|^gated branches:\|$(CLOCK_GATED_MISSES)\|^clock report: [^s0-9]' \
+	  $(CLOCK_LATE_CASE)/strict.log | sed 's/^/late:    /'
+	@missed=0; while read -r gate; do \
+	  grep -qF "MISS: gated branch $$gate is +" $(CLOCK_LATE_CASE)/strict.log || { echo "not flagged: $$gate" >&2; missed=1; }; \
+	done < $(CLOCK_LATE_CASE)/gates.txt; \
+	if [ $$missed -eq 0 ] && grep -q '$(CLOCK_GATED_MISSES)' $(CLOCK_LATE_CASE)/strict.log; then \
+	  echo "clock-late-column-fails: the strict report failed every late gate of $(CLOCK_LATE_COLUMN), as it must"; \
+	else echo "clock-late-column-fails: the strict report missed a late gate or stopped for another reason" >&2; exit 1; fi
+
+# Port arcs of the 12 timing models against those of release 1.1, port by
+# port: no arc gone or new, no setup, hold, recovery or removal arc of an
+# input more than 0.05 ns higher, and every clock-to-output figure within
+# 0.05 ns either way, because the chip uses it for setup and hold alike.
+# Lower input arcs are listed as notes. The console gets the table of each
+# model and the report every port. MODEL_ARCS_NEW can name the models of
+# another layout.
 MODEL_ARCS_NEW   ?= $(RESULTS)
 MODEL_ARCS_LIMIT := 0.05
 COMPARE_MODELS    = python3 scripts/compare_models.py --limit $(MODEL_ARCS_LIMIT)
+MODEL_ARCS_PORT   = ^MISS: [^:]*: [a-z ]* of [^ ]* is [-+][0-9.]* ns against 1.1
 
 model-arcs: $(foreach model,$(VIEW_MODELS),$(MODEL_ARCS_NEW)/$(model).lib $(RELEASE11_RESULTS)/$(model).lib) \
   scripts/compare_models.py
 	@mkdir -p $(REPORTS)
 	$(COMPARE_MODELS) $(MODEL_ARCS_NEW) $(RELEASE11_RESULTS) $(VIEW_MODELS) > $(REPORTS)/7_model_arcs.rpt; \
-	  status=$$?; grep -v '^model arcs: reading' $(REPORTS)/7_model_arcs.rpt; exit $$status
+	  status=$$?; grep -v '^model arcs: reading\|^note: \|$(MODEL_ARCS_PORT)' $(REPORTS)/7_model_arcs.rpt; \
+	  echo "model-arcs: $$(grep -c '$(MODEL_ARCS_PORT)' $(REPORTS)/7_model_arcs.rpt) port figures beyond the limit and" \
+	    "$$(grep -c '^note: ' $(REPORTS)/7_model_arcs.rpt) lower, each listed in $(REPORTS)/7_model_arcs.rpt"; \
+	  exit $$status
 
 # The comparison must fail on a 1.1 model with the adc_sample constraints
 # below 1 ns raised by 1 ns and the setup arc of pcs_tx_valid taken to the
-# other edge
-MODEL_ARCS_CASE = $(CHECKS12_TESTS)/model_arcs
+# other edge, and on a 1.1 model whose pcs_rx_* clock-to-output figures are
+# 0.1 ns lower
+MODEL_ARCS_CASE  = $(CHECKS12_TESTS)/model_arcs
+MODEL_ARCS_EARLY = $(CHECKS12_TESTS)/model_arcs_early
 
 model-arcs-fails: $(RELEASE11_RESULTS)/bing_olivine_func_slow.lib
-	@mkdir -p $(MODEL_ARCS_CASE)
+	@mkdir -p $(MODEL_ARCS_CASE) $(MODEL_ARCS_EARLY)
 	sed -f tests/cases/model_arcs_edits.sed $< > $(MODEL_ARCS_CASE)/bing_olivine_func_slow.lib
 	@if $(COMPARE_MODELS) $(MODEL_ARCS_CASE) $(RELEASE11_RESULTS) bing_olivine_func_slow \
 	  > $(MODEL_ARCS_CASE)/compare.log; then \
 	  echo "model-arcs-fails: the comparison passed an edited model" >&2; exit 1; fi
-	@grep '^MISS\|^model arcs: [^r]' $(MODEL_ARCS_CASE)/compare.log
+	@grep '^MISS: .* is \(gone\|new\)\|^model arcs: [^r]' $(MODEL_ARCS_CASE)/compare.log
+	@grep '^MISS: ' $(MODEL_ARCS_CASE)/compare.log | grep -v ' is \(gone\|new\)$$' | head -3
 	@if grep -q '^MISS: .* is gone' $(MODEL_ARCS_CASE)/compare.log && \
 	  grep -q '^MISS: .* is new' $(MODEL_ARCS_CASE)/compare.log && \
-	  grep -q '^MISS: .* of adc_\* is' $(MODEL_ARCS_CASE)/compare.log; then \
+	  grep -q '^MISS: [^:]*: \(setup\|hold\) of adc_sample\[[0-9]*\] is +' $(MODEL_ARCS_CASE)/compare.log; then \
 	  echo "model-arcs-fails: the comparison failed the edited model on all three edits, as it must"; \
 	  else echo "model-arcs-fails: the comparison missed an edit" >&2; exit 1; fi
+	python3 tests/cases/early_pcs_rx.py < $< > $(MODEL_ARCS_EARLY)/bing_olivine_func_slow.lib
+	@if $(COMPARE_MODELS) $(MODEL_ARCS_EARLY) $(RELEASE11_RESULTS) bing_olivine_func_slow \
+	  > $(MODEL_ARCS_EARLY)/compare.log; then \
+	  echo "model-arcs-fails: the comparison passed a model with early pcs_rx_* outputs" >&2; exit 1; fi
+	@grep '^pcs_rx_\|^model arcs: [^r]' $(MODEL_ARCS_EARLY)/compare.log
+	@grep '^MISS: ' $(MODEL_ARCS_EARLY)/compare.log | head -3
+	@if grep -q '^MISS: [^:]*: clock to output of pcs_rx_[^ ]* is -' $(MODEL_ARCS_EARLY)/compare.log && \
+	  ! grep '^MISS: ' $(MODEL_ARCS_EARLY)/compare.log | grep -qv ': clock to output of pcs_rx_[^ ]* is -'; then \
+	  echo "model-arcs-fails: the comparison failed the early pcs_rx_* outputs, and nothing else, as it must"; \
+	  else echo "model-arcs-fails: the comparison missed the early pcs_rx_* outputs or failed another arc" >&2; exit 1; fi
 
 # Worst setup and recovery slack of the paths from the reset pins and the
 # reset synchronizers, every mode at the slow corner, each in a session of

@@ -310,23 +310,12 @@ if { [catch {
       [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
 
-  # Mean latency of every clock's registers in each column
-  set column_times [dict create]
-  dict for {flop entry} $flops {
-    lassign $entry name latency x
-    set column [expr { min(4, max(0, int(($x - $core_west) / $column_width))) }]
-    dict lappend column_times "$name $column" $latency
-  }
-
-  # Gated branches against their column
+  # Clock gates of the design and their clones, by name and cell
   set limit [expr { [info exists ::env(CLOCK_GATED_LIMIT)] ? $::env(CLOCK_GATED_LIMIT) : 0.1 }]
+  set strict [expr { [info exists ::env(CLOCK_GATED_STRICT)] && $::env(CLOCK_GATED_STRICT) eq "1" }]
   set gates {}
   foreach inst [$block getInsts] {
     if { ![string match *u_cg_* [$inst getName]] } {
-      continue
-    }
-    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
-    if { [llength $cell] == 0 || [get_property [lindex $cell 0] is_buffer] || [get_property [lindex $cell 0] is_inverter] } {
       continue
     }
     set output [$inst getFirstOutput]
@@ -334,20 +323,21 @@ if { [catch {
       continue
     }
     set pin [get_pins -quiet [$inst getName]/[[$output getMTerm] getName]]
-    if { [llength $pin] > 0 && [sta::is_clock $pin] } {
+    if { [llength $pin] > 0 && [get_property [get_cells -of_objects $pin] is_clock_gate] } {
       lappend gates $inst
     }
   }
   puts ""
   if { [llength $gates] == 0 } {
+    if { $strict } {
+      error "no clock gate matches *u_cg_*"
+    }
     puts "gated branches: no clock gate matches *u_cg_*"
   } else {
-    puts [format "%-40s %-8s %-7s %9s %11s %11s %10s" gate clock column registers "branch mean" "column mean" difference]
-    set worst 0.0
-    set worst_gate ""
-    set misses {}
+    # Trace each gate's clock through buffers and inverters to its flops
+    set branches {}
+    set gated [dict create]
     foreach gate $gates {
-      # Trace the gate's clock through buffers and inverters to the flops
       set queue [list [[$gate getFirstOutput] getNet]]
       set times {}
       set clocks {}
@@ -374,6 +364,7 @@ if { [catch {
             lappend times $latency
             lappend clocks $flop_clock
             set x_sum [expr { $x_sum + $x }]
+            dict set gated $name 1
           }
         }
       }
@@ -385,31 +376,81 @@ if { [catch {
       if { [llength $clocks] != 1 } {
         error "clock gate $gate_name clocks registers of [join $clocks { and }]"
       }
-      set clock [lindex $clocks 0]
       set x [expr { $x_sum / [llength $times] }]
       set column [expr { min(4, max(0, int(($x - $core_west) / $column_width))) }]
+      lappend branches [list $gate_name [lindex $clocks 0] $column $times]
+    }
+
+    # Mean latency of each clock's free registers, and of all of them, by
+    # column. A gated branch is held to the free registers only, because a
+    # late arm of the trunk would also move a mean that holds its own flops.
+    set free_times [dict create]
+    set all_times [dict create]
+    dict for {flop entry} $flops {
+      lassign $entry name latency x
+      set column [expr { min(4, max(0, int(($x - $core_west) / $column_width))) }]
+      dict lappend all_times "$name $column" $latency
+      if { ![dict exists $gated $flop] } {
+        dict lappend free_times "$name $column" $latency
+      }
+    }
+
+    # Each gated branch against its column's free registers
+    puts [format "%-40s %-8s %-7s %9s %11s %11s %10s" gate clock column registers "branch mean" "free mean" difference]
+    set worst 0.0
+    set worst_gate ""
+    set misses {}
+    set offsets [dict create]
+    foreach branch $branches {
+      lassign $branch gate_name clock column times
+      if { ![dict exists $free_times "$clock $column"] } {
+        error "$gate_name clocks $clock registers in [lindex $column_names $column], where no $clock register is free"
+      }
       set branch_mean [mean $times]
-      set column_mean [mean [dict get $column_times "$clock $column"]]
-      set difference [expr { $branch_mean - $column_mean }]
+      set free_mean [mean [dict get $free_times "$clock $column"]]
+      set difference [expr { $branch_mean - $free_mean }]
+      dict lappend offsets "$clock $column" $difference
       puts [format "%-40s %-8s %-7s %9d %11.3f %11.3f %+10.3f" $gate_name $clock [lindex $column_names $column] \
-        [llength $times] $branch_mean $column_mean $difference]
+        [llength $times] $branch_mean $free_mean $difference]
       if { abs($difference) > abs($worst) || $worst_gate eq "" } {
         set worst $difference
         set worst_gate $gate_name
       }
       if { abs($difference) > $limit } {
-        lappend misses [format "MISS: gated branch %s is %+.3f ns from the mean of %s in %s, beyond %.3f ns" \
+        lappend misses [format "MISS: gated branch %s is %+.3f ns from the mean of the free %s registers in %s, beyond %.3f ns" \
           $gate_name $difference $clock [lindex $column_names $column] $limit]
       }
     }
-    puts [format "gated branches: %d gates, worst difference %+.3f ns at %s, limit %.3f ns, %d beyond" \
+
+    # Each column's gated branches together, with the mean over all of its
+    # registers beside the free one
+    puts ""
+    puts [format "%-8s %-7s %5s %9s %5s %9s %6s %11s %11s %12s" clock column free "free mean" gated "all mean" gates \
+      "mean offset" "worst offset" "to all mean"]
+    foreach key [lsort [dict keys $offsets]] {
+      lassign $key clock column
+      set values [dict get $offsets $key]
+      set free_mean [mean [dict get $free_times $key]]
+      set all_mean [mean [dict get $all_times $key]]
+      set column_worst 0.0
+      foreach value $values {
+        if { abs($value) > abs($column_worst) } {
+          set column_worst $value
+        }
+      }
+      puts [format "%-8s %-7s %5d %9.3f %5d %9.3f %6d %+11.3f %+11.3f %+12.3f" $clock [lindex $column_names $column] \
+        [llength [dict get $free_times $key]] $free_mean \
+        [expr { [llength [dict get $all_times $key]] - [llength [dict get $free_times $key]] }] $all_mean \
+        [llength $values] [mean $values] $column_worst [expr { [mean $values] + $free_mean - $all_mean }]]
+    }
+    puts [format "gated branches: %d gates against the mean of their column's free registers, worst difference %+.3f ns at %s, limit %.3f ns, %d beyond" \
       [llength $gates] $worst $worst_gate $limit [llength $misses]]
     foreach line $misses {
       puts $line
     }
 
     # A miss fails the report only when asked, so that trial layouts get it
-    if { [llength $misses] > 0 && [info exists ::env(CLOCK_GATED_STRICT)] && $::env(CLOCK_GATED_STRICT) eq "1" } {
+    if { [llength $misses] > 0 && $strict } {
       puts "clock report: [llength $misses] gated branches beyond $limit ns"
       exit 1
     }

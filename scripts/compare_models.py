@@ -8,7 +8,8 @@ import re
 import sys
 
 INTERFACES = ("adc_", "pcs_tx_", "pcs_rx_", "s_axi_", "pwr_", "scan_")
-HELD_KINDS = ("setup", "hold", "recovery", "removal", "clock to output")
+INPUT_KINDS = ("setup", "hold", "recovery", "removal")
+OUTPUT_KINDS = ("clock to output",)
 TABLES = ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall")
 TRANSITION_VARIABLES = ("related_pin_transition", "constrained_pin_transition", "input_net_transition",
                         "input_transition_time")
@@ -207,6 +208,25 @@ def arc_name(arc):
     return f"{pin} from {related} {timing_type} {side}" + (f" #{number}" if number > 1 else "")
 
 
+def port_figures(name, kind, entries, limit):
+    misses, notes = [], []
+    highest = max(entries, key=lambda entry: entry[0])
+    lowest = min(entries, key=lambda entry: entry[0])
+    if kind in INPUT_KINDS:
+        if highest[0] > limit:
+            misses.append(f"MISS: {name}: {kind} of {highest[2]} is {highest[0]:+.3f} ns against 1.1, "
+                          f"beyond +{limit:.3f} ns ({highest[1]})")
+        if lowest[0] < -limit:
+            notes.append(f"note: {name}: {kind} of {lowest[2]} is {lowest[0]:+.3f} ns against 1.1, "
+                         f"lower ({lowest[1]})")
+    else:
+        worst = max(highest, lowest, key=lambda entry: abs(entry[0]))
+        if abs(worst[0]) > limit:
+            misses.append(f"MISS: {name}: {kind} of {worst[2]} is {worst[0]:+.3f} ns against 1.1, "
+                          f"beyond {limit:.3f} ns either way ({worst[1]})")
+    return misses, notes
+
+
 def compare(name, new, old, limit, shown):
     misses = []
     gone = sorted(set(old.arcs) - set(new.arcs))
@@ -219,8 +239,9 @@ def compare(name, new, old, limit, shown):
         if len(arcs) > shown:
             misses.append(f"MISS: {name}: {len(arcs) - shown} more arcs {word}")
 
-    # Collect the differences by interface and kind
-    differences = {}
+    # Collect the differences of every table by port and kind
+    ports = {}
+    unheld = {}
     for arc in sorted(set(old.arcs) & set(new.arcs)):
         for table in sorted(set(old.arcs[arc]) | set(new.arcs[arc])):
             if table not in new.arcs[arc] or table not in old.arcs[arc]:
@@ -228,23 +249,53 @@ def compare(name, new, old, limit, shown):
                               f"{'gone' if table not in new.arcs[arc] else 'new'}")
                 continue
             difference = new.arcs[arc][table] - old.arcs[arc][table]
-            group = (interface(arc[0]), arc_kind(arc[2]))
-            differences.setdefault(group, []).append((difference, f"{arc_name(arc)} {table}"))
+            kind = arc_kind(arc[2])
+            entry = (difference, f"{arc_name(arc)} {table}", arc[0])
+            if kind in INPUT_KINDS or kind in OUTPUT_KINDS:
+                ports.setdefault((arc[0], kind), []).append(entry)
+            else:
+                unheld.setdefault(kind, []).append(entry)
 
-    # Report each interface and kind
-    lines = [f"{'interface':<10} {'kind':<16} {'figures':>7} {'mean':>8} {'worst':>8}  worst arc"]
-    for (port_group, kind), entries in sorted(differences.items()):
-        mean = sum(entry[0] for entry in entries) / len(entries)
+    # Hold each port on its own
+    notes = []
+    groups = {}
+    for (port, kind), entries in sorted(ports.items()):
+        port_misses, port_notes = port_figures(name, kind, entries, limit)
+        misses.extend(port_misses)
+        notes.extend(port_notes)
+        highest = max(entry[0] for entry in entries)
+        lowest = min(entry[0] for entry in entries)
+        worst = highest if kind in INPUT_KINDS or abs(highest) >= abs(lowest) else lowest
+        group = groups.setdefault((interface(port), kind), {"ports": 0, "beyond": 0, "lower": 0,
+                                                            "highest": highest, "lowest": lowest,
+                                                            "worst": worst, "port": port})
+        group["ports"] += 1
+        group["beyond"] += 1 if port_misses else 0
+        group["lower"] += 1 if port_notes else 0
+        group["highest"] = max(group["highest"], highest)
+        group["lowest"] = min(group["lowest"], lowest)
+        if (worst > group["worst"]) if kind in INPUT_KINDS else (abs(worst) > abs(group["worst"])):
+            group["worst"] = worst
+            group["port"] = port
+
+    # Report each interface and kind, then the arcs that are not held
+    lines = [f"{'interface':<10} {'kind':<16} {'ports':>5} {'beyond':>6} {'lower':>5} {'highest':>8} "
+             f"{'lowest':>8}  worst port"]
+    for (port_group, kind), group in sorted(groups.items()):
+        lines.append(f"{port_group:<10} {kind:<16} {group['ports']:>5} {group['beyond']:>6} "
+                     f"{group['lower'] if kind in INPUT_KINDS else '-':>5} {group['highest']:>+8.3f} "
+                     f"{group['lowest']:>+8.3f}  {group['port']} {group['worst']:+.3f}")
+    for kind, entries in sorted(unheld.items()):
         worst = max(entries, key=lambda entry: abs(entry[0]))
-        held = port_group != "other" and kind in HELD_KINDS
-        lines.append(f"{port_group:<10} {kind:<16} {len(entries):>7} {mean:>+8.3f} {worst[0]:>+8.3f}  {worst[1]}"
-                     + ("" if held else "  (not held)"))
-        if held and abs(mean) > limit:
-            misses.append(f"MISS: {name}: mean {kind} difference of {port_group} is {mean:+.3f} ns, "
-                          f"beyond {limit:.3f} ns")
+        lines.append(f"{'not held':<10} {kind:<16} {len(entries):>5} {'':>6} {'':>5} "
+                     f"{max(entry[0] for entry in entries):>+8.3f} {min(entry[0] for entry in entries):>+8.3f}"
+                     f"  {worst[1]} {worst[0]:+.3f}")
     shared = len(set(old.arcs) & set(new.arcs))
-    summary = f"model arcs: {name}: {shared} arcs in both, {len(gone)} gone, {len(added)} new, {len(misses)} misses"
-    return lines, misses, summary
+    beyond = sum(group["beyond"] for group in groups.values())
+    lower = sum(group["lower"] for group in groups.values())
+    summary = (f"model arcs: {name}: {shared} arcs in both, {len(gone)} gone, {len(added)} new, "
+               f"{len(ports)} port figures, {beyond} beyond, {lower} lower, {len(misses)} misses")
+    return lines, misses, notes, summary
 
 
 def main():
@@ -252,14 +303,16 @@ def main():
     parser.add_argument("new", help="folder of the new models")
     parser.add_argument("old", help="folder of the models of release 1.1")
     parser.add_argument("models", nargs="+", help="model names, bing_olivine_<mode>_<corner>")
-    parser.add_argument("--limit", type=float, default=0.05, help="largest mean difference of a kind, ns")
+    parser.add_argument("--limit", type=float, default=0.05, help="largest rise of an input constraint and "
+                        "largest change of a clock-to-output figure, ns")
     parser.add_argument("--transition", type=float, default=0.1, help="transition the tables are read at, ns")
     parser.add_argument("--load", type=float, default=0.020, help="output load the tables are read at, pF")
     parser.add_argument("--shown", type=int, default=10, help="arcs named when arcs are gone or new")
     args = parser.parse_args()
 
     print(f"model arcs: {args.new} against {args.old}, tables read at {args.transition} ns and {args.load} pF,"
-          f" limit {args.limit:.3f} ns on the mean")
+          f" each port held: input constraints at most {args.limit:.3f} ns higher, clock to output"
+          f" within {args.limit:.3f} ns")
     failed = 0
     for name in args.models:
         models = []
@@ -274,9 +327,9 @@ def main():
         if None in models:
             failed += 1
             continue
-        lines, misses, summary = compare(name, models[0], models[1], args.limit, args.shown)
+        lines, misses, notes, summary = compare(name, models[0], models[1], args.limit, args.shown)
         print("\n".join(lines))
-        print("\n".join(misses + [summary]))
+        print("\n".join(misses + notes + [summary]))
         print()
         failed += 1 if misses else 0
 
