@@ -615,9 +615,65 @@ signoff:
 	signoff run signoff/bing_olivine.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(SIGNOFF_LOGS)/signoff.log; test $$status -eq 0
 	$(MAKE) -k gates gates-fails check-domains check-domains-fails clock-report clock-report-fails \
-	  port-latency port-latency-fails reset-slack reset-slack-fails model-arcs model-arcs-fails clock-gated-fails clock-late-column-fails \
+	  port-latency port-latency-fails reset-slack reset-slack-fails model-arcs model-arcs-fails cell-table cell-table-fails \
+	  clock-gated-fails clock-late-column-fails \
 	  check-views check-models-fails check-sdc-fails check-abstract-fails paths monitor-unit monitor-unit-fails sram-gate-unit sram-gate-unit-fails
 
 # Checks of release 1.2 against release 1.1: port latency, timing model
 # arcs, reset slack and gated branches
 include scripts/checks12.mk
+
+# Cells and area by group of the final layout, beside the final layout of
+# release 1.1 and, once make release12 has built it, that of release 1.2,
+# held to the cell targets of release 1.3. CELL_TABLE_DEF can name the
+# final DEF of another layout, RELEASE12_DEF another build of release 1.2.
+CELL_TABLE_DEF   ?= $(RESULTS)/6_final.def
+CELL_TABLE_12    := $(wildcard $(RELEASE12_DEF))
+CELL_TABLE_NAMES := 1.1,$(if $(CELL_TABLE_12),1.2,)1.3
+CELL_TABLE        = python3 scripts/cell_table.py $(addprefix --lef ,$(LEFS))
+CELL_TABLE_TESTS := $(BUILD)/tests/cell_table
+
+.PHONY: cell-table cell-table-fails
+
+cell-table: $(RELEASE11_RESULTS)/6_final.def $(CELL_TABLE_12) $(CELL_TABLE_DEF) scripts/cell_table.py
+	@mkdir -p $(REPORTS)
+	@echo "cell-table: $(CELL_TABLE_DEF) against $(RELEASE11_RESULTS)/6_final.def $(CELL_TABLE_12)"
+	@$(CELL_TABLE) --names $(CELL_TABLE_NAMES) --targets --stems $(REPORTS)/7_cell_stems.rst \
+	  $(RELEASE11_RESULTS)/6_final.def $(CELL_TABLE_12) $(CELL_TABLE_DEF) \
+	  > $(REPORTS)/7_cell_table.rst 2> $(REPORTS)/7_cell_table.log; \
+	  status=$$?; cat $(REPORTS)/7_cell_table.rst; grep -v '^cell_table: reading' $(REPORTS)/7_cell_table.log; \
+	  exit $$status
+
+# The table must pass the sound case and fail on the case with a cell that
+# no LEF holds, a buffer with a synthesis name and a stray clock gate, on
+# that case cut short, and on release 1.1 against the targets
+cell-table-fails: $(RELEASE11_RESULTS)/6_final.def
+	@mkdir -p $(CELL_TABLE_TESTS)
+	@$(CELL_TABLE) --names sound --targets tests/cases/cell_table.def > $(CELL_TABLE_TESTS)/sound.rst \
+	  2> $(CELL_TABLE_TESTS)/sound.log || \
+	  (grep '^MISS' $(CELL_TABLE_TESTS)/sound.log; echo "cell-table-fails: the table failed the sound case" >&2; exit 1)
+	sed -f tests/cases/cell_table_faults.sed tests/cases/cell_table.def > $(CELL_TABLE_TESTS)/faults.def
+	@if $(CELL_TABLE) --names faults $(CELL_TABLE_TESTS)/faults.def > $(CELL_TABLE_TESTS)/faults.rst \
+	  2> $(CELL_TABLE_TESTS)/faults.log; then \
+	  echo "cell-table-fails: the table passed the faulty instances" >&2; exit 1; fi
+	@grep '^MISS' $(CELL_TABLE_TESTS)/faults.log
+	@if [ "$$(grep -c '^MISS' $(CELL_TABLE_TESTS)/faults.log)" != 3 ] \
+	  || ! grep -q '^MISS: faults: u_eq/u_ffe0/_900_ is a sg13g2_nand5_1, which no LEF' $(CELL_TABLE_TESTS)/faults.log \
+	  || ! grep -q '^MISS: faults: u_eq/u_ffe0/_901_ (sg13g2_buf_2) fits no group' $(CELL_TABLE_TESTS)/faults.log \
+	  || ! grep -q '^MISS: faults: u_eq/u_ffe0/u_cell (sg13g2_slgcp_1) fits no group' $(CELL_TABLE_TESTS)/faults.log; then \
+	  echo "cell-table-fails: the table did not tell the three faulty instances from the sound ones" >&2; exit 1; fi
+	sed '/^END COMPONENTS/,$$d' tests/cases/cell_table.def > $(CELL_TABLE_TESTS)/cut.def
+	@if $(CELL_TABLE) $(CELL_TABLE_TESTS)/cut.def > $(CELL_TABLE_TESTS)/cut.rst 2> $(CELL_TABLE_TESTS)/cut.log; then \
+	  echo "cell-table-fails: the table passed a DEF cut short" >&2; exit 1; fi
+	@grep '^MISS' $(CELL_TABLE_TESTS)/cut.log
+	@grep -q '^MISS: .*cut.def: COMPONENTS does not end' $(CELL_TABLE_TESTS)/cut.log || \
+	  (echo "cell-table-fails: the table stopped for another reason on the DEF cut short" >&2; exit 1)
+	@if $(CELL_TABLE) --names 1.1 --targets $< > $(CELL_TABLE_TESTS)/release11.rst \
+	  2> $(CELL_TABLE_TESTS)/release11.log; then \
+	  echo "cell-table-fails: the table passed release 1.1 against the targets of release 1.3" >&2; exit 1; fi
+	@grep '^MISS' $(CELL_TABLE_TESTS)/release11.log
+	@if [ "$$(grep -c '^MISS' $(CELL_TABLE_TESTS)/release11.log)" != 2 ] \
+	  || ! grep -q '^MISS: placed cells .* of 1.1: 74,4[0-9][0-9], target at most ' $(CELL_TABLE_TESTS)/release11.log \
+	  || ! grep -q '^MISS: tie cells of 1.1: 2,854, target at most ' $(CELL_TABLE_TESTS)/release11.log; then \
+	  echo "cell-table-fails: the table did not miss exactly the cell and tie targets on release 1.1" >&2; exit 1; fi
+	@echo "cell-table-fails: the table passed the sound case and failed the faulty instances, the DEF cut short and the two targets that release 1.1 misses, as it must"

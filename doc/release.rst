@@ -32,6 +32,7 @@ below). Its figures are in the README and runs/release12.rst.
 Release 1.2 is built from its release commit by ``make handoff``, which
 writes every view into build/bing_olivine/ with its manifest, and signed
 off by ``make signoff``.
+The final database of release 1.2 has the checksum e7d9715254206b8275ff756829830dbd.
 
 Release 1.2 leaves these open (signoff/pending):
 

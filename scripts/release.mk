@@ -1,11 +1,13 @@
-# Release 1.1 rebuilt from its release commit
+# Releases 1.1 and 1.2 rebuilt from their release commits
 #
-# The commit is taken out of the repository's history with git archive
-# into build/release11/, and built there by its own make eco: release 1.0,
-# then release 1.1 as the functional ECO on 1.0's routed database. The
-# checksum of the final database that 1.1's manifest gives must equal the
-# one that the release note records. A checkout without the commit fails
-# the step; so does a checksum that differs.
+# Each commit is taken out of the repository's history with git worktree
+# into a folder of its own under build/ and built there by its own make:
+# release 1.1 by make eco (release 1.0, then 1.1 as the functional ECO on
+# 1.0's routed database), release 1.2 by make handoff (the routed layout,
+# every view and the manifest). The checksum of the final database that the
+# manifest gives must equal the one that the release note records. A
+# checkout without the commit fails the step; so does a checksum that
+# differs.
 
 RELEASE11_COMMIT := 38e9703f33022419e3ec5c8f8f5f159a8be4f5c1
 RELEASE11_DIR    := $(BUILD)/release11
@@ -15,7 +17,7 @@ RELEASE11_NOTE   := doc/release.rst
 RELEASE11_DEF    := $(RELEASE11_DIR)/build/bing_olivine_eco1/final.def
 RELEASE_CHECK     = scripts/release_check.sh
 
-.PHONY: release11 release11-sources release11-fails
+.PHONY: release11 release11-sources release11-fails release12 release12-sources release12-fails
 
 release11: $(RELEASE11_DIR)/checked
 
@@ -44,3 +46,40 @@ release11-fails:
 	  echo "release11-fails: the step passed a manifest with another checksum" >&2; exit 1; \
 	  else tail -1 $(BUILD)/tests/other_checksum.log; fi
 	@echo "release11-fails: the step failed both bad inputs, as it must"
+
+# Release 1.2 takes over an hour to build, so make signoff does not run it
+RELEASE12_COMMIT  := f01a97e7315a98896d890000d1cb48c1e87ffbd2
+RELEASE12_DIR     := $(BUILD)/release12
+RELEASE12_NOTE    := doc/release.rst
+RELEASE12_RESULTS ?= $(RELEASE12_DIR)/build/orfs/results/ihp-sg13g2/bing_olivine/base
+# The final layout of release 1.2, which the cell table compares with
+RELEASE12_DEF     ?= $(RELEASE12_RESULTS)/6_final.def
+
+release12: $(RELEASE12_DIR)/checked
+
+release12-sources: $(RELEASE12_DIR)/.extracted-$(RELEASE12_COMMIT)
+
+$(RELEASE12_DIR)/.extracted-$(RELEASE12_COMMIT):
+	$(RELEASE_CHECK) extract $(RELEASE12_COMMIT) $(RELEASE12_DIR)
+	@touch $@
+
+$(RELEASE12_DIR)/checked: $(RELEASE12_DIR)/.extracted-$(RELEASE12_COMMIT) $(RELEASE12_NOTE) $(RELEASE_CHECK) FORCE
+	$(MAKE) --no-print-directory -C $(RELEASE12_DIR) handoff
+	$(RELEASE_CHECK) compare $(RELEASE12_DIR)/build/bing_olivine/MANIFEST.rst $(RELEASE12_NOTE) 1.2
+	@touch $@
+
+$(RELEASE12_DEF):
+	@echo "$@ is missing: make release12 builds the final layout of release 1.2" >&2; exit 1
+
+# The compare step must fail on a manifest with another checksum, and for
+# that reason, not for a release note that it cannot read
+release12-fails:
+	@mkdir -p $(BUILD)/tests
+	@if $(RELEASE_CHECK) compare tests/cases/other_checksum.rst $(RELEASE12_NOTE) 1.2 \
+	  > $(BUILD)/tests/other_checksum12.log 2>&1; then \
+	  echo "release12-fails: the step passed a manifest with another checksum" >&2; exit 1; fi
+	@tail -1 $(BUILD)/tests/other_checksum12.log
+	@if grep -q 'release 1.2 built with final database 0\{32\}, the release note records [0-9a-f]\{32\}$$' \
+	  $(BUILD)/tests/other_checksum12.log; then \
+	  echo "release12-fails: the step failed the manifest with another checksum, as it must"; \
+	  else echo "release12-fails: the step stopped for another reason" >&2; exit 1; fi
