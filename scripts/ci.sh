@@ -52,9 +52,10 @@ step monitor_unit_fails make monitor-unit-fails
 step sram_gate_unit make sram-gate-unit
 step sram_gate_unit_fails make sram-gate-unit-fails
 
-# The release step fails on a commit that the history lacks and on a checksum
-# that differs from the release note's
+# The release steps fail on a commit that the history lacks and on a
+# checksum that differs from the release note's
 step release_fails make release11-fails
+step release12_fails make release12-fails
 
 # Layout through global and detailed placement
 step place make place THREADS="$JOBS"
