@@ -58,14 +58,15 @@ STAMP_config    = flow/config.mk $(CONSTRAINTS)
 STAMP_floorplan = flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/domains.tcl
 STAMP_scan      = flow/scan.tcl flow/hooks/post_tapcell.tcl
 STAMP_grid      = flow/pdn.tcl flow/domains.tcl flow/hooks/post_pdn.tcl
-STAMP_global    = flow/domains.tcl flow/scan.tcl flow/spares.tcl flow/reset_tree.tcl flow/hooks/pre_global_place.tcl \
-                  flow/hooks/post_global_place.tcl
+STAMP_global    = flow/domains.tcl flow/scan.tcl flow/spares.tcl flow/reset_tree.tcl flow/ties.tcl flow/tree.tcl \
+                  flow/clock.tcl flow/hooks/pre_global_place.tcl flow/hooks/post_global_place.tcl
 STAMP_detail    = flow/domains.tcl flow/hooks/pre_detail_place.tcl flow/hooks/post_detail_place.tcl
-STAMP_cts       = flow/domains.tcl flow/clock.tcl flow/reset_tree.tcl flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl tools/layout.mk
+STAMP_cts       = flow/domains.tcl flow/tree.tcl flow/clock.tcl flow/reset_tree.tcl flow/hooks/pre_cts.tcl \
+                  flow/hooks/post_cts.tcl tools/layout.mk
 STAMP_groute    = flow/domains.tcl flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl
 STAMP_droute    = flow/domains.tcl flow/hooks/post_detail_route.tcl
 STAMP_fill      = flow/domains.tcl flow/hooks/post_fillcell.tcl
-STAMP_eco       = flow/domains.tcl flow/clock.tcl flow/parasitics.tcl flow/eco.tcl
+STAMP_eco       = flow/domains.tcl flow/tree.tcl flow/reset_tree.tcl flow/parasitics.tcl flow/eco.tcl
 STAMP_final     = flow/domains.tcl flow/parasitics.tcl flow/final.tcl
 STAMP_views     = flow/views.tcl
 

@@ -62,8 +62,9 @@ export SPARE_GROUPS           = 3
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Clock tree: the hooks drop the bands, clock the macros ahead of their
-# lanes and balance cfg_clk to eq_clk
+# Clock tree: the hooks run the clock plan, which clones the spread gates,
+# builds a trunk to the columns, clocks the macros ahead of their lanes and
+# balances the gates to their columns and cfg_clk to eq_clk
 export PRE_CTS_TCL      = $(FLOW_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL     = $(FLOW_DIR)/hooks/post_cts.tcl
 export CTS_CLUSTER_SIZE = 8
@@ -71,15 +72,17 @@ export CTS_CLUSTER_SIZE = 8
 # while it is more than this, in ns, ahead of the mean latency of the
 # free registers of its column
 export GATE_TOLERANCE   = 0.065
-# Extraction put the gated branches of the datapath 0.06 ns later against
-# their columns than the estimate after the tree (slow corner, mean over
-# 163 gates of the first routed layout of release 1.2), so they aim that
-# far ahead
-export GATE_BIAS        = 0.06
-# Mean eq_clk latency of the free port registers that the tree aims at,
-# in ns at the slow corner on estimated wires: the port registers of
-# release 1.1 have 1.967 ns at the slow corner in its final layout
+# Aim of the gated branches against their columns after the tree, in ns
+# ahead: the ECO balances them again on the extracted layout
+export GATE_BIAS        = 0.0
+# Mean eq_clk latency of each column's free registers that the tree aims
+# at, in ns at the slow corner: the port registers of release 1.1 have
+# 1.967 ns at the slow corner in its final layout
 export ROOT_LATENCY     = 1.967
+# Delay of one delay cell ahead of a column's free tap or arm, in ns at
+# the slow corner: a column is delayed while it is more than half of this
+# early of ROOT_LATENCY
+export COLUMN_STEP      = 0.15
 # cfg_clk's mean latency less eq_clk's, in ns: -0.033 at the port
 # registers of release 1.1 at the slow corner, which 1.2 keeps
 export CFG_CLOCK_OFFSET = -0.033
@@ -120,7 +123,12 @@ export ECO_SETUP_MARGIN  = 0.15
 # 15), so the ECO repairs hold to this margin wherever the flow's slack is
 # below it
 export ECO_HOLD_MARGIN   = 0.16
-export ECO_ROUNDS        = 3
+# The first rounds balance the columns and the gated branches on the
+# extracted layout, and repair nothing else; the gated branches aim 0.03 ns
+# ahead of their columns at the slow corner, where they come out about that
+# much later at the fast corner
+export ECO_ROUNDS        = 5
+export ECO_GATE_BIAS     = 0.03
 # The tree is balanced on estimated wires, which price the long eq_clk
 # trunks higher than extraction does, so the ECO evens the two clocks'
 # mean latencies again to within this, in ns

@@ -19,7 +19,8 @@ foreach line $lines {
 close $file
 load_design 5_route.odb 5_4_eco_input.sdc
 source [file join [file dirname [info script]] domains.tcl]
-source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] tree.tcl]
+source [file join [file dirname [info script]] reset_tree.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 set_propagated_clock [all_clocks]
 
@@ -51,20 +52,22 @@ proc figures {} {
     balance [expr { [tree::mean_latency cfg_clk] - [tree::mean_latency eq_clk] - $::env(CFG_CLOCK_OFFSET) }] \
     tns [expr { [sta::total_negative_slack_cmd max] * 1e9 }] \
     slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count]]
+    fanout [sta::max_fanout_violation_count] \
+    gates [expr { [tree::gates_to_mend u_eq/*u_cg_* eq_clk $::env(GATE_TOLERANCE) $::env(ECO_GATE_BIAS)]
+                  + [tree::columns_to_mend eq_clk $::env(ROOT_LATENCY) $::env(COLUMN_STEP)] }]]
 }
 
 proc report_figures { label values } {
-  puts [format "eco: %-8s setup %.3f ns (TNS %.3f ns), hold %.3f ns, test-mode reset %.3f ns, limits broken: %d slew, %d capacitance, %d fanout, cfg_clk %+.3f ns of eq_clk" \
+  puts [format "eco: %-8s setup %.3f ns (TNS %.3f ns), hold %.3f ns, test-mode reset %.3f ns, limits broken: %d slew, %d capacitance, %d fanout, cfg_clk %+.3f ns of eq_clk, %d gates and columns to balance" \
     $label [dict get $values setup] [dict get $values tns] [dict get $values hold] [dict get $values test_reset] \
-    [dict get $values slew] [dict get $values capacitance] [dict get $values fanout] [dict get $values balance]]
+    [dict get $values slew] [dict get $values capacitance] [dict get $values fanout] [dict get $values balance] [dict get $values gates]]
 }
 
 proc clean { values } {
   return [expr { [dict get $values setup] >= 0 && [dict get $values hold] >= $::env(ECO_HOLD_MARGIN)
     && [dict get $values test_reset] >= $::env(ECO_SETUP_MARGIN)
     && [dict get $values slew] + [dict get $values capacitance] + [dict get $values fanout] == 0
-    && abs([dict get $values balance]) <= $::env(ECO_CLOCK_BALANCE) }]
+    && abs([dict get $values balance]) <= $::env(ECO_CLOCK_BALANCE) && [dict get $values gates] == 0 }]
 }
 
 # Each cell's master, place and domain, to tell which ones a round changed
@@ -95,19 +98,38 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   set state [snapshot]
   global_route -start_incremental
   set rewired [tree::rebalance cfg_clk eq_clk sg13g2_buf_4 $::env(CFG_CLOCK_OFFSET)]
-  if { [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0 } {
-    repair_design_helper
+  # A round that balances the gated branches repairs nothing else, since
+  # the repairs would be sized for the clock as it was
+  set balance_only 0
+  if { [dict get $before gates] > 0 } {
+    set columns [tree::rebalance_columns eq_clk $::env(ROOT_LATENCY) sg13g2_buf_2 $::env(COLUMN_STEP)]
+    if { [llength $columns] > 0 } {
+      lappend rewired {*}$columns
+    } else {
+      set raised [tree::raise_feed u_eq/*u_cg_* eq_clk $::env(GATE_TOLERANCE) $::env(ECO_GATE_BIAS)]
+      if { [llength $raised] > 0 } {
+        lappend rewired {*}$raised
+      } else {
+        lappend rewired {*}[tree::rebalance_gates u_eq/*u_cg_* eq_clk sg13g2_buf_2 $::env(GATE_TOLERANCE) $::env(ECO_GATE_BIAS)]
+      }
+    }
+    set balance_only [expr { $round < $::env(ECO_ROUNDS) }]
   }
-  if { [dict get $before setup] < 0 } {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-  }
-  if { [dict get $before test_reset] < $::env(ECO_SETUP_MARGIN) } {
-    test_controls 1
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-    test_controls 0
-  }
-  if { [dict get $before hold] < $::env(ECO_HOLD_MARGIN) } {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  if { !$balance_only } {
+    if { [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0 } {
+      repair_design_helper
+    }
+    if { [dict get $before setup] < 0 } {
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    }
+    if { [dict get $before test_reset] < $::env(ECO_SETUP_MARGIN) } {
+      test_controls 1
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+      test_controls 0
+    }
+    if { [dict get $before hold] < $::env(ECO_HOLD_MARGIN) } {
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    }
   }
   domains::assign_added_cells
   domains::connect_supplies
@@ -121,7 +143,7 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
       continue
     }
     lassign [dict get $state $name] master x y group
-    if { $master eq [[$inst getMaster] getName] && $group eq [$inst getGroup] } {
+    if { [list $master $x $y $group] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getGroup]] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

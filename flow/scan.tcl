@@ -129,31 +129,119 @@ namespace eval scan {
     return $order
   }
 
-  # Cut flops into chains of nearly equal length by x, west to east. Each
-  # chain runs south along its west half and back north along its east
-  # half, so that it starts and ends near the north edge, where its scan
-  # ports are.
-  proc chains { flops count band } {
-    set sorted [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [centre $inst] 0] }]]
-    set sorted [lmap entry $sorted { lindex $entry 0 }]
-    set chains {}
-    set total [llength $sorted]
-    for { set c 0 } { $c < $count } { incr c } {
-      set first [expr { $c * $total / $count }]
-      set last  [expr { ($c + 1) * $total / $count - 1 }]
-      set slice [lrange $sorted $first $last]
-      set half  [expr { [llength $slice] / 2 }]
-      set chain [concat [serpentine [lrange $slice 0 [expr { $half - 1 }]] $band 0] \
-                        [serpentine [lrange $slice $half end] $band 1]]
-      # End no chain on a synchronizer's first stage, nor on a flop whose
-      # reset is tied off, which would leave the scan output unknown after
-      # reset: move the last flop that is neither to the end
-      set last [expr { [llength $chain] - 1 }]
-      for { set j $last } { $j >= 0 && ([is_first_stage [lindex $chain $j]] || ![has_reset [lindex $chain $j]]) } { incr j -1 } {}
-      if { $j >= 0 && $j < $last } {
-        set chain [concat [lreplace $chain $j $j] [list [lindex $chain $j]]]
+  proc pin_centre { bterm } {
+    set box [$bterm getBBox]
+    return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+
+  # Manhattan distance from a flop to a port's pin
+  proc distance { inst bterm } {
+    lassign [centre $inst] x y
+    lassign [pin_centre $bterm] pin_x pin_y
+    return [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+  }
+
+  # The flop nearest to a port's pin that is not yet taken and, for the
+  # end of a chain, neither a synchronizer's first stage nor on a tied-off
+  # reset, either of which would leave the scan output unknown after reset
+  proc nearest { flops bterm taken end } {
+    set keyed [lmap inst $flops { list $inst [distance $inst $bterm] }]
+    foreach entry [lsort -integer -index 1 $keyed] {
+      set inst [lindex $entry 0]
+      if { [dict exists $taken $inst] } {
+        continue
       }
-      lappend chains $chain
+      if { $end && ([is_first_stage $inst] || ![has_reset $inst]) } {
+        continue
+      }
+      return $inst
+    }
+    return ""
+  }
+
+  # A clock net that one of the datapath's gates or clones drives
+  proc is_gated { net } {
+    set driver [$net getFirstOutput]
+    return [expr { $driver ne "NULL" && [string match sg13g2_slgcp_* [[[$driver getInst] getMaster] getName]]
+                   && [string match *u_cg_* [[$driver getInst] getName]] }]
+  }
+
+  # Keep the flops of each clock gate together, in the order of the first
+  # one met, so that a shift path between neighbours seldom crosses from
+  # one branch of the clock to another and needs no hold buffers
+  proc by_clock { flops } {
+    set members [dict create]
+    foreach inst $flops {
+      set net [[$inst findITerm CLK] getNet]
+      if { $net ne "NULL" && [is_gated $net] } {
+        dict lappend members [$net getName] $inst
+      }
+    }
+    set order {}
+    set placed [dict create]
+    foreach inst $flops {
+      if { [dict exists $placed $inst] } {
+        continue
+      }
+      set net [[$inst findITerm CLK] getNet]
+      set group [list $inst]
+      if { $net ne "NULL" && [dict exists $members [$net getName]] } {
+        set group [dict get $members [$net getName]]
+      }
+      foreach member $group {
+        lappend order $member
+        dict set placed $member 1
+      }
+    }
+    return $order
+  }
+
+  # Chains first to first + count - 1 through the flops of one domain. Each
+  # chain starts on the free flop nearest to its scan_in pin and ends on the
+  # free one nearest to its scan_out pin, so that the scan port paths stay
+  # short in every placement. The other flops are cut by x, west to east,
+  # into slices of nearly equal length, and each slice runs south along its
+  # west half and back north along its east half, between the two.
+  proc chains { flops first count band } {
+    set block [ord::get_db_block]
+    if { [llength $flops] < 2 * $count } {
+      utl::error FLW 935 "[llength $flops] flops are too few for $count chains."
+    }
+
+    # Heads and tails beside their pins
+    set taken [dict create]
+    set heads {}
+    set tails {}
+    for { set c $first } { $c < $first + $count } { incr c } {
+      set head [nearest $flops [$block findBTerm "scan_in\[$c\]"] $taken 0]
+      dict set taken $head 1
+      lappend heads $head
+    }
+    for { set c $first } { $c < $first + $count } { incr c } {
+      set tail [nearest $flops [$block findBTerm "scan_out\[$c\]"] $taken 1]
+      if { $tail eq "" } {
+        utl::error FLW 936 "No flop is left that may end chain $c."
+      }
+      dict set taken $tail 1
+      lappend tails $tail
+    }
+
+    # Slices of the rest by x
+    set rest {}
+    foreach inst $flops {
+      if { ![dict exists $taken $inst] } {
+        lappend rest [list $inst [lindex [centre $inst] 0]]
+      }
+    }
+    set sorted [lmap entry [lsort -integer -index 1 $rest] { lindex $entry 0 }]
+    set total [llength $sorted]
+    set chains {}
+    for { set i 0 } { $i < $count } { incr i } {
+      set slice [lrange $sorted [expr { $i * $total / $count }] [expr { ($i + 1) * $total / $count - 1 }]]
+      set half  [expr { [llength $slice] / 2 }]
+      set middle [concat [serpentine [lrange $slice 0 [expr { $half - 1 }]] $band 0] \
+                         [serpentine [lrange $slice $half end] $band 1]]
+      lappend chains [concat [lindex $heads $i] [by_clock $middle] [lindex $tails $i]]
     }
     return $chains
   }
@@ -191,6 +279,32 @@ namespace eval scan {
     }
   }
 
+  # Put a scan output clamp under its port, in the bottom row of its region,
+  # between the chain's last flop south of the region and the port buffer
+  # at the pin. Left where global placement put it, with a tie on its
+  # input, a clamp lay up to 520 um from its pin.
+  proc place_clamp { clamp bterm } {
+    set group [$clamp getGroup]
+    if { $group eq "NULL" || [$group getRegion] eq "NULL" } {
+      utl::error FLW 937 "The scan output clamp [$clamp getName] lies in no region."
+    }
+    set x [expr { [lindex [pin_centre $bterm] 0] - [[$clamp getMaster] getWidth] / 2 }]
+    set y ""
+    foreach part [[$group getRegion] getBoundaries] {
+      if { $x >= [$part xMin] && $x + [[$clamp getMaster] getWidth] <= [$part xMax] } {
+        set y [$part yMin]
+      }
+    }
+    if { $y eq "" } {
+      utl::error FLW 938 "The region of [$clamp getName] does not reach under [$bterm getName]."
+    }
+    set kept [$clamp isDoNotTouch]
+    $clamp setDoNotTouch 0
+    $clamp setLocation $x $y
+    $clamp setPlacementStatus PLACED
+    $clamp setDoNotTouch $kept
+  }
+
   # Stitch 16 chains through the switched flops and 2 through the
   # always-on flops, each from scan_in[c] to scan_out[c]
   proc stitch {} {
@@ -209,12 +323,14 @@ namespace eval scan {
       }
     }
     set band [expr { round(20.0 * $dbu) }]
-    set chains [concat [chains $switched 16 $band] [chains $always_on 2 $band]]
+    set chains [concat [chains $switched 0 16 $band] [chains $always_on 16 2 $band]]
 
     set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
     set c 0
     foreach chain $chains {
-      set previous [[$block findBTerm "scan_in\[$c\]"] getNet]
+      set scan_in  [$block findBTerm "scan_in\[$c\]"]
+      set scan_out [$block findBTerm "scan_out\[$c\]"]
+      set previous [$scan_in getNet]
       foreach inst $chain {
         domains::move_load [$inst findITerm SCD] $previous
         set q [$inst findITerm Q]
@@ -223,9 +339,12 @@ namespace eval scan {
         }
         set previous [$q getNet]
       }
+
+      # Drive the clamp or the port from the last flop
       lassign [chain_end $c] kind end tie
       if { $kind eq "pin" } {
         domains::move_load $end $previous
+        place_clamp [$end getInst] $scan_out
       } else {
         $end disconnect
         $end connect $previous
@@ -236,8 +355,15 @@ namespace eval scan {
         odb::dbInst_destroy $tie
         odb::dbNet_destroy $tie_net
       }
-      puts $report "chain $c length [llength $chain] first [[lindex $chain 0] getName] last [[lindex $chain end] getName]"
-      puts "scan: chain $c of [llength $chain] flops"
+
+      set head [lindex $chain 0]
+      set tail [lindex $chain end]
+      set head_distance [format %.1f [expr { [distance $head $scan_in] / double($dbu) }]]
+      set tail_distance [format %.1f [expr { [distance $tail $scan_out] / double($dbu) }]]
+      puts $report "chain $c length [llength $chain] first [$head getName] at $head_distance um\
+        last [$tail getName] at $tail_distance um"
+      puts "scan: chain $c of [llength $chain] flops, first $head_distance um from scan_in\[$c\],\
+        last $tail_distance um from scan_out\[$c\]"
       incr c
     }
     close $report

@@ -1,7 +1,13 @@
 # Scan stitching by location
 
 source [file join [file dirname [info script]] .. domains.tcl]
+source [file join [file dirname [info script]] .. reset_tree.tcl]
 source [file join [file dirname [info script]] .. scan.tcl]
+
+# Clone the spread gates ahead of the scan chains, which keep each gate's
+# registers together
+set ::clock_step clones
+source [file join [file dirname [info script]] .. clock.tcl]
 scan::stitch
 
 # Buffer the scan ports, which drove nothing until the chains were stitched
@@ -34,7 +40,6 @@ puts "domains: $moved reset synchronizer cells put beside the eq_rst_n pin"
 # a trunk along the centreline with a branch per column and band, the
 # cfg_rst_n tree inside the always-on block. Every reset path then has
 # 2 ns of setup slack in every mode.
-source [file join [file dirname [info script]] .. reset_tree.tcl]
 reset_tree::gather eq_rst_n {u_eq/u_rst_dp u_eq/u_rst_bist}
 reset_tree::build_datapath {u_eq/u_rst_dp u_eq/u_rst_bist} sg13g2_buf_16 {sg13g2_buf_2 sg13g2_buf_4}
 reset_tree::build_always_on u_aon/u_rst_cfg {sg13g2_buf_2 sg13g2_buf_4}
@@ -45,4 +50,9 @@ domains::connect_supplies
 # always-on register block, while the bands still stand
 source [file join [file dirname [info script]] .. spares.tcl]
 spares::place_all $::env(SPARE_GROUPS)
+
+# Share the tie cells, eight pins of one polarity each at most, within
+# 150 um, in the domain of their pins
+source [file join [file dirname [info script]] .. ties.tcl]
+ties::share 8 150
 domains::connect_supplies
