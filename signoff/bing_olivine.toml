@@ -47,6 +47,13 @@ max = 200
 figure = "synth_cells"
 max = 59655
 
+# Release 1.3 rebuilds the layout of 1.2 with a clock designed for its
+# gates and takes back area that 1.2's layout cost: at most 1,160,000 um2
+# of cells, against 1,209,501 in 1.2
+[[goal]]
+figure = "cell_area_um2"
+max = 1160000
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
