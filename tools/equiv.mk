@@ -1,4 +1,4 @@
-# Equivalence of the netlist with the RTL
+# Equivalence of a netlist with the RTL or with a golden netlist
 
 EQUIV_TOP     ?= bing_olivine
 EQUIV_RTL     ?= $(sort $(wildcard rtl/*.sv))
@@ -25,19 +25,22 @@ equiv_check = tools/equiv/check.sh --top $(EQUIV_TOP) --stages $(EQUIV_STAGES) \
 
 .PHONY: equiv equiv-bad
 
-# prove NETLIST equal to the RTL
+# prove NETLIST equal to the RTL, or to the netlist GOLDEN where it is given
 equiv:
 	@test -n "$(NETLIST)" || { echo "equiv: set NETLIST to the netlist to check" >&2; exit 2; }
-	@$(equiv_check) --netlist $(NETLIST) --work $(EQUIV_DIR)/check -- $(EQUIV_RTL)
+	@$(equiv_check) --netlist $(NETLIST) $(if $(GOLDEN),--golden $(GOLDEN)) \
+	  --work $(EQUIV_DIR)/check -- $(EQUIV_RTL)
 
-# see the check fail on NETLIST with one gate swapped
+# see the check fail on NETLIST with one gate swapped, or on NETLIST as it
+# stands where EQUIV_MUTATION is empty
 equiv-bad:
 	@test -n "$(NETLIST)" || { echo "equiv-bad: set NETLIST to the netlist to mutate" >&2; exit 2; }
 	@status=0; \
-	$(equiv_check) --netlist $(NETLIST) --mutation $(EQUIV_MUTATION) \
+	$(equiv_check) --netlist $(NETLIST) $(if $(GOLDEN),--golden $(GOLDEN)) \
+	  $(if $(EQUIV_MUTATION),--mutation $(EQUIV_MUTATION)) \
 	  --work $(EQUIV_DIR)/bad -- $(EQUIV_RTL) || status=$$?; \
 	if [ $$status -eq 1 ]; then \
-	  echo "equiv-bad: PASS, the mutant was found to differ"; \
+	  echo "equiv-bad: PASS, the changed netlist was found to differ"; \
 	else \
 	  echo "equiv-bad: FAIL, expected a difference but the check ended with exit $$status" >&2; exit 1; \
 	fi

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# Equivalence of a netlist with the RTL
+# Equivalence of a netlist with the RTL or with a golden netlist
 
 set -uo pipefail
 
 here=$(dirname "$(readlink -f "$0")")
 top=
 netlist=
+golden=
 stages=
 work=
 scan=auto
@@ -28,6 +29,7 @@ while [ $# -gt 0 ]; do
   case $1 in
     --top) top=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
+    --golden) golden=$2; shift 2 ;;
     --stages) stages=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
     --scan) scan=$2; shift 2 ;;
@@ -51,7 +53,11 @@ done
 [ -n "$netlist" ] || fail "no netlist given (NETLIST=...)"
 [ -f "$netlist" ] || fail "netlist $netlist not found"
 [ -d "$stages" ] || fail "synthesis stages folder '$stages' not found"
-[ ${#rtl[@]} -gt 0 ] || fail "no RTL sources given"
+if [ -n "$golden" ]; then
+  [ -f "$golden" ] || fail "golden netlist $golden not found"
+else
+  [ ${#rtl[@]} -gt 0 ] || fail "no RTL sources given"
+fi
 for file in "${rtl[@]}" $liberty $mutation; do
   [ -f "$file" ] || fail "$file not found"
 done
@@ -64,6 +70,7 @@ mkdir -p "$work" || fail "cannot make $work"
 work=$(readlink -f "$work")
 netlist=$(readlink -f "$netlist")
 stages=$(readlink -f "$stages")
+[ -z "$golden" ] || golden=$(readlink -f "$golden")
 liberty_real=()
 for file in $liberty; do
   liberty_real+=("$(readlink -f "$file")")
@@ -78,6 +85,9 @@ rm -rf "$work/in"
 rm -f "$work"/job.yaml "$work"/eqcheck.log "$work"/eqcheck.out "$work"/report.json "$work"/result.txt
 mkdir -p "$work/in"
 echo "equiv: netlist $netlist"
+if [ -n "$golden" ]; then
+  echo "equiv: golden $golden"
+fi
 echo "equiv: work folder $work"
 
 # write the Verilog of a layout database
@@ -118,19 +128,37 @@ case $scan in
   *) fail "--scan takes auto, yes or no, not $scan" ;;
 esac
 
-# write the reference
-echo "equiv: writing the reference from ${#rtl_real[@]} RTL files"
-reference_options=(--top "$top" --ignore-assertions --threads "$threads")
-for file in "${liberty_real[@]}"; do
-  reference_options+=(--lib "$file")
-done
-if [ $scan = yes ]; then
-  reference_options+=(--remove-port "$scan_out")
+# write the reference from the RTL, or take the golden netlist as it is
+if [ -n "$golden" ]; then
+  echo "equiv: taking the golden netlist as the reference"
+  if [ $scan = yes ]; then
+    tclsh "$here/drop_ports.tcl" "$golden" "$work/in/reference.v" "$top" "$scan_out" \
+      || fail "could not take $scan_out off the golden netlist"
+  else
+    cp "$golden" "$work/in/reference.v" || fail "could not copy the golden netlist"
+  fi
+
+  # The macros of a netlist are cells of the libraries, so its list of
+  # boxes is empty.
+  : > "$work/in/reference.v.boxes"
+  coarse_cells=false
+  reference_name="golden netlist"
+else
+  echo "equiv: writing the reference from ${#rtl_real[@]} RTL files"
+  reference_options=(--top "$top" --ignore-assertions --threads "$threads")
+  for file in "${liberty_real[@]}"; do
+    reference_options+=(--lib "$file")
+  done
+  if [ $scan = yes ]; then
+    reference_options+=(--remove-port "$scan_out")
+  fi
+  gatesyn ref "${reference_options[@]}" --findings "$work/in/reference.findings" \
+    -o "$work/in/reference.v" "${rtl_real[@]}" > "$work/reference.log" 2>&1 \
+    || fail "the reference could not be written, see $work/reference.log"
+  [ -f "$work/in/reference.v.boxes" ] || fail "no list of boxes beside the reference"
+  coarse_cells=true
+  reference_name=RTL
 fi
-gatesyn ref "${reference_options[@]}" --findings "$work/in/reference.findings" \
-  -o "$work/in/reference.v" "${rtl_real[@]}" > "$work/reference.log" 2>&1 \
-  || fail "the reference could not be written, see $work/reference.log"
-[ -f "$work/in/reference.v.boxes" ] || fail "no list of boxes beside the reference"
 
 # copy the netlist, without the scan outputs
 if [ $scan = yes ]; then
@@ -153,6 +181,7 @@ sed -e "s|@TOP@|$top|g" \
     -e "s|@LIBERTY@|$(quoted "${liberty_real[@]}")|" \
     -e "s|@CLOCKS@|$(quoted $clocks)|" \
     -e "s|@STAGES@|$stages|" \
+    -e "s|@COARSE_CELLS@|$coarse_cells|" \
     -e "s|@THREADS@|$threads|" \
     -e "s|@WALL@|$wall|" \
     "$here/job.yaml.in" > "$work/job.yaml" || fail "could not write the job"
@@ -171,6 +200,7 @@ verdict=$(grep -h 'Verdict:' "$work/eqcheck.out" | tail -n 1 | sed 's/.*Verdict:
 [ -n "$verdict" ] || verdict="none (exit $status)"
 {
   echo "netlist: $netlist"
+  echo "golden: ${golden:-RTL}"
   echo "scan: $scan"
   echo "exit: $status"
   echo "seconds: $elapsed"
@@ -186,7 +216,7 @@ if [ $status -eq 0 ] && [[ $verdict == EQUIVALENT* ]]; then
   exit 0
 fi
 if [ $status -eq 1 ]; then
-  echo "equiv: FAIL, the netlist differs from the RTL (${elapsed} s), see $work/eqcheck.log" >&2
+  echo "equiv: FAIL, the netlist differs from the $reference_name (${elapsed} s), see $work/eqcheck.log" >&2
   exit 1
 fi
 if [ $status -eq 124 ] || [ $status -eq 137 ]; then
