@@ -192,8 +192,8 @@ VIEWS := final.def final.gds final.v final_physical.v final.sdc bing_olivine.upf
 VIEW_CHECKS := $(foreach model,$(VIEW_MODELS),$(REPORTS)/7_model_$(model).rpt) \
   $(foreach mode,$(VIEW_MODES),$(REPORTS)/7_sdc_$(mode).rpt) $(REPORTS)/7_abstract.rpt
 
-# The routed run of the run table that the layout comes from
-LAYOUT_RUN ?= routed run 20
+# The layout that the views describe, for the manifest
+LAYOUT_RUN ?= $(if $(filter base,$(VARIANT)),release 1.3,the trial layout $(VARIANT))
 
 handoff: $(HANDOFF)/synth.v $(foreach view,$(VIEWS),$(HANDOFF)/$(view)) $(HANDOFF)/MANIFEST.rst \
   $(REPORTS)/6_clock_slow.rpt $(REPORTS)/6_clock_fast.rpt $(REPORTS)/6_domains.rpt
