@@ -557,6 +557,29 @@ include tools/gates.mk
 include tools/hierarchy.mk
 include tests/gates/gates.mk
 
+# The placed netlist is proved equal to the synthesized one, and `make equiv`
+# proves that one equal to the RTL. Against the RTL the check finds no
+# relation for the registers behind the clock gates that the layout clones
+# after global placement, and ends without an answer.
+PLACED_NETLIST      ?= $(HANDOFF)/placed.def
+SYNTHESIZED_NETLIST ?= $(SYNTH)/bing_olivine.v
+MOVED_GATE_DIR      := $(BUILD)/equiv/moved_gate
+
+.PHONY: equiv-placed equiv-placed-bad
+
+equiv-placed:
+	@$(MAKE) --no-print-directory equiv NETLIST=$(PLACED_NETLIST) GOLDEN=$(SYNTHESIZED_NETLIST) \
+	  EQUIV_DIR=$(BUILD)/equiv/placed
+
+# see it fail on a swapped gate, and on a clone gate moved to another gate's enable
+equiv-placed-bad:
+	@$(MAKE) --no-print-directory equiv-bad NETLIST=$(PLACED_NETLIST) GOLDEN=$(SYNTHESIZED_NETLIST) \
+	  EQUIV_DIR=$(BUILD)/equiv/placed
+	@mkdir -p $(MOVED_GATE_DIR)
+	tclsh tests/cases/move_clone_gate.tcl $(PLACED_NETLIST) $(MOVED_GATE_DIR)/placed.def
+	@$(MAKE) --no-print-directory equiv-bad NETLIST=$(MOVED_GATE_DIR)/placed.def \
+	  GOLDEN=$(SYNTHESIZED_NETLIST) EQUIV_MUTATION= EQUIV_DIR=$(MOVED_GATE_DIR)
+
 # Unit benches and their failing cases
 include tests/units/units.mk
 

@@ -68,9 +68,14 @@ step layout_check_fails make check-fails
 step domain_check make check-domains-placed
 step domain_check_fails make check-domains-fails
 
-# The placed netlist equal to the RTL, and a changed netlist found different
-step equivalence make equiv NETLIST=build/bing_olivine/placed.def
-step equivalence_fails make equiv-bad NETLIST=build/bing_olivine/placed.def
+# The synthesized netlist equal to the RTL, and a changed netlist found different
+step equivalence make equiv NETLIST=build/synth/bing_olivine.v
+step equivalence_fails make equiv-bad NETLIST=build/synth/bing_olivine.v
+
+# The placed netlist equal to the synthesized one, and a swapped gate and a
+# clone gate on another gate's enable found different
+step equivalence_placed make equiv-placed
+step equivalence_placed_fails make equiv-placed-bad
 
 # Constraints of every mode on the placed layout
 step early signoff_step signoff/bing_olivine.toml "$OUT/early" \
