@@ -25,9 +25,11 @@ switch $::clock_step {
     detailed_placement
     puts "tree: root clock gate at [tree::um [[$gate getBBox] xMin]] [tree::um [[$gate getBBox] yMin]] um"
 
-    # Take the macros and the datapath's gates off the clock
+    # Take the macros and the datapath's gates off the clock, and give each
+    # gate a buffer for its registers
     tree::detach_macros
     tree::detach_gates u_eq/*u_cg_*
+    tree::buffer_gates u_eq/*u_cg_* sg13g2_buf_4
 
     # Build trees below the always-on gates inside their region, because the
     # tree builder keeps its buffers out of it
@@ -40,8 +42,10 @@ switch $::clock_step {
 
   after_tree {
     # Hang the datapath's gates on their columns' arms, the clones of one
-    # gate on one buffer
-    tree::feed_gates u_eq/*u_cg_* sg13g2_buf_16 200
+    # gate on one buffer. The buffers beside the gates drive only the gates'
+    # light clock pins, so a smaller cell serves there and draws less power
+    # at every clock edge.
+    tree::feed_gates u_eq/*u_cg_* sg13g2_buf_8 sg13g2_buf_16 200
 
     # Delay each column's free registers to the port latency of release 1.1,
     # by delay cells of about 0.1 ns

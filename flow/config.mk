@@ -127,9 +127,9 @@ export ECO_HOLD_MARGIN   = 0.16
 # extracted layout, and repair nothing else; the gated branches aim 0.03 ns
 # ahead of their columns at the slow corner, where they come out about that
 # much later at the fast corner
-export ECO_ROUNDS        = 5
+export ECO_ROUNDS        = 7
 export ECO_GATE_BIAS     = 0.03
 # The tree is balanced on estimated wires, which price the long eq_clk
-# trunks higher than extraction does, so the ECO evens the two clocks'
-# mean latencies again to within this, in ns
-export ECO_CLOCK_BALANCE = 0.1
+# trunks higher than extraction does, so the ECO evens cfg_clk's mean
+# latency and eq_clk's at its port registers again to within this, in ns
+export ECO_CLOCK_BALANCE = 0.06

@@ -49,7 +49,7 @@ proc test_reset_slack {} {
 proc figures {} {
   return [dict create \
     setup [sta::worst_slack -max] hold [sta::worst_slack -min] test_reset [test_reset_slack] \
-    balance [expr { [tree::mean_latency cfg_clk] - [tree::mean_latency eq_clk] - $::env(CFG_CLOCK_OFFSET) }] \
+    balance [expr { [tree::mean_latency cfg_clk] - [tree::port_latency eq_clk] - $::env(CFG_CLOCK_OFFSET) }] \
     tns [expr { [sta::total_negative_slack_cmd max] * 1e9 }] \
     slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count] \

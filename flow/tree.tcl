@@ -124,6 +124,11 @@ namespace eval tree {
   # Mean latency of a clock's registers, those behind the gates of the
   # datapath left out: a few late gated branches would otherwise set the
   # balance of the two clocks
+  # Mean latency of a clock's port registers
+  proc port_latency { clock } {
+    return [mean [lmap pin [port_register_pins $clock] { arrival $pin }]]
+  }
+
   proc mean_latency { clock } {
     set gated [dict create]
     foreach branch [gate_branches u_eq/*u_cg_*] {
@@ -438,7 +443,7 @@ namespace eval tree {
     set x [expr { max($x, [$core xMin]) }]
     set y [expr { min(max($y, [$core yMin]), [$core yMax] - 1) }]
 
-    set target [expr { [mean [lmap pin [port_register_pins $reference] { arrival $pin }]] + $offset }]
+    set target [expr { [port_latency $reference] + $offset }]
     set start [mean_latency $clock]
     set count 0
     set latency $start
@@ -506,12 +511,12 @@ namespace eval tree {
     return $chain
   }
 
-  # Bring a clock's mean latency back to that of the reference clock, after
-  # routing, by one buffer more or less at the port. Returns the nets whose
-  # pins changed.
+  # Bring a clock's mean latency back to that of the reference clock's port
+  # registers, with the offset, after routing, by one buffer more or less at
+  # the port. Returns the nets whose pins changed.
   proc rebalance { clock reference cell { offset 0.0 } } {
     set block [ord::get_db_block]
-    set gap [expr { [mean_latency $clock] - [mean_latency $reference] - $offset }]
+    set gap [expr { [mean_latency $clock] - [port_latency $reference] - $offset }]
     set chain [port_chain $clock]
     if { [llength $chain] == 0 } {
       return {}
@@ -779,6 +784,45 @@ namespace eval tree {
     }
     puts [format "tree: %d gated branches, worst %.3f ns from the mean of their column's free registers, %d delay buffers" \
       [llength $branches] $worst $added]
+  }
+
+  # A buffer beside each gate that matches pattern, driving the gate's
+  # registers, because the gate cell drives too weakly for the clock's slew
+  # limit over a cluster of registers
+  proc buffer_gates { pattern cell } {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set keep_out [concat [reset_tree::macro_boxes] [reset_tree::always_on_boxes]]
+    set count 0
+    foreach inst [$block getInsts] {
+      if { ![string match $pattern [$inst getName]] || ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set net [[$inst findITerm GCLK] getNet]
+      if { $net eq "NULL" } {
+        continue
+      }
+      set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
+      if { [llength $loads] == 0 } {
+        continue
+      }
+      lassign [centre [$inst getBBox]] x y
+      set name [domains::free_name [file dirname [$inst getName]]/clock_buffer]
+      set buffer [odb::dbInst_create $block $master $name]
+      lassign [reset_tree::spot $x [expr { $y + [$master getHeight] }] [$master getWidth] [$master getHeight] $keep_out] lx ly
+      $buffer setLocation [expr { round($lx) }] [expr { round($ly) }]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block $name]
+      $output setSigType CLOCK
+      [$buffer findITerm X] connect $output
+      foreach iterm $loads {
+        domains::move_load $iterm $output
+      }
+      [$buffer findITerm A] connect $net
+      reset_tree::join_band $buffer
+      incr count
+    }
+    puts "tree: $count clock gates matching $pattern drive their registers through a buffer"
   }
 
   # Split points {x y item} by bisection along the longer side, at the
@@ -1130,11 +1174,12 @@ namespace eval tree {
     return $bins
   }
 
-  # Hang the gates that match pattern on their columns' arms: a buffer
-  # beside each cluster of up to eight gates, the clones of one gate
-  # together, then levels of clusters of eight until each column ends in
-  # at most eight buffers, as many levels in every column
-  proc feed_gates { pattern cell reach_um } {
+  # Hang the gates that match pattern on their columns' arms: a buffer of
+  # the first cell beside each cluster of up to eight gates, the clones of
+  # one gate together, then levels of clusters of eight of the upper cell
+  # until each column ends in at most eight buffers, as many levels in
+  # every column
+  proc feed_gates { pattern cell upper_cell reach_um } {
     set block [ord::get_db_block]
     set fanout 8
     set keep_out [concat [reset_tree::macro_boxes] [reset_tree::always_on_boxes]]
@@ -1167,7 +1212,7 @@ namespace eval tree {
     }
     dict for { c members } $firsts {
       for { set level 2 } { $level <= $depth } { incr level } {
-        set members [cluster_level $members $cell $keep_out]
+        set members [cluster_level $members $upper_cell $keep_out]
       }
       if { ![dict exists $arms $c] } {
         utl::error FLW 959 "Column $c has gates but no arm of the trunk."
@@ -1428,25 +1473,74 @@ namespace eval tree {
     }
   }
 
-  # One round of balance of the columns on a routed layout: a delay cell
-  # goes in ahead of the head of the arm of each column whose free
-  # registers are early of the aim by more than half a step, which delays
-  # its gates as much, and one comes out of a column that is late by as
-  # much. Returns the nets whose pins changed.
-  proc rebalance_columns { clock aim cell step } {
-    set master [[ord::get_db] findMaster $cell]
+  # Mean gap of each column's gated branches to its free registers
+  proc column_gaps { pattern clock } {
+    set sums [dict create]
+    foreach entry [gate_gaps $pattern $clock 0.0] {
+      lassign $entry inst gap
+      dict lappend sums [column [lindex [centre [$inst getBBox]] 0]] $gap
+    }
+    set means [dict create]
+    dict for { c values } $sums {
+      dict set means $c [mean $values]
+    }
+    return $means
+  }
+
+  # What a round of balance would do to each column, as {column action}:
+  # free, where the column's gated branches are late on average and its
+  # free registers are not late of the aim; early, where its free
+  # registers are early of the aim by more than half a step; late, where
+  # they are late by as much and a delay cell stands ahead of its arm
+  proc column_actions { clock aim step } {
     set means [column_latencies $clock [gated_pins u_eq/*u_cg_*]]
-    set touched {}
+    set gaps [column_gaps u_eq/*u_cg_* $clock]
+    set actions {}
     dict for { c arm } [column_arms] {
       set mean [dict get $means $c]
-      set head [arm_head $arm]
+      set gap [expr { [dict exists $gaps $c] ? [dict get $gaps $c] : 0.0 }]
+      set driver [driver_of [arm_head $arm]]
+      if { $gap > $step / 3.0 && $mean - $aim < $step / 3.0 && [dict exists [free_taps] $c] } {
+        lappend actions [list $c free $mean $gap]
+      } elseif { $aim - $mean > $step / 2.0 } {
+        lappend actions [list $c early $mean $gap]
+      } elseif { $mean - $aim > $step / 2.0 && $driver ne "NULL" && [string match clock_arm_delay* [$driver getName]] } {
+        lappend actions [list $c late $mean $gap]
+      }
+    }
+    return $actions
+  }
+
+  # One round of balance of the columns on a routed layout. A column whose
+  # gated branches are late on average gets a delay cell ahead of its free
+  # tap, since a late branch cannot be mended by delay. Otherwise a column
+  # whose free registers are early of the aim gets one ahead of the head of
+  # its arm, which delays its gates as much, and one comes out of a column
+  # that is late. Returns the nets whose pins changed.
+  proc rebalance_columns { clock aim cell step } {
+    set master [[ord::get_db] findMaster $cell]
+    set arms [column_arms]
+    set taps [free_taps]
+    set touched {}
+    foreach entry [column_actions $clock $aim $step] {
+      lassign $entry c action mean gap
+      if { $action eq "free" } {
+        set tap [dict get $taps $c]
+        set input [[$tap findITerm A] getNet]
+        delay_ahead [$tap findITerm A] $master clock_free_delay
+        lappend touched $input [[$tap findITerm A] getNet]
+        puts [format "tree: column %d free registers %.3f ns, gated branches %+.3f ns, a delay cell put in ahead of its free tap" \
+          $c $mean $gap]
+        continue
+      }
+      set head [arm_head [dict get $arms $c]]
       set input [[$head findITerm A] getNet]
-      set driver [driver_of $head]
-      if { $aim - $mean > $step / 2.0 } {
+      if { $action eq "early" } {
         delay_ahead [$head findITerm A] $master clock_arm_delay
         lappend touched $input [[$head findITerm A] getNet]
         puts [format "tree: column %d free registers %.3f ns, a delay cell put in ahead of its arm" $c $mean]
-      } elseif { $mean - $aim > $step / 2.0 && $driver ne "NULL" && [string match clock_arm_delay* [$driver getName]] } {
+      } else {
+        set driver [driver_of $head]
         set upstream [[$driver findITerm A] getNet]
         domains::move_load [$head findITerm A] $upstream
         odb::dbInst_destroy $driver
@@ -1460,16 +1554,7 @@ namespace eval tree {
 
   # Columns that a round of rebalance_columns would change
   proc columns_to_mend { clock aim step } {
-    set means [column_latencies $clock [gated_pins u_eq/*u_cg_*]]
-    set count 0
-    dict for { c arm } [column_arms] {
-      set mean [dict get $means $c]
-      set driver [driver_of [arm_head $arm]]
-      if { $aim - $mean > $step / 2.0
-           || ($mean - $aim > $step / 2.0 && $driver ne "NULL" && [string match clock_arm_delay* [$driver getName]]) } {
-        incr count
-      }
-    }
-    return $count
+    return [llength [column_actions $clock $aim $step]]
   }
+
 }
