@@ -8,6 +8,7 @@ from collections import defaultdict
 
 GATE_CELL = re.compile(r"sg13g2_slgcp_\d+$")
 REGISTER_CELL = re.compile(r"sg13g2_s?dfr\w*$")
+BUFFER_CELL = re.compile(r"sg13g2_buf_\d+$")
 
 
 def fail(message):
@@ -29,12 +30,29 @@ def read_def(path):
         match = re.match(r"\s*- (\S+) (\S+)", line)
         if match:
             cells[match.group(1).replace("\\", "")] = match.group(2)
-    loads = {}
+    # The loads of each gate and buffer output, and the registers behind
+    # each gate through buffers
+    driven = {}
     for match in re.finditer(r"^\s*- (\S+)((?:\s*\( [^)]*\))+)", nets.group(1), re.M):
         pins = [(name.replace("\\", ""), pin) for name, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2))]
-        drivers = [name for name, pin in pins if pin == "GCLK"]
-        if drivers:
-            loads[drivers[0]] = sum(1 for name, pin in pins if REGISTER_CELL.match(cells.get(name, "")))
+        for name, pin in pins:
+            if pin in ("GCLK", "X"):
+                driven[name] = [load for load, load_pin in pins if load != name]
+    loads = {}
+    for name, cell in cells.items():
+        if not GATE_CELL.match(cell):
+            continue
+        count = 0
+        queue = list(driven.get(name, []))
+        while queue:
+            load = queue.pop()
+            load_cell = cells.get(load, "")
+            if REGISTER_CELL.match(load_cell):
+                count += 1
+            elif BUFFER_CELL.match(load_cell):
+                queue.extend(driven.get(load, []))
+        if name in driven:
+            loads[name] = count
     return cells, loads
 
 
