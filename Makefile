@@ -653,7 +653,8 @@ include scripts/checks12.mk
 # final DEF of another layout, RELEASE12_DEF another build of release 1.2.
 CELL_TABLE_DEF   ?= $(RESULTS)/6_final.def
 CELL_TABLE_12    := $(wildcard $(RELEASE12_DEF))
-CELL_TABLE_NAMES := 1.1,$(if $(CELL_TABLE_12),1.2,)1.3
+comma            := ,
+CELL_TABLE_NAMES := 1.1,$(if $(CELL_TABLE_12),1.2$(comma))1.3
 CELL_TABLE        = python3 scripts/cell_table.py $(addprefix --lef ,$(LEFS))
 CELL_TABLE_TESTS := $(BUILD)/tests/cell_table
 
