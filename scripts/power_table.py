@@ -12,7 +12,8 @@ MACRO_CELLS = ["RM_IHPSG13_*"]
 PHYSICAL_CELLS = ["sg13g2_fill_*", "sg13g2_decap_*", "sg13g2_antenna*", "*tapcell*"]
 REGISTER_CELLS = ["sg13g2_sdf*", "sg13g2_df*", "sg13g2_dl[hl]*"]
 CLOCK_CELLS = ["sg13g2_slgcp_*"]
-CLOCK_NAMES = ["clkbuf*", "clkload*", "clock_macro_*", "clock_gate_*", "*_root_delay*", "*clk_delay*"]
+CLOCK_NAMES = ["clkbuf*", "clkload*", "clock_macro_*", "clock_gate_*", "clock_trunk*", "clock_column*", "clock_arm_delay*",
+               "clock_free_delay*", "clock_buffer*", "*_root_delay*", "*clk_delay*"]
 REPAIR_CELLS = ["sg13g2_dlygate*"]
 REPAIR_NAMES = ["load_slew*", "fanout*", "rebuffer*", "hold*", "max_cap*", "eco*_load_*"]
 ENABLE_NAMES = ["*$_DFFE_*", "*$_SDFFE_*", "*$_SDFFCE_*", "*$_DFFSRE_*"]
@@ -57,6 +58,11 @@ CLOCK_PARTS = [
     ("Branch buffers (other clkbuf*)", ["clkbuf*"]),
     ("Macro clock buffers (clock_macro_*)", ["clock_macro_*"]),
     ("Load cells (clkload*)", ["clkload*"]),
+    ("Trunk and column arms (clock_trunk*, clock_column*, clock_arm_delay*, clock_free_delay*)",
+     ["clock_trunk*", "clock_column*", "clock_arm_delay*", "clock_free_delay*"]),
+    ("Feed of the gates (clock_gate_feed*, clock_gate_pad*)", ["clock_gate_feed*", "clock_gate_pad*"]),
+    ("Delay cells ahead of single gates (clock_gate_delay*)", ["clock_gate_delay*"]),
+    ("Buffers behind the gates (clock_buffer*)", ["clock_buffer*"]),
 ]
 GATE_PART = "Clock gates (sg13g2_slgcp_*)"
 
