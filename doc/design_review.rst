@@ -9,7 +9,8 @@ every fix. The last five rows are faults found later on the signed-off
 layout of routed run 15 and during its closure, fixed in the layout of
 routed run 20.
 
-The last four rows are the findings on the plan of release 1.2.
+The next four rows are the findings on the plan of release 1.2, and the
+last five those on the plan of release 1.3.
 
 The coverage column gives the state on commit 63df465 and the layout of
 routed run 15 unless a row names a later run. "Whole sign-off run 6" means
@@ -340,3 +341,48 @@ that ``make eco`` builds from routed run 20.
      - ``make port-latency`` (both clocks within 0.05 ns of 1.1 at both
        corners) and ``make model-arcs`` (misses listed in signoff/pending)
        on the 1.2 final layout
+   * - Release 1.3: a one-sided comparison of the timing models cannot see
+       an output that gets earlier, although each model carries one
+       clock-to-output figure that the chip uses for setup and hold alike.
+     - serious
+     - ``make model-arcs`` compares port by port: an input's setup, hold,
+       recovery and removal may not rise by more than 0.05 ns against 1.1,
+       and every clock-to-output figure must stay within 0.05 ns of 1.1's
+       either way.
+     - ``make model-arcs-fails`` (a 1.1 model with pcs_rx clock-to-output
+       lowered by 0.1 ns fails); ``make model-arcs`` on the release run of
+       1.3 (misses listed in signoff/pending)
+   * - Release 1.3: a hold-buffer count of top-level names alone misses the
+       buffers inside the hierarchy, so a target set on it can only be met
+       by thinning the ECO's hold margin.
+     - serious
+     - The cell table counts every group by leaf name and cell; the ECO's
+       hold margin stays 0.16 ns and sign-off's hold slack at least
+       +0.09 ns.
+     - ``make cell-table`` and ``make cell-table-fails``; the hold slack of
+       the release run's sign-off
+   * - Release 1.3: the gated-branch report compares a branch with a mean
+       that holds its own gated registers, so a whole column's late arm
+       reads as a pass.
+     - serious
+     - The clock report compares each gate and clone with the mean of its
+       column's free registers, at both corners, and ``make signoff`` runs
+       it strict.
+     - ``make clock-late-column-fails`` (every gate of one column 0.2 ns
+       late fails; the old reference read +0.09 ns); the clock reports of
+       the release run of 1.3
+   * - Release 1.3: the scan port arcs cannot hold 0.05 ns while the chains
+       are cut by x and start and end up to 2.1 mm from their pins.
+     - serious
+     - Each chain starts on the flop nearest its scan_in pin and ends on the
+       flop nearest its scan_out pin (flow/scan.tcl).
+     - the layout check's scan rule and the gate-level scan shift
+       simulation of the final netlist (``make check``, ``make gates``);
+       the scan_* arcs against 1.1 are in signoff/pending, because 1.1's
+       own scan paths are long
+   * - Release 1.3: four tie cells a macro would each drive about 50 pins,
+       far over the library's fanout limit of 8.
+     - moderate
+     - A tie drives at most 8 pins of one polarity, in their domain, within
+       150 um (flow/ties.tcl): 28 ties a macro.
+     - sign-off's electrical check and the release run's cell table
