@@ -6,8 +6,577 @@ Bing-Olivine is delivered as one hard block, ``bing_olivine``, of
 the switched supply VDD_EQ, which a load switch on the board drops between
 sessions. The register port, the wake sequencer, the clamps and the root
 clock gate of eq_clk sit on the always-on supply VDD. VSS is common.
-``make handoff`` builds the views of the layout of routed run 20 into
-build/bing_olivine/.
+``make handoff`` builds the views of the current release's layout into
+build/bing_olivine/, with a manifest that names the layout and the
+checksum of its final database.
+
+Release 1.3
+-----------
+
+Release 1.3 replaces release 1.2, and with it release 1.1, in the chip
+without change to the chip. Its RTL, function, ports, pin positions, pin
+order, outline, supply taps and register map (ID 0x424F0110) are those of
+1.2, which the sign-off's frozen check holds against the final layout of
+1.1. The layout is new, so take every view of 1.3 from build/bing_olivine/
+after ``make handoff``, in place of the views of 1.2. What differs from 1.2
+is given here.
+
+The layout clones each spread clock gate of the datapath after placement.
+A clone is an sg13g2_slgcp_1 with the gate's enable and test enable
+(scan_en), beside a cluster of up to eight of the gate's registers, and
+drives them through one sg13g2_buf_4 named clock_buffer under the clone's
+wrapper. A clone is named after its gate with a numeric suffix, for example
+u_eq/u_ffe0/u_cg_sample_3/u_cell beside u_eq/u_ffe0/u_cg_sample/u_cell. All
+163 gates of the datapath are cloned, into 830 gate instances, which
+clock 5,304 registers. The three gates of the always-on block are not. The
+table below lists each gate with the register count of each of its
+instances, the gate's own first. It was written by scripts/clone_table.py
+from the final DEF of the release run.
+
+.. list-table:: Clock gates of the datapath and their clones
+   :widths: 50 15 35
+   :header-rows: 1
+
+   * - Gate
+     - Instances
+     - Registers of each instance
+   * - u_eq/u_comb0/g_post[0].u_cg_post
+     - 2
+     - 8, 8
+   * - u_eq/u_comb0/g_post[1].u_cg_post
+     - 2
+     - 8, 8
+   * - u_eq/u_comb0/g_post[2].u_cg_post
+     - 2
+     - 8, 8
+   * - u_eq/u_comb0/g_post[3].u_cg_post
+     - 2
+     - 8, 8
+   * - u_eq/u_comb0/u_cg_column
+     - 4
+     - 6, 6, 5, 6
+   * - u_eq/u_comb0/u_cg_dither
+     - 4
+     - 5, 4, 5, 4
+   * - u_eq/u_comb0/u_cg_ffe
+     - 4
+     - 6, 6, 6, 6
+   * - u_eq/u_comb0/u_cg_post_product
+     - 4
+     - 5, 5, 5, 5
+   * - u_eq/u_comb0/u_cg_post_select
+     - 4
+     - 5, 5, 5, 6
+   * - u_eq/u_comb0/u_cg_post_sum
+     - 4
+     - 6, 6, 6, 5
+   * - u_eq/u_comb0/u_cg_recent
+     - 8
+     - 7, 8, 8, 7, 8, 8, 7, 7
+   * - u_eq/u_comb0/u_cg_slice
+     - 4
+     - 6, 6, 6, 5
+   * - u_eq/u_comb0/u_cg_terms
+     - 8
+     - 8, 7, 7, 7, 8, 7, 7, 7
+   * - u_eq/u_comb0/u_cg_y
+     - 8
+     - 6, 5, 6, 5, 5, 6, 6, 5
+   * - u_eq/u_comb1/g_post[0].u_cg_post
+     - 2
+     - 8, 8
+   * - u_eq/u_comb1/g_post[1].u_cg_post
+     - 3
+     - 3, 7, 6
+   * - u_eq/u_comb1/g_post[2].u_cg_post
+     - 3
+     - 3, 7, 6
+   * - u_eq/u_comb1/g_post[3].u_cg_post
+     - 2
+     - 8, 8
+   * - u_eq/u_comb1/u_cg_column
+     - 4
+     - 6, 5, 6, 6
+   * - u_eq/u_comb1/u_cg_dither
+     - 4
+     - 5, 4, 5, 4
+   * - u_eq/u_comb1/u_cg_ffe
+     - 4
+     - 6, 6, 6, 6
+   * - u_eq/u_comb1/u_cg_post_product
+     - 4
+     - 5, 5, 5, 5
+   * - u_eq/u_comb1/u_cg_post_select
+     - 4
+     - 5, 5, 5, 6
+   * - u_eq/u_comb1/u_cg_post_sum
+     - 4
+     - 6, 6, 6, 5
+   * - u_eq/u_comb1/u_cg_recent
+     - 9
+     - 7, 7, 8, 8, 1, 7, 7, 8, 7
+   * - u_eq/u_comb1/u_cg_slice
+     - 6
+     - 5, 4, 5, 4, 3, 2
+   * - u_eq/u_comb1/u_cg_terms
+     - 8
+     - 7, 8, 7, 7, 7, 8, 7, 7
+   * - u_eq/u_comb1/u_cg_y
+     - 8
+     - 6, 5, 6, 5, 6, 5, 6, 5
+   * - u_eq/u_comb2/g_post[0].u_cg_post
+     - 2
+     - 8, 8
+   * - u_eq/u_comb2/g_post[1].u_cg_post
+     - 2
+     - 8, 8
+   * - u_eq/u_comb2/g_post[2].u_cg_post
+     - 2
+     - 8, 8
+   * - u_eq/u_comb2/g_post[3].u_cg_post
+     - 2
+     - 8, 8
+   * - u_eq/u_comb2/u_cg_column
+     - 4
+     - 6, 6, 5, 6
+   * - u_eq/u_comb2/u_cg_dither
+     - 4
+     - 5, 4, 5, 4
+   * - u_eq/u_comb2/u_cg_ffe
+     - 5
+     - 4, 5, 3, 7, 5
+   * - u_eq/u_comb2/u_cg_post_product
+     - 4
+     - 5, 5, 5, 5
+   * - u_eq/u_comb2/u_cg_post_select
+     - 4
+     - 5, 5, 5, 6
+   * - u_eq/u_comb2/u_cg_post_sum
+     - 5
+     - 4, 5, 4, 5, 5
+   * - u_eq/u_comb2/u_cg_recent
+     - 8
+     - 8, 7, 8, 8, 7, 7, 8, 7
+   * - u_eq/u_comb2/u_cg_slice
+     - 4
+     - 5, 6, 6, 6
+   * - u_eq/u_comb2/u_cg_terms
+     - 8
+     - 7, 7, 7, 8, 7, 7, 7, 8
+   * - u_eq/u_comb2/u_cg_y
+     - 9
+     - 3, 5, 5, 5, 5, 5, 5, 5, 6
+   * - u_eq/u_comb3/g_post[0].u_cg_post
+     - 2
+     - 8, 8
+   * - u_eq/u_comb3/g_post[1].u_cg_post
+     - 2
+     - 8, 8
+   * - u_eq/u_comb3/g_post[2].u_cg_post
+     - 2
+     - 8, 8
+   * - u_eq/u_comb3/g_post[3].u_cg_post
+     - 2
+     - 8, 8
+   * - u_eq/u_comb3/u_cg_column
+     - 4
+     - 5, 6, 6, 6
+   * - u_eq/u_comb3/u_cg_dither
+     - 4
+     - 4, 5, 4, 5
+   * - u_eq/u_comb3/u_cg_ffe
+     - 5
+     - 6, 4, 5, 4, 5
+   * - u_eq/u_comb3/u_cg_post_product
+     - 4
+     - 5, 5, 5, 5
+   * - u_eq/u_comb3/u_cg_post_select
+     - 4
+     - 5, 5, 5, 6
+   * - u_eq/u_comb3/u_cg_post_sum
+     - 5
+     - 4, 5, 5, 4, 5
+   * - u_eq/u_comb3/u_cg_recent
+     - 8
+     - 8, 8, 7, 7, 8, 7, 8, 7
+   * - u_eq/u_comb3/u_cg_slice
+     - 4
+     - 5, 6, 6, 6
+   * - u_eq/u_comb3/u_cg_terms
+     - 8
+     - 7, 7, 7, 8, 7, 7, 7, 8
+   * - u_eq/u_comb3/u_cg_y
+     - 8
+     - 5, 6, 5, 6, 5, 6, 5, 6
+   * - u_eq/u_ctla0/u_cg_snoop
+     - 2
+     - 8, 8
+   * - u_eq/u_ctla1/u_cg_snoop
+     - 2
+     - 8, 8
+   * - u_eq/u_ctla2/u_cg_snoop
+     - 2
+     - 8, 8
+   * - u_eq/u_ctla3/u_cg_snoop
+     - 2
+     - 8, 8
+   * - u_eq/u_ctlb0/u_cg_snoop
+     - 2
+     - 8, 8
+   * - u_eq/u_ctlb1/u_cg_snoop
+     - 2
+     - 8, 8
+   * - u_eq/u_ctlb2/u_cg_snoop
+     - 2
+     - 8, 8
+   * - u_eq/u_ctlb3/u_cg_snoop
+     - 2
+     - 8, 8
+   * - u_eq/u_dech/g_slot[0].u_cg_slot
+     - 3
+     - 6, 7, 7
+   * - u_eq/u_dech/g_slot[1].u_cg_slot
+     - 3
+     - 6, 7, 7
+   * - u_eq/u_dech/u_cg_history
+     - 64
+     - 6, 6, 6, 6, 6, 5, 5, 6, 6, 6, 6, 6, 5, 6, 5, 5, 6, 6, 5, 5, 6, 6, 5, 6, 6, 6, 6, 6, 6, 5, 5, 5, 6, 5, 5, 6, 5, 6, 6, 6, 5, 6, 6, 6, 6, 6, 6, 6, 5, 6, 5, 5, 6, 5, 5, 6, 5, 5, 6, 5, 5, 6, 6, 6
+   * - u_eq/u_dech/u_cg_latest
+     - 4
+     - 5, 5, 5, 5
+   * - u_eq/u_ffe0/g_tap[0].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe0/g_tap[1].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe0/g_tap[2].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe0/g_tap[3].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe0/g_tap[4].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe0/g_tap[5].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe0/g_tap[6].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe0/g_tap[7].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe0/u_cg_column
+     - 4
+     - 7, 7, 7, 7
+   * - u_eq/u_ffe0/u_cg_multiply
+     - 17
+     - 6, 6, 5, 5, 5, 6, 6, 6, 6, 6, 6, 5, 6, 2, 5, 6, 5
+   * - u_eq/u_ffe0/u_cg_product
+     - 4
+     - 7, 7, 7, 7
+   * - u_eq/u_ffe0/u_cg_result
+     - 4
+     - 6, 6, 6, 6
+   * - u_eq/u_ffe0/u_cg_sample
+     - 16
+     - 8, 7, 8, 8, 7, 8, 8, 7, 7, 8, 7, 8, 7, 7, 8, 7
+   * - u_eq/u_ffe0/u_cg_select
+     - 8
+     - 7, 8, 8, 8, 8, 8, 8, 8
+   * - u_eq/u_ffe0/u_cg_sum
+     - 4
+     - 8, 8, 8, 8
+   * - u_eq/u_ffe1/g_tap[0].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe1/g_tap[1].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe1/g_tap[2].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe1/g_tap[3].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe1/g_tap[4].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe1/g_tap[5].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe1/g_tap[6].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe1/g_tap[7].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe1/u_cg_column
+     - 4
+     - 7, 7, 7, 7
+   * - u_eq/u_ffe1/u_cg_multiply
+     - 19
+     - 5, 5, 5, 4, 5, 5, 4, 3, 4, 5, 7, 5, 8, 5, 4, 5, 4, 5, 4
+   * - u_eq/u_ffe1/u_cg_product
+     - 4
+     - 7, 7, 7, 7
+   * - u_eq/u_ffe1/u_cg_result
+     - 4
+     - 6, 6, 6, 6
+   * - u_eq/u_ffe1/u_cg_sample
+     - 16
+     - 8, 7, 8, 8, 7, 7, 8, 8, 7, 7, 8, 7, 8, 7, 8, 7
+   * - u_eq/u_ffe1/u_cg_select
+     - 10
+     - 7, 7, 8, 4, 6, 6, 6, 6, 7, 6
+   * - u_eq/u_ffe1/u_cg_sum
+     - 4
+     - 8, 8, 8, 8
+   * - u_eq/u_ffe2/g_tap[0].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe2/g_tap[1].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe2/g_tap[2].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe2/g_tap[3].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe2/g_tap[4].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe2/g_tap[5].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe2/g_tap[6].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe2/g_tap[7].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe2/u_cg_column
+     - 4
+     - 7, 7, 7, 7
+   * - u_eq/u_ffe2/u_cg_multiply
+     - 17
+     - 6, 6, 6, 6, 5, 5, 5, 6, 6, 5, 5, 6, 6, 5, 6, 2, 6
+   * - u_eq/u_ffe2/u_cg_product
+     - 4
+     - 7, 7, 7, 7
+   * - u_eq/u_ffe2/u_cg_result
+     - 4
+     - 6, 6, 6, 6
+   * - u_eq/u_ffe2/u_cg_sample
+     - 16
+     - 8, 7, 7, 8, 8, 7, 8, 7, 8, 7, 7, 8, 7, 8, 7, 8
+   * - u_eq/u_ffe2/u_cg_select
+     - 12
+     - 5, 5, 5, 5, 6, 5, 6, 6, 5, 5, 5, 5
+   * - u_eq/u_ffe2/u_cg_sum
+     - 4
+     - 8, 8, 8, 8
+   * - u_eq/u_ffe3/g_tap[0].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe3/g_tap[1].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe3/g_tap[2].u_cg_tap
+     - 3
+     - 5, 7, 4
+   * - u_eq/u_ffe3/g_tap[3].u_cg_tap
+     - 3
+     - 5, 7, 4
+   * - u_eq/u_ffe3/g_tap[4].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe3/g_tap[5].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe3/g_tap[6].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe3/g_tap[7].u_cg_tap
+     - 2
+     - 8, 8
+   * - u_eq/u_ffe3/u_cg_column
+     - 4
+     - 7, 7, 7, 7
+   * - u_eq/u_ffe3/u_cg_multiply
+     - 19
+     - 2, 8, 8, 4, 5, 5, 4, 4, 5, 5, 5, 5, 4, 4, 5, 4, 5, 5, 5
+   * - u_eq/u_ffe3/u_cg_product
+     - 4
+     - 7, 7, 7, 7
+   * - u_eq/u_ffe3/u_cg_result
+     - 4
+     - 6, 6, 6, 6
+   * - u_eq/u_ffe3/u_cg_sample
+     - 17
+     - 2, 7, 8, 7, 7, 7, 7, 7, 7, 8, 8, 8, 8, 7, 7, 8, 7
+   * - u_eq/u_ffe3/u_cg_select
+     - 8
+     - 7, 8, 8, 8, 8, 8, 8, 8
+   * - u_eq/u_ffe3/u_cg_sum
+     - 4
+     - 8, 8, 8, 8
+   * - u_eq/u_mon0/u_cg_mse
+     - 5
+     - 6, 1, 2, 5, 2
+   * - u_eq/u_mon0/u_cg_square
+     - 5
+     - 8, 7, 7, 1, 1
+   * - u_eq/u_mon0/u_cg_sum
+     - 4
+     - 8, 8, 8, 8
+   * - u_eq/u_mon1/u_cg_mse
+     - 4
+     - 4, 5, 5, 2
+   * - u_eq/u_mon1/u_cg_square
+     - 4
+     - 3, 6, 7, 8
+   * - u_eq/u_mon1/u_cg_sum
+     - 4
+     - 8, 8, 8, 8
+   * - u_eq/u_mon2/u_cg_mse
+     - 4
+     - 7, 7, 1, 1
+   * - u_eq/u_mon2/u_cg_square
+     - 8
+     - 5, 6, 2, 6, 2, 1, 1, 1
+   * - u_eq/u_mon2/u_cg_sum
+     - 5
+     - 1, 7, 8, 8, 8
+   * - u_eq/u_mon3/u_cg_mse
+     - 3
+     - 6, 7, 3
+   * - u_eq/u_mon3/u_cg_square
+     - 6
+     - 6, 6, 8, 1, 2, 1
+   * - u_eq/u_mon3/u_cg_sum
+     - 4
+     - 8, 8, 8, 8
+   * - u_eq/u_ram_c00/u_cg_read
+     - 4
+     - 8, 8, 8, 8
+   * - u_eq/u_ram_c01/u_cg_read
+     - 5
+     - 4, 5, 8, 7, 8
+   * - u_eq/u_ram_c10/u_cg_read
+     - 4
+     - 8, 8, 8, 8
+   * - u_eq/u_ram_c11/u_cg_read
+     - 4
+     - 8, 8, 8, 8
+   * - u_eq/u_ram_c20/u_cg_read
+     - 4
+     - 8, 8, 8, 8
+   * - u_eq/u_ram_c21/u_cg_read
+     - 4
+     - 8, 8, 8, 8
+   * - u_eq/u_ram_c30/u_cg_read
+     - 5
+     - 5, 5, 6, 8, 8
+   * - u_eq/u_ram_c31/u_cg_read
+     - 5
+     - 8, 4, 6, 8, 6
+   * - u_eq/u_ram_d0/u_cg_read
+     - 4
+     - 8, 8, 8, 8
+   * - u_eq/u_ram_d1/u_cg_read
+     - 5
+     - 6, 5, 8, 8, 5
+   * - u_eq/u_ram_d2/u_cg_read
+     - 6
+     - 4, 5, 1, 7, 8, 7
+   * - u_eq/u_ram_d3/u_cg_read
+     - 4
+     - 8, 8, 8, 8
+   * - u_eq/u_ram_h0/u_cg_read
+     - 4
+     - 8, 8, 8, 8
+   * - u_eq/u_ram_h1/u_cg_read
+     - 4
+     - 8, 8, 8, 8
+   * - u_eq/u_txh/u_band_a/u_cg_word
+     - 16
+     - 8, 8, 8, 8, 8, 8, 8, 8, 8, 8, 8, 8, 8, 8, 8, 8
+   * - u_eq/u_txh/u_band_a/u_cg_write
+     - 7
+     - 6, 6, 8, 3, 7, 5, 5
+   * - u_eq/u_txh/u_band_b/u_cg_word
+     - 17
+     - 7, 8, 8, 8, 7, 8, 2, 8, 8, 8, 8, 8, 8, 8, 8, 8, 8
+   * - u_eq/u_txh/u_band_b/u_cg_write
+     - 8
+     - 5, 5, 7, 2, 6, 6, 7, 2
+   * - u_eq/u_txh/u_cg_staged
+     - 3
+     - 5, 4, 8
+   * - u_eq/u_win/u_cg_count
+     - 2
+     - 8, 8
+   * - u_eq/u_win/u_cg_lfsr
+     - 2
+     - 8, 8
+   * - u_eq/u_win/u_cg_position
+     - 3
+     - 5, 4, 8
+   * - u_eq/u_win/u_cg_shadow
+     - 9
+     - 6, 5, 5, 5, 5, 2, 5, 5, 8
+
+The gates and the free registers of each column share one trunk from the
+root gate to the column. The mean latency of the port registers stays within
+0.05 ns of 1.1's (eq_clk 1.981 and 0.845 ns, cfg_clk 1.924 and 0.800 ns at
+the slow and fast corners, against 1.967 and 0.837, 1.934 and 0.807), and
+the spread between the earliest and the latest register of eq_clk is
+smaller than in 1.2, as the models' clock tree paths show.
+
+.. list-table:: Clock insertion delay in the func timing models of release
+   1.3 (ns, rising, input transition 0)
+   :header-rows: 1
+
+   * - Corner
+     - eq_clk, min
+     - eq_clk, max
+     - cfg_clk, min
+     - cfg_clk, max
+   * - slow (1.08 V, 125 C)
+     - 1.236
+     - 2.054
+     - 1.782
+     - 1.824
+   * - typ (1.20 V, 25 C)
+     - 0.801
+     - 1.315
+     - 1.106
+     - 1.131
+   * - fast (1.32 V, -40 C)
+     - 0.545
+     - 0.901
+     - 0.746
+     - 0.756
+
+Each port arc of the 1.3 models follows the place of its register and its
+path to the pin, so many arcs differ from 1.1's by more than 0.05 ns (the
+open items of the README give the figures). Every port meets the budget of
+the Bing-Olivine interface, which the sign-off checks, so time the chip with
+the 1.3 models, and check the hold of the chip's paths into adc_*,
+pcs_tx_*, s_axi_* and scan_in and out of pcs_rx_* and scan_out against
+them. The 16 scan chains of the switched domain start and end on the flops
+nearest their scan_in and scan_out pins, so the scan ports' paths are short:
+scan_out's clock to output is up to 1.3 ns below 1.1's.
+
+Tie cells are shared: each drives at most eight pins of one polarity, in
+the domain of its pins, within 150 um. The 14 macros' constant pins take
+28 ties a macro along their pin edge, and the block holds 822 tie cells
+against 3,300 in 1.2. The spare-cell groups of 1.2 are kept, with their
+names, places and ties.
 
 Release 1.2
 -----------
