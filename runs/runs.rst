@@ -16,6 +16,10 @@ routed layouts (the layouts of the flow as it took shape, up to commit
 count with 9,279 registers. A later RTL change needs a reason from a
 report, a review or a failing test.
 
+The layout flow of release 1.3 is frozen at commit 822c2fb, on the RTL
+of 1.2. Its layout is the one that the release run of 1.3 rebuilt from a
+clean clone (final database e7d032a0fe2bca63110e8216901ca277).
+
 Run table
 ---------
 
@@ -216,6 +220,26 @@ record in this folder.
      - 0
      - 52,128 synthesized, 70,613 placed
      - 1.2095e6 (sign-off cell area)
+   * - clock trials of 1.3 (clock13.rst)
+     - 947e07e with changes, 91742a4 to 822c2fb
+     - routed and extracted
+     - flow's own
+     - 0
+     - flow's own
+     - 0
+     - not checked
+     - 64,440 to 68,136 placed
+     - 1.138e6 to 1.175e6 (cell area)
+   * - release run of 1.3 (release13.rst)
+     - a935b2d
+     - sign-off
+     - +0.293 (all modes)
+     - 0
+     - +0.149
+     - 0
+     - 0
+     - 52,128 synthesized, 65,957 placed
+     - 1.1570e6 (sign-off cell area)
 
 
 Cells are those of synthesis, or the placed cells without fill where the
