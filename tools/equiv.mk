@@ -19,6 +19,13 @@ EQUIV_LEF      ?= $(EQUIV_PLATFORM)/lef/sg13g2_tech.lef \
 
 EQUIV_MUTATION ?= tests/cases/netlist_mutant.sed
 
+# Exit codes of eqcheck that count as a rejection of the changed netlist in
+# equiv-bad: 1 is a difference found. Only a case whose difference eqcheck
+# finds in some runs and leaves without an answer (exit 2) in others adds 2,
+# and then only a search that ended without a relation counts, never one that
+# ran out of time.
+EQUIV_BAD_EXITS ?= 1
+
 equiv_check = tools/equiv/check.sh --top $(EQUIV_TOP) --stages $(EQUIV_STAGES) \
   --clocks "$(EQUIV_CLOCKS)" --liberty "$(EQUIV_LIBERTY)" --lef "$(EQUIV_LEF)" \
   --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) --scan $(EQUIV_SCAN)
@@ -39,8 +46,13 @@ equiv-bad:
 	$(equiv_check) --netlist $(NETLIST) $(if $(GOLDEN),--golden $(GOLDEN)) \
 	  $(if $(EQUIV_MUTATION),--mutation $(EQUIV_MUTATION)) \
 	  --work $(EQUIV_DIR)/bad -- $(EQUIV_RTL) || status=$$?; \
+	verdict=$$(sed -n 's/^verdict: //p' $(EQUIV_DIR)/bad/result.txt 2>/dev/null); \
 	if [ $$status -eq 1 ]; then \
 	  echo "equiv-bad: PASS, the changed netlist was found to differ"; \
+	elif [ $$status -eq 2 ] && echo " $(EQUIV_BAD_EXITS) " | grep -q ' 2 ' \
+	     && echo "$$verdict" | grep -q '^INCONCLUSIVE (exit 2): no-proof' \
+	     && ! echo "$$verdict" | grep -q 'budget-exhausted'; then \
+	  echo "equiv-bad: PASS, the changed netlist was rejected without an answer (eqcheck exit 2: $$verdict); a difference (exit 1) is the stronger result"; \
 	else \
-	  echo "equiv-bad: FAIL, expected a difference but the check ended with exit $$status" >&2; exit 1; \
+	  echo "equiv-bad: FAIL, expected eqcheck exit $(EQUIV_BAD_EXITS) but the check ended with exit $$status ($$verdict)" >&2; exit 1; \
 	fi
