@@ -571,14 +571,17 @@ equiv-placed:
 	@$(MAKE) --no-print-directory equiv NETLIST=$(PLACED_NETLIST) GOLDEN=$(SYNTHESIZED_NETLIST) \
 	  EQUIV_DIR=$(BUILD)/equiv/placed
 
-# see it fail on a swapped gate, and on a clone gate moved to another gate's enable
+# see it fail on a swapped gate, and on a clone gate moved to another gate's
+# enable. On the moved gate the check finds the difference in some runs and
+# in others ends without an answer, having found no relation between the
+# registers; either rejects the netlist, and the log says which.
 equiv-placed-bad:
 	@$(MAKE) --no-print-directory equiv-bad NETLIST=$(PLACED_NETLIST) GOLDEN=$(SYNTHESIZED_NETLIST) \
 	  EQUIV_DIR=$(BUILD)/equiv/placed
 	@mkdir -p $(MOVED_GATE_DIR)
 	tclsh tests/cases/move_clone_gate.tcl $(PLACED_NETLIST) $(MOVED_GATE_DIR)/placed.def
 	@$(MAKE) --no-print-directory equiv-bad NETLIST=$(MOVED_GATE_DIR)/placed.def \
-	  GOLDEN=$(SYNTHESIZED_NETLIST) EQUIV_MUTATION= EQUIV_DIR=$(MOVED_GATE_DIR)
+	  GOLDEN=$(SYNTHESIZED_NETLIST) EQUIV_MUTATION= EQUIV_DIR=$(MOVED_GATE_DIR) EQUIV_BAD_EXITS="1 2"
 
 # Unit benches and their failing cases
 include tests/units/units.mk
