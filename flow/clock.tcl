@@ -6,7 +6,8 @@ switch $::clock_step {
   clones {
     # Clone each gate of the datapath whose registers spread: one clone for
     # each compact cluster of up to eight registers within 200 um, the
-    # clusters of one gate taken from groups of up to 64
+    # clusters of one gate taken from groups of up to 64 within one clock
+    # column
     tree::clone_gates u_eq/*u_cg_* 200 8 64
   }
 
@@ -26,10 +27,10 @@ switch $::clock_step {
     puts "tree: root clock gate at [tree::um [[$gate getBBox] xMin]] [tree::um [[$gate getBBox] yMin]] um"
 
     # Take the macros and the datapath's gates off the clock, and give each
-    # gate a buffer for its registers
+    # gate that its registers and their wire load heavily a buffer for them
     tree::detach_macros
     tree::detach_gates u_eq/*u_cg_*
-    tree::buffer_gates u_eq/*u_cg_* sg13g2_buf_4
+    tree::buffer_gates u_eq/*u_cg_* sg13g2_buf_4 $::env(GATE_BUFFER_LOAD)
 
     # Build trees below the always-on gates inside their region, because the
     # tree builder keeps its buffers out of it
@@ -56,11 +57,14 @@ switch $::clock_step {
     tree::attach_macros 0.5 sg13g2_buf_8 250 8
 
     # Hang the late clusters of gates a level higher, then delay the gated
-    # branches to their column's free registers, shared delay first
+    # branches to their column's free registers, shared delay first. The
+    # shared delay cells drive a buffer of the feed; each other delay cell
+    # drives one light clock pin, where buf_1 is as fast as buf_2 and draws
+    # about half its internal power.
     estimate_parasitics -placement
     tree::raise_feed u_eq/*u_cg_* eq_clk $::env(GATE_TOLERANCE) $::env(GATE_BIAS)
     tree::pad_feed u_eq/*u_cg_* eq_clk sg13g2_buf_2 0.12 $::env(GATE_BIAS) $::env(GATE_TOLERANCE)
-    tree::balance_gates u_eq/*u_cg_* eq_clk sg13g2_buf_2 0.13 $::env(GATE_TOLERANCE) $::env(GATE_BIAS) 16
+    tree::balance_gates u_eq/*u_cg_* eq_clk sg13g2_buf_1 0.13 $::env(GATE_TOLERANCE) $::env(GATE_BIAS) 16
 
     # Balance cfg_clk to the eq_clk registers with the offset of release 1.1,
     # because every path between the two clocks is timed as synchronous

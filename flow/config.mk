@@ -68,6 +68,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_CTS_TCL      = $(FLOW_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL     = $(FLOW_DIR)/hooks/post_cts.tcl
 export CTS_CLUSTER_SIZE = 8
+# A clock gate drives its registers directly up to this load, in pF on
+# placement's estimate at the slow corner, and through a buf_4 above it.
+# Sign-off limits the clock slew at the typical corner to 0.15 ns; there
+# the gate cell's output slew is 0.105 ns at 23.4 fF and 0.167 ns at 39 fF
+# (its Liberty table at 0.1 ns of input slew). Placement's estimate read
+# 7% below extraction on one clone of the layout of release 1.3, so 30 fF
+# is about 32 fF extracted at the slow corner and 29 fF at the nominal,
+# about 0.125 ns.
+export GATE_BUFFER_LOAD = 0.030
 # A gated branch is delayed before its gate, by buffers of about 0.13 ns,
 # while it is more than this, in ns, ahead of the mean latency of the
 # free registers of its column
@@ -126,8 +135,9 @@ export ECO_HOLD_MARGIN   = 0.16
 # The first rounds balance the columns and the gated branches on the
 # extracted layout, and repair nothing else; the gated branches aim 0.03 ns
 # ahead of their columns at the slow corner, where they come out about that
-# much later at the fast corner
-export ECO_ROUNDS        = 7
+# much later at the fast corner. With seven rounds one gate was still early
+# after the last balance round in a trial (runs/clock13.rst, v14j).
+export ECO_ROUNDS        = 8
 export ECO_GATE_BIAS     = 0.03
 # The tree is balanced on estimated wires, which price the long eq_clk
 # trunks higher than extraction does, so the ECO evens cfg_clk's mean

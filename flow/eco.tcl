@@ -110,7 +110,7 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
       if { [llength $raised] > 0 } {
         lappend rewired {*}$raised
       } else {
-        lappend rewired {*}[tree::rebalance_gates u_eq/*u_cg_* eq_clk sg13g2_buf_2 $::env(GATE_TOLERANCE) $::env(ECO_GATE_BIAS)]
+        lappend rewired {*}[tree::rebalance_gates u_eq/*u_cg_* eq_clk sg13g2_buf_1 sg13g2_buf_2 $::env(GATE_TOLERANCE) $::env(ECO_GATE_BIAS)]
       }
     }
     set balance_only [expr { $round < $::env(ECO_ROUNDS) }]

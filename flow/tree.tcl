@@ -186,6 +186,14 @@ namespace eval tree {
     return [expr { min(4, max(0, int(($x - [$core xMin]) / $width))) }]
   }
 
+  # Column of a gated branch: that of the mean place of its registers, as
+  # the clock report takes it
+  proc branch_column { pins } {
+    set block [ord::get_db_block]
+    set xs [lmap pin $pins { lindex [centre [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]] 0 }]
+    return [column [mean $xs]]
+  }
+
   proc pin_column { pin } {
     set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
     return [column [lindex [centre [$inst getBBox]] 0]]
@@ -707,10 +715,12 @@ namespace eval tree {
       return
     }
     set gated [dict create]
+    set branch_columns [dict create]
     foreach branch $branches {
       foreach pin [lindex $branch 1] {
         dict set gated [get_full_name $pin] 1
       }
+      dict set branch_columns [[lindex $branch 0] getName] [branch_column [lindex $branch 1]]
     }
     set keep_out [concat [reset_tree::macro_boxes] [reset_tree::always_on_boxes]]
     set master [[ord::get_db] findMaster $cell]
@@ -723,7 +733,7 @@ namespace eval tree {
       set worst 0.0
       foreach branch $branches {
         lassign $branch inst pins
-        set c [column [lindex [centre [$inst getBBox]] 0]]
+        set c [dict get $branch_columns [$inst getName]]
         set gap [expr { [mean [lmap pin $pins { arrival $pin }]] - [dict get $columns $c] + $bias }]
         set worst [expr { max($worst, abs($gap)) }]
         if { $gap < -$tolerance } {
@@ -775,7 +785,7 @@ namespace eval tree {
     set worst 0.0
     foreach branch $branches {
       lassign $branch inst pins
-      set c [column [lindex [centre [$inst getBBox]] 0]]
+      set c [dict get $branch_columns [$inst getName]]
       set gap [expr { [mean [lmap pin $pins { arrival $pin }]] - [dict get $columns $c] + $bias }]
       set worst [expr { max($worst, abs($gap)) }]
       if { $gap > $tolerance } {
@@ -789,11 +799,14 @@ namespace eval tree {
   # A buffer beside each gate that matches pattern, driving the gate's
   # registers, because the gate cell drives too weakly for the clock's slew
   # limit over a cluster of registers
-  proc buffer_gates { pattern cell } {
+  proc buffer_gates { pattern cell max_load_pf } {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
     set keep_out [concat [reset_tree::macro_boxes] [reset_tree::always_on_boxes]]
+    estimate_parasitics -placement
+    set corner [sta::cmd_corner]
     set count 0
+    set direct 0
     foreach inst [$block getInsts] {
       if { ![string match $pattern [$inst getName]] || ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
         continue
@@ -804,6 +817,12 @@ namespace eval tree {
       }
       set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
       if { [llength $loads] == 0 } {
+        continue
+      }
+      # A gate whose registers and wire load it lightly drives them itself
+      set load [[get_nets -of_objects [sta_pin [$inst findITerm GCLK]]] capacitance $corner max]
+      if { $load * 1e12 <= $max_load_pf } {
+        incr direct
         continue
       }
       lassign [centre [$inst getBBox]] x y
@@ -822,7 +841,7 @@ namespace eval tree {
       reset_tree::join_band $buffer
       incr count
     }
-    puts "tree: $count clock gates matching $pattern drive their registers through a buffer"
+    puts "tree: $count clock gates matching $pattern drive their registers through a buffer, $direct with a load of at most $max_load_pf pF drive them directly"
   }
 
   # Split points {x y item} by bisection along the longer side, at the
@@ -864,6 +883,7 @@ namespace eval tree {
     set block [ord::get_db_block]
     set reach [expr { $reach_um * [$block getDbUnitsPerMicron] }]
     set gates 0
+    set moved 0
     set clones {}
     foreach inst [lsort [lmap inst [$block getInsts] { $inst getName }]] {
       set gate [$block findInst $inst]
@@ -874,21 +894,44 @@ namespace eval tree {
       if { $net eq "NULL" } {
         continue
       }
-      set points {}
+      # The registers of each clock column are clustered apart, so that no
+      # clone clocks registers in two columns, which the tree balances
+      # against different latencies
+      set by_column [dict create]
       foreach iterm [$net getITerms] {
         if { [$iterm isInputSignal] } {
-          lappend points [concat [reset_tree::location $iterm] [list $iterm]]
+          set point [concat [reset_tree::location $iterm] [list $iterm]]
+          dict lappend by_column [column [lindex $point 0]] $point
         }
       }
-      if { $group_limit > 0 } {
-        set parts {}
-        foreach group [compact_clusters $points $reach $group_limit] {
-          set parts [concat $parts [compact_clusters $group $reach $limit]]
+      set parts {}
+      foreach c [lsort -integer [dict keys $by_column]] {
+        set points [dict get $by_column $c]
+        if { $group_limit > 0 } {
+          foreach group [compact_clusters $points $reach $group_limit] {
+            set parts [concat $parts [compact_clusters $group $reach $limit]]
+          }
+        } else {
+          set parts [concat $parts [compact_clusters $points $reach $limit]]
         }
-      } else {
-        set parts [compact_clusters $points $reach $limit]
+      }
+      if { [llength $parts] == 0 } {
+        continue
       }
       if { [llength $parts] < 2 } {
+        # A gate of one compact cluster stays, unless it stands in another
+        # column than its registers
+        set part [lindex $parts 0]
+        set x [expr { [tcl::mathop::+ {*}[lmap point $part { lindex $point 0 }]] / double([llength $part]) }]
+        set y [expr { [tcl::mathop::+ {*}[lmap point $part { lindex $point 1 }]] / double([llength $part]) }]
+        if { [column [lindex [centre [$gate getBBox]] 0]] != [column $x] } {
+          place_in_column $gate $x $y
+          if { [$gate getGroup] ne "NULL" } {
+            [$gate getGroup] removeInst $gate
+          }
+          reset_tree::join_band $gate
+          incr moved
+        }
         continue
       }
       incr gates
@@ -916,9 +959,7 @@ namespace eval tree {
         foreach point $part {
           domains::move_load [lindex $point 2] $output
         }
-        set master [$gate getMaster]
-        $clone setLocation [expr { round($x - [$master getWidth] / 2) }] [expr { round($y - [$master getHeight] / 2) }]
-        $clone setPlacementStatus PLACED
+        place_in_column $clone $x $y
         reset_tree::join_band $clone
         lappend clones [list [$clone getName] [llength $part]]
       }
@@ -926,15 +967,29 @@ namespace eval tree {
       # The gate itself moves beside the cluster that it keeps, into the
       # band that holds that cluster
       lassign [lindex $centres 0] x y part
-      set master [$gate getMaster]
-      $gate setLocation [expr { round($x - [$master getWidth] / 2) }] [expr { round($y - [$master getHeight] / 2) }]
+      place_in_column $gate $x $y
       if { [$gate getGroup] ne "NULL" } {
         [$gate getGroup] removeInst $gate
       }
       reset_tree::join_band $gate
     }
-    puts "tree: $gates gates cloned into [llength $clones] clones"
+    puts "tree: $gates gates cloned into [llength $clones] clones, $moved gates moved into their registers' column"
     return $clones
+  }
+
+  # Place a gate centred on x y, at least 2 um inside the clock column of x,
+  # so that legalization does not move it into the next column
+  proc place_in_column { inst x y } {
+    set core [[ord::get_db_block] getCoreArea]
+    set width [expr { ([$core xMax] - [$core xMin]) / 5.0 }]
+    set c [column $x]
+    set margin [expr { 2 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+    set master [$inst getMaster]
+    set low [expr { [$core xMin] + $c * $width + $margin + [$master getWidth] / 2.0 }]
+    set high [expr { [$core xMin] + ($c + 1) * $width - $margin - [$master getWidth] / 2.0 }]
+    set x [expr { min($high, max($low, $x)) }]
+    $inst setLocation [expr { round($x - [$master getWidth] / 2) }] [expr { round($y - [$master getHeight] / 2) }]
+    $inst setPlacementStatus PLACED
   }
 
   # The nets of the clock ports that feed no root gate, on which the tree
@@ -1235,12 +1290,31 @@ namespace eval tree {
 
   # The gates below each buffer of the gates' feed, level by level from
   # the columns' arms down
+  # The buffers of the feed at inst, or below the shared delay cells that
+  # inst begins
+  proc below_pads { inst } {
+    if { ![string match clock_gate_pad* [$inst getName]] } {
+      return [list $inst]
+    }
+    set found {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if { [$iterm isInputSignal] && [string match clock_gate_* [[$iterm getInst] getName]] } {
+        lappend found {*}[below_pads [$iterm getInst]]
+      }
+    }
+    return $found
+  }
+
   proc feed_levels { pattern } {
     set current {}
     dict for { c arm } [column_arms] {
       foreach iterm [[[$arm findITerm X] getNet] getITerms] {
-        if { [$iterm isInputSignal] && [string match clock_gate_feed* [[$iterm getInst] getName]] } {
-          lappend current [$iterm getInst]
+        if { [$iterm isInputSignal] && [string match clock_gate_* [[$iterm getInst] getName]] } {
+          foreach buffer [below_pads [$iterm getInst]] {
+            if { [string match clock_gate_feed* [$buffer getName]] } {
+              lappend current $buffer
+            }
+          }
         }
       }
     }
@@ -1265,7 +1339,7 @@ namespace eval tree {
             } elseif { [string match clock_gate_* [$load getName]] } {
               lappend queue $load
               if { $inst eq $buffer } {
-                lappend next $load
+                lappend next {*}[below_pads $load]
               }
             }
           }
@@ -1282,7 +1356,7 @@ namespace eval tree {
   # the tolerance, and such gates themselves, one level higher, on their
   # driver's input, latest first while that net has room. Returns the nets
   # whose pins changed, or with dry set, only counts the moves.
-  proc raise_feed { pattern clock tolerance bias { dry 0 } } {
+  proc raise_feed { pattern clock tolerance bias { dry 0 } { upsize sg13g2_buf_16 } } {
     set gaps [dict create]
     foreach entry [gate_gaps $pattern $clock $bias] {
       dict set gaps [[lindex $entry 0] getName] [lindex $entry 1]
@@ -1318,13 +1392,38 @@ namespace eval tree {
       }
       set driver [[$net getFirstOutput] getInst]
       if { ![string match clock_gate_* [$driver getName]] || [dict exists $moved $driver] } {
+        # A buffer of the feed on an arm, which has no level above it, is
+        # sized up instead, once
+        if { [string match clock_gate_feed* [$buffer getName]] && [[$buffer getMaster] getName] ne $upsize } {
+          dict set moved $buffer 1
+          incr raised
+          if { !$dry } {
+            $buffer swapMaster [[ord::get_db] findMaster $upsize]
+            lappend touched $net [[$buffer findITerm X] getNet]
+          }
+        }
         continue
       }
+      # Past the shared delay cells of the feed, which drive weakly: a
+      # branch raised above one sheds its delay
       set upper [[$driver findITerm A] getNet]
+      while { [$upper getFirstOutput] ne "NULL" \
+                && [string match clock_gate_pad* [[[$upper getFirstOutput] getInst] getName]] } {
+        set upper [[[[$upper getFirstOutput] getInst] findITerm A] getNet]
+      }
       if { ![dict exists $room [$upper getName]] } {
         dict set room [$upper getName] [expr { 9 - [llength [$upper getITerms]] }]
       }
       if { [dict get $room [$upper getName]] <= 0 } {
+        # With no room above, a buffer of the feed is sized up instead, once
+        if { [string match clock_gate_feed* [$buffer getName]] && [[$buffer getMaster] getName] ne $upsize } {
+          dict set moved $buffer 1
+          incr raised
+          if { !$dry } {
+            $buffer swapMaster [[ord::get_db] findMaster $upsize]
+            lappend touched $net [[$buffer findITerm X] getNet]
+          }
+        }
         continue
       }
       dict incr room [$upper getName] -1
@@ -1338,7 +1437,7 @@ namespace eval tree {
     if { $dry } {
       return $raised
     }
-    puts "tree: $raised buffers and gates of the gates' feed hung a level higher"
+    puts "tree: $raised buffers and gates of the gates' feed hung a level higher or sized up"
     return $touched
   }
 
@@ -1389,8 +1488,8 @@ namespace eval tree {
     set gaps {}
     foreach branch $branches {
       lassign $branch inst pins
-      set c [column [lindex [centre [$inst getBBox]] 0]]
-      lappend gaps [list $inst [expr { [mean [lmap pin $pins { arrival $pin }]] - [dict get $columns $c] + $bias }]]
+      set c [branch_column $pins]
+      lappend gaps [list $inst [expr { [mean [lmap pin $pins { arrival $pin }]] - [dict get $columns $c] + $bias }] $c]
     }
     return $gaps
   }
@@ -1398,9 +1497,10 @@ namespace eval tree {
   # One round of balance of the gates on a routed layout: a delay cell
   # goes in ahead of each early gate, and the delay cell ahead of each late
   # gate comes out. Returns the nets whose pins changed.
-  proc rebalance_gates { pattern clock cell tolerance bias } {
+  proc rebalance_gates { pattern clock cell pad_cell tolerance bias } {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
+    set pad_master [[ord::get_db] findMaster $pad_cell]
     set touched {}
     set added 0
     set removed 0
@@ -1408,11 +1508,46 @@ namespace eval tree {
     # Delay cells go in before any comes out, so that no new cell takes the
     # name of one taken out in the same round
     set gaps [lsort -real -index 1 [gate_gaps $pattern $clock $bias]]
+    # A buffer of the feed that drives only early gates gets one delay cell
+    # ahead of it in place of one ahead of each gate
+    set early [dict create]
+    foreach entry $gaps {
+      lassign $entry inst gap
+      if { $gap < -$tolerance } {
+        dict set early [$inst getName] 1
+      }
+    }
+    set shared [dict create]
+    foreach entry $gaps {
+      lassign $entry inst gap
+      set driver [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+      if { ![dict exists $early [$inst getName]] || ![string match clock_gate_feed* [$driver getName]] \
+             || [dict exists $shared [$driver getName]] } {
+        continue
+      }
+      set loads [lmap iterm [[[$driver findITerm X] getNet] getITerms] {
+        if { [$iterm isInputSignal] } { $iterm getInst } else { continue } }]
+      if { [llength $loads] < 2 || [llength [lmap load $loads {
+             if { [dict exists $early [$load getName]] } { continue } else { set load } }]] > 0 } {
+        continue
+      }
+      set net [[$driver findITerm A] getNet]
+      delay_ahead [$driver findITerm A] $pad_master clock_gate_pad
+      lappend touched $net [[$driver findITerm A] getNet]
+      dict set shared [$driver getName] 1
+      foreach load $loads {
+        dict unset early [$load getName]
+      }
+      incr added
+    }
     foreach entry $gaps {
       lassign $entry inst gap
       set clk [$inst findITerm CLK]
       set net [$clk getNet]
       if { $gap < -$tolerance } {
+        if { ![dict exists $early [$inst getName]] } {
+          continue
+        }
         delay_ahead $clk $master clock_gate_delay
         lappend touched $net [$clk getNet]
         incr added
@@ -1438,13 +1573,15 @@ namespace eval tree {
   # rebalance_gates would change
   proc gates_to_mend { pattern clock tolerance bias } {
     set count [raise_feed $pattern $clock $tolerance $bias 1]
-    foreach entry [gate_gaps $pattern $clock $bias] {
+    set gaps [gate_gaps $pattern $clock $bias]
+    foreach entry $gaps {
       lassign $entry inst gap
       if { $gap < -$tolerance } {
         incr count
       } elseif { $gap > $tolerance } {
         set net [[$inst findITerm CLK] getNet]
-        if { [string match clock_gate_delay* [[[$net getFirstOutput] getInst] getName]] && [llength [$net getITerms]] == 2 } {
+        set driver [[$net getFirstOutput] getInst]
+        if { [string match clock_gate_delay* [$driver getName]] && [llength [$net getITerms]] == 2 } {
           incr count
         }
       }
@@ -1477,8 +1614,8 @@ namespace eval tree {
   proc column_gaps { pattern clock } {
     set sums [dict create]
     foreach entry [gate_gaps $pattern $clock 0.0] {
-      lassign $entry inst gap
-      dict lappend sums [column [lindex [centre [$inst getBBox]] 0]] $gap
+      lassign $entry inst gap c
+      dict lappend sums $c $gap
     }
     set means [dict create]
     dict for { c values } $sums {
