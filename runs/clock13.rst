@@ -127,3 +127,107 @@ What the trials showed:
   clusters of gates that hold a late gate, and late gates themselves, a
   level higher where the net above has room, both after the tree and in
   the ECO.
+
+Trials of the second release run
+--------------------------------
+
+The first release run of 1.3 (commit a935b2d) left three gated branches
+beyond 0.1 ns at the slow corner and 3,453 hold buffers. The trials below
+are whole layouts of the same RTL, built at eight threads as flow variants
+(``make VARIANT=... finish``), each adding to the one before unless the
+row says otherwise. Gated branches are those of the project's clock report
+on the extracted layout, slow / fast; cells and hold buffers are those of
+scripts/cell_table.py; power, slew and slack come from partial sign-off
+runs (``--only``) of the variant's final layout, where given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Gated branches beyond 0.1 ns, slow / fast
+     - Hold buffers
+     - Placed cells without fill, taps and diodes
+     - Other figures
+   * - v14a
+     - the clusters of a gate are taken within one clock column, so that
+       no clone clocks registers of two columns; a gate drives its
+       registers directly where placement estimates their load at no
+       more than 30 fF, through a buf_4 above that (350 of 838 direct)
+     - 44 / 2, late up to +0.323 ns
+     - 3,262
+     - 65,288
+     - clock slew at most 125.4 ps (limit 150)
+   * - v14b
+     - a late gate or feed buffer is hung above the shared delay cells of
+       the feed, not on their output: in v14a such a buf_2 drove eight
+       gates and 101 fF, and its branches were 0.2 to 0.3 ns late
+     - 7 / 0
+     - 3,255
+     - 65,292
+     -
+   * - v14c
+     - the flow and the ECO take a branch's column from the mean place of
+       its registers, as the clock report does; a feed buffer on an arm,
+       with no level above it, is sized up to buf_16 when a gate below it
+       is late
+     - 9 / not read
+     - not counted
+     - not counted
+     -
+   * - v14d
+     - a feed buffer is sized up also when the net above it is full
+     - 10 / 0
+     - 3,162
+     - 64,941
+     - 196.15 mW
+   * - v14e
+     - the feed's levels are read through the shared delay cells: a
+       feed buffer below one was invisible to the ECO, which could then
+       neither raise nor size it (the late gates of v14b to v14d sat
+       there)
+     - 0 / 0
+     - 3,283
+     - 65,313
+     - setup +0.869 ns, hold +0.159 ns, clock slew at most 132.6 ps
+   * - v14f
+     - only feed buffers are sized up (v14e also sized 44 delay cells to
+       buf_16); the ECO puts one delay cell ahead of a feed buffer whose
+       gates are all early, in place of one ahead of each gate
+     - 0 / 0
+     - 3,269
+     - 65,254
+     - 196.73 mW, setup +0.988 ns, hold +0.159 ns
+   * - v14g
+     - delay cells of buf_1 in place of buf_2, shared ones too
+     - 4 / 3, late up to +0.150 ns
+     - not counted
+     - not counted
+     - a buf_1 ahead of a buf_16 feed buffer took 0.245 ns
+   * - v14h
+     - shared delay cells of buf_2 again; the ECO takes out a shared
+       delay cell above a feed buffer whose gates are all late
+     - 5 / 0, early down to -0.111 ns
+     - not counted
+     - not counted
+     - 195.77 mW
+   * - v14i
+     - as v14h with nine ECO rounds
+     - 4 / not read: the same gates went late and early in turn, because
+       the shared delay cell that was put in and taken out was longer
+       than the window of the tolerance
+     - not counted
+     - not counted
+     -
+   * - v14j
+     - as v14f with single delay cells of buf_1 and shared ones of buf_2
+     - 1 / 0 (-0.104 ns), one gate still to balance after the last round
+     - not counted
+     - not counted
+     -
+   * - v14k
+     - as v14j with eight ECO rounds, seven of them balance rounds
+     - 0 / 0
+     - 3,235
+     - 65,168
+     - see the release run
