@@ -16,9 +16,12 @@ routed layouts (the layouts of the flow as it took shape, up to commit
 count with 9,279 registers. A later RTL change needs a reason from a
 report, a review or a failing test.
 
-The layout flow of release 1.3 is frozen at commit 822c2fb, on the RTL
-of 1.2. Its layout is the one that the release run of 1.3 rebuilt from a
-clean clone (final database e7d032a0fe2bca63110e8216901ca277).
+The layout flow of release 1.3 is frozen at commit 7af590c, on the RTL
+of 1.2. Its layout is the one that the second release run of 1.3 built
+from a clean clone of commit 67bd49b (final database
+bafe75be940e9949bf517ed54741d24a), the same as trial v14k of
+runs/clock13.rst. The flow of the first release run, frozen at commit
+822c2fb, is superseded.
 
 Run table
 ---------
@@ -230,7 +233,7 @@ record in this folder.
      - not checked
      - 64,440 to 68,136 placed
      - 1.138e6 to 1.175e6 (cell area)
-   * - release run of 1.3 (release13.rst)
+   * - first release run of 1.3 (release13.rst), superseded
      - a935b2d
      - sign-off
      - +0.293 (all modes)
@@ -240,6 +243,27 @@ record in this folder.
      - 0
      - 52,128 synthesized, 65,957 placed
      - 1.1570e6 (sign-off cell area)
+   * - clock trials of the second release run of 1.3, v14a to v14k
+       (clock13.rst)
+     - 2f98bc8 with changes, to 7af590c
+     - routed and extracted
+     - +0.869 to +0.988 (all modes, where a partial sign-off run timed it)
+     - 0
+     - +0.148 to +0.159 (where timed)
+     - 0
+     - not checked
+     - 64,941 to 65,313 placed
+     - 1.1468e6 to 1.1513e6 (cell area)
+   * - second release run of 1.3 (release13.rst)
+     - 67bd49b
+     - sign-off
+     - +0.905 (all modes)
+     - 0
+     - +0.148
+     - 0
+     - 0
+     - 52,128 synthesized, 65,173 placed
+     - 1.1471e6 (sign-off cell area)
 
 
 Cells are those of synthesis, or the placed cells without fill where the
