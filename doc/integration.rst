@@ -23,15 +23,18 @@ is given here.
 
 The layout clones each spread clock gate of the datapath after placement.
 A clone is an sg13g2_slgcp_1 with the gate's enable and test enable
-(scan_en), beside a cluster of up to eight of the gate's registers, and
-drives them through one sg13g2_buf_4 named clock_buffer under the clone's
-wrapper. A clone is named after its gate with a numeric suffix, for example
-u_eq/u_ffe0/u_cg_sample_3/u_cell beside u_eq/u_ffe0/u_cg_sample/u_cell. All
-163 gates of the datapath are cloned, into 830 gate instances, which
-clock 5,304 registers. The three gates of the always-on block are not. The
-table below lists each gate with the register count of each of its
-instances, the gate's own first. It was written by scripts/clone_table.py
-from the final DEF of the release run.
+(scan_en), beside a cluster of up to eight of the gate's registers, all in
+one of the five clock columns. Where its registers and their wires load it
+with more than 30 fF (placement's estimate), it drives them through one
+sg13g2_buf_4 named clock_buffer under the clone's wrapper, and directly
+otherwise. A clone is named after its gate with a numeric suffix, for
+example u_eq/u_ffe0/u_cg_sample_3/u_cell beside
+u_eq/u_ffe0/u_cg_sample/u_cell. All 163 gates of the datapath are cloned,
+into 838 gate instances, which clock 5,304 registers. The three gates of
+the always-on block are not. The table below lists each gate with the
+register count of each of its instances, the gate's own first. It was
+written by scripts/clone_table.py from the final DEF of the second release
+run of 1.3.
 
 .. list-table:: Clock gates of the datapath and their clones
    :widths: 50 15 35
@@ -425,8 +428,8 @@ from the final DEF of the release run.
      - 4
      - 8, 8, 8, 8
    * - u_eq/u_mon0/u_cg_mse
-     - 5
-     - 6, 1, 2, 5, 2
+     - 8
+     - 6, 1, 1, 1, 4, 1, 1, 1
    * - u_eq/u_mon0/u_cg_square
      - 5
      - 8, 7, 7, 1, 1
@@ -435,28 +438,28 @@ from the final DEF of the release run.
      - 8, 8, 8, 8
    * - u_eq/u_mon1/u_cg_mse
      - 4
-     - 4, 5, 5, 2
+     - 3, 6, 5, 2
    * - u_eq/u_mon1/u_cg_square
-     - 4
-     - 3, 6, 7, 8
+     - 6
+     - 3, 1, 4, 3, 5, 8
    * - u_eq/u_mon1/u_cg_sum
      - 4
      - 8, 8, 8, 8
    * - u_eq/u_mon2/u_cg_mse
-     - 4
-     - 7, 7, 1, 1
+     - 5
+     - 6, 1, 7, 1, 1
    * - u_eq/u_mon2/u_cg_square
-     - 8
-     - 5, 6, 2, 6, 2, 1, 1, 1
+     - 7
+     - 8, 4, 8, 1, 1, 1, 1
    * - u_eq/u_mon2/u_cg_sum
      - 5
      - 1, 7, 8, 8, 8
    * - u_eq/u_mon3/u_cg_mse
-     - 3
-     - 6, 7, 3
+     - 4
+     - 6, 2, 5, 3
    * - u_eq/u_mon3/u_cg_square
-     - 6
-     - 6, 6, 8, 1, 2, 1
+     - 8
+     - 5, 5, 2, 8, 1, 1, 1, 1
    * - u_eq/u_mon3/u_cg_sum
      - 4
      - 8, 8, 8, 8
@@ -532,7 +535,7 @@ from the final DEF of the release run.
 
 The gates and the free registers of each column share one trunk from the
 root gate to the column. The mean latency of the port registers stays within
-0.05 ns of 1.1's (eq_clk 1.981 and 0.845 ns, cfg_clk 1.924 and 0.800 ns at
+0.05 ns of 1.1's (eq_clk 1.956 and 0.833 ns, cfg_clk 1.932 and 0.805 ns at
 the slow and fast corners, against 1.967 and 0.837, 1.934 and 0.807), and
 the spread between the earliest and the latest register of eq_clk is
 smaller than in 1.2, as the models' clock tree paths show.
@@ -547,20 +550,20 @@ smaller than in 1.2, as the models' clock tree paths show.
      - cfg_clk, min
      - cfg_clk, max
    * - slow (1.08 V, 125 C)
-     - 1.236
-     - 2.054
-     - 1.782
-     - 1.824
+     - 1.130
+     - 1.960
+     - 1.777
+     - 1.815
    * - typ (1.20 V, 25 C)
-     - 0.801
-     - 1.315
-     - 1.106
-     - 1.131
+     - 0.728
+     - 1.275
+     - 1.102
+     - 1.127
    * - fast (1.32 V, -40 C)
-     - 0.545
-     - 0.901
-     - 0.746
-     - 0.756
+     - 0.494
+     - 0.879
+     - 0.740
+     - 0.764
 
 Each port arc of the 1.3 models follows the place of its register and its
 path to the pin, so many arcs differ from 1.1's by more than 0.05 ns (the
@@ -570,7 +573,7 @@ the 1.3 models, and check the hold of the chip's paths into adc_*,
 pcs_tx_*, s_axi_* and scan_in and out of pcs_rx_* and scan_out against
 them. The 16 scan chains of the switched domain start and end on the flops
 nearest their scan_in and scan_out pins, so the scan ports' paths are short:
-scan_out's clock to output is up to 1.3 ns below 1.1's.
+scan_out's clock to output is up to 1.4 ns below 1.1's.
 
 Tie cells are shared: each drives at most eight pins of one polarity, in
 the domain of its pins, within 150 um. The 14 macros' constant pins take

@@ -5,7 +5,7 @@ Release 1.3, clock and area recovery, is the current release. It replaces
 releases 1.2 and 1.1 in the chip without change to the chip: the same RTL
 as 1.2, ports, pins, pin order, outline, supply taps, register map and
 function, laid out anew with a clock designed for its gates, at
-1,156,999 um2 of cells against 1,209,501 um2 in 1.2. Release 1.2 recovered
+1,147,096 um2 of cells against 1,209,501 um2 in 1.2. Release 1.2 recovered
 power from 1.1 with clock gates in the RTL. Release 1.1 added the per-pair
 error monitor of the specification, section Error monitor, to release 1.0
 as a functional ECO on the routed database of release 1.0.
@@ -14,29 +14,29 @@ Release 1.3
 -----------
 
 The RTL of release 1.3 is that of release 1.2, frozen at commit 79cafca.
-The layout clones the spread clock gates after placement, hangs the gates
-and each column's free registers on one trunk from the root gate, balances
-columns and gates again on the extracted layout, shares the tie cells and
-ends the switched scan chains beside their pins (the integration notes,
-section Release 1.3, and runs/clock13.rst).
+The layout clones the spread clock gates after placement, each clone within
+one clock column, buffers the gates whose registers load them heavily,
+hangs the gates and each column's free registers on one trunk from the
+root gate, balances columns and gates again on the extracted layout,
+shares the tie cells and ends the switched scan chains beside their pins
+(the integration notes, section Release 1.3, and runs/clock13.rst).
 
-The release run of 1.3 (runs/release13.rst) started ``make signoff`` in a
-clean clone of commit a935b2d. It rebuilt release 1.1 from its release
-commit and checked its checksum, built 1.3 to GDS and every view, and ran
-the whole sign-off of 1.3 with --record, which gave SIGNOFF PASS, and the
-project's checks, which passed but three on targets of 1.3 that stay open
-(below). Its figures are in the README and
-runs/release13.rst.
+The second release run of 1.3 (runs/release13.rst) started ``make
+signoff`` in a clean clone of commit 67bd49b. It rebuilt release 1.1 from
+its release commit and checked its checksum, built 1.3 to GDS and every
+view, and ran the whole sign-off of 1.3 with --record, which gave SIGNOFF
+PASS, and the project's checks, which passed but one, the port arcs against 1.1, on a target of 1.3 that stays open (below). Its figures are in the
+README and runs/release13.rst. The first release run of 1.3, of commit
+a935b2d, built a layout of the flow before the changes of commit 7af590c;
+it is superseded, and runs/release13.rst keeps its record.
 
 Release 1.3 is built by ``make handoff``, which writes every view into
 build/bing_olivine/ with its manifest, and signed off by ``make signoff``.
-The final database of release 1.3 has the checksum e7d032a0fe2bca63110e8216901ca277.
+The final database of release 1.3 has the checksum bafe75be940e9949bf517ed54741d24a.
 
-Release 1.3 leaves these open (signoff/pending): three gated branches
-beyond 0.1 ns of their column at the slow corner, 3,453 hold buffers
-against 3,400, 195.9 mW against 192.7 mW, the port arcs against 1.1's port
-by port, and the ends of the two always-on scan chains. The README gives
-the figures and causes.
+Release 1.3 leaves these open (signoff/pending): 195.8 mW against its
+target of 192.7 mW, the port arcs against 1.1's port by port, and the ends
+of the two always-on scan chains. The README gives the figures and causes.
 
 Release 1.2
 -----------
