@@ -52,8 +52,8 @@ doc/release.rst records (release: PASS). The RTL of 1.2, frozen at commit
 | Planned size, about 32,000 cells as placed | missed: 52,128 synthesized (ceiling 64,000), 65,168 placed (signoff/pending) | second release run of 1.3 |
 
 CI (`make ci` through .ci/run) passed 17 of 17 steps in a fresh clone of
-commit 67bd49b at five jobs, in 1,023 s of steps. The later commits change
-documents and records only.
+commit 3719126 at five jobs, in 847 s of steps, and in one of commit
+67bd49b, in 1,023 s. The later commits change this README only.
 
 Release 1.2 stays as signed off on commit f01a97e (runs/release12.rst),
 release 1.1 on commit d813c80 (runs/release11.rst) and release 1.0 on
