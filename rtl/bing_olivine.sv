@@ -51,6 +51,7 @@ module bing_olivine (
   logic [11:0] coef_sel;
   logic [2:0]  mon_length;
   logic        mon_toggle;
+  logic        toggle_after;
   logic        bist_run;
   logic        eq_rx_valid;
   logic [39:0] eq_rx_sample;
@@ -97,6 +98,7 @@ module bing_olivine (
     .coef_sel        (coef_sel),
     .mon_length      (mon_length),
     .mon_toggle      (mon_toggle),
+    .toggle_after    (toggle_after),
     .bist_run        (bist_run),
     .eq_rx_valid     (eq_rx_valid),
     .eq_rx_sample    (eq_rx_sample),
@@ -129,6 +131,7 @@ module bing_olivine (
     .coef_sel       (coef_sel),
     .mon_length     (mon_length),
     .mon_toggle     (mon_toggle),
+    .toggle_after   (toggle_after),
     .bist_run       (bist_run),
     .rx_valid       (eq_rx_valid),
     .rx_sample      (eq_rx_sample),

@@ -46,6 +46,7 @@ module bo_aon (
   output logic [11:0] coef_sel,
   output logic [2:0]  mon_length,
   output logic        mon_toggle,
+  input  logic        toggle_after,
   output logic        bist_run,
 
   input  logic        eq_rx_valid,
@@ -80,6 +81,7 @@ module bo_aon (
   logic [15:0] coef_data;
   logic        bist_done;
   logic [13:0] bist_fail;
+  logic        toggle_after_n;
 
   // synchronize the register reset
   bo_reset_sync u_rst_cfg (
@@ -136,6 +138,7 @@ module bo_aon (
     .coef_sel       (coef_sel),
     .mon_length     (mon_length),
     .mon_toggle     (mon_toggle),
+    .toggle_after_n (toggle_after_n),
     .bist_run       (bist_run),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
@@ -194,6 +197,16 @@ module bo_aon (
     .d    (eq_scan_out),
     .open (clamp_open),
     .q    (eq_scan_out_clamped)
+  );
+
+  // The shadow's value after each edge, for the next MON_CTRL write. Its
+  // clamp opens with the release of the datapath reset, not with the output
+  // clamps: until then the shadow is held at its reset value of 0, and from
+  // then on a write reads its real value, also before pwr_on_ack.
+  bo_clamp_n u_clamp_toggle (
+    .d    (toggle_after),
+    .open (seq_rst_n),
+    .q_n  (toggle_after_n)
   );
 
   assign scan_out = 2'b00;

@@ -20,3 +20,23 @@ module bo_clamp #(
   end
 
 endmodule
+
+// Inverting domain clamp: q_n is high while open is low, and the
+// complement of d while it is high
+
+module bo_clamp_n (
+  input  logic d,
+  input  logic open,
+  output logic q_n
+);
+
+  // A NAND gate on VDD holds q_n at one while VDD_EQ is off, so synthesis
+  // must keep it as a placed cell.
+  (* keep *)
+  sg13g2_nand2_2 u_nand (
+    .A (d),
+    .B (open),
+    .Y (q_n)
+  );
+
+endmodule

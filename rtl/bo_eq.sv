@@ -24,6 +24,7 @@ module bo_eq #(
   input  logic [11:0] coef_sel,
   input  logic [2:0]  mon_length,
   input  logic        mon_toggle,
+  output logic        toggle_after,
   input  logic        bist_run,
 
   output logic        rx_valid,
@@ -217,6 +218,7 @@ module bo_eq #(
     .coef_sel        (coef_sel),
     .mon_length      (mon_length),
     .mon_toggle      (mon_toggle),
+    .toggle_after    (toggle_after),
     .result_load     (result_load[1]),
     .start           (start),
     .active          (active),

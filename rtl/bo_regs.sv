@@ -25,6 +25,9 @@ module bo_regs (
   output logic [11:0] coef_sel,
   output logic [2:0]  mon_length,
   output logic        mon_toggle,
+  // the inverse of the toggle's shadow after this edge, zero-clamped while
+  // the datapath is held in reset or off
+  input  logic        toggle_after_n,
   output logic        bist_run,
   input  logic        bist_done,
   input  logic [13:0] bist_fail,
@@ -44,7 +47,7 @@ module bo_regs (
   localparam logic [9:0] ADDR_COEF_DATA   = 10'h00d;
   localparam logic [9:0] ADDR_MON_CTRL    = 10'h00e;
 
-  localparam logic [31:0] ID_VALUE = 32'h424f_0110;
+  localparam logic [31:0] ID_VALUE = 32'h424f_0140;
   localparam logic [2:0]  STATE_ON = 3'd5;
 
   logic        eq_on;
@@ -107,13 +110,16 @@ module bo_regs (
     end
   end
 
-  // Flip the toggle on every MON_CTRL write, so that the datapath restarts
-  // the monitor period even when LENGTH keeps its value.
+  // Set the toggle on every MON_CTRL write to the inverse of the value that
+  // the datapath's shadow holds after the same edge, so that the shadow
+  // differs from its last value at the next sampling edge and restarts the
+  // monitor period, however many writes come before one symbol and whether
+  // or not LENGTH changes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mon_toggle <= 1'b0;
     end else if (reg_write && reg_write_word == ADDR_MON_CTRL) begin
-      mon_toggle <= ~mon_toggle;
+      mon_toggle <= toggle_after_n;
     end
   end
 

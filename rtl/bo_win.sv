@@ -12,6 +12,10 @@ module bo_win (
   input  logic [2:0]  mon_length,
   input  logic        mon_toggle,
 
+  // the value that the toggle's shadow holds after this edge, for the
+  // register file
+  output logic        toggle_after,
+
   // pair 1's monitor, which loads its result in this cycle
   input  logic        result_load,
 
@@ -75,6 +79,7 @@ module bo_win (
   logic [1:0]  stage_target;
   logic [14:0] stage_dither;
 
+  logic        shadow_enable;
   logic        shadow_clk;
   logic        position_clk;
   logic        count_clk;
@@ -118,9 +123,11 @@ module bo_win (
     end
   end
 
+  assign shadow_enable = accept | !rst_n;
+
   bo_clock_gate u_cg_shadow (
     .clk         (clk),
-    .enable      (accept | !rst_n),
+    .enable      (shadow_enable),
     .test_enable (scan_en),
     .gated_clk   (shadow_clk)
   );
@@ -159,9 +166,14 @@ module bo_win (
     end
   end
 
-  // Every MON_CTRL write flips the toggle and restarts the period. Two
-  // writes between symbols flip it back, so a change of LENGTH restarts it
-  // too. Symbol 0 starts a period whatever the toggle.
+  // The register file sets the toggle on every MON_CTRL write to the inverse
+  // of the shadow's value after the same edge, so that every write restarts
+  // the period, however many come before one symbol. The shadow is clocked
+  // through its gate, so no register holds that value: it is the toggle
+  // where the gate opens at this edge and the shadow where it does not.
+  // A change of LENGTH restarts the period too, and symbol 0 starts one
+  // whatever the toggle.
+  assign toggle_after  = shadow_enable ? mon_toggle : toggle_shadow;
   assign restart       = zero_window | (toggle_shadow != toggle_previous) | (length_shadow != length_previous);
   assign period_start  = restart | period_last;
   assign period_mask   = {~(7'h7f << length_shadow), 8'hff};
