@@ -46,6 +46,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(THREADS) \
   OPENROAD_EXE=$(OPENROAD_EXE) SDC_FILE=$(SDC) FLOW_VARIANT=$(VARIANT)
 
+# Releases 1.1, 1.2 and 1.3 from their release commits. Each commit is
+# taken from the repository's history into a folder of its own and built
+# there, and the checksum of its final database, as its manifest gives it,
+# must equal the one that the release note records. Without the commit in
+# the history the step fails.
+include scripts/release.mk
+.DEFAULT_GOAL := all
+
 .PHONY: all synth floorplan place cts route timing-eco finish gds handoff views picture check check-fails \
   clock-report clock-report-fails upf-readback check-domains check-domains-fails clean FORCE
 
@@ -142,7 +150,11 @@ $(eval $(call step,4_1_cts,$(STAMPS)/3_5_place_dp.md5 $(STAMPS)/cts.md5,do-4_1_c
 $(eval $(call step,5_1_grt,$(STAMPS)/4_1_cts.md5 $(STAMPS)/groute.md5,do-5_1_grt))
 $(eval $(call step,5_2_route,$(STAMPS)/5_1_grt.md5 $(STAMPS)/droute.md5,do-5_2_route))
 $(eval $(call step,5_3_fillcell,$(STAMPS)/5_2_route.md5 $(STAMPS)/fill.md5,do-5_3_fillcell do-5_route do-5_route.sdc))
+ifeq ($(VARIANT),base)
+include scripts/metal_eco.mk
+else
 $(eval $(call step,5_4_eco,$(STAMPS)/$(ECO_INPUT).md5 $(STAMPS)/eco.md5,run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco))
+endif
 $(eval $(call step,6_final,$(STAMPS)/5_4_eco.md5 $(STAMPS)/final.md5,run RUN_SCRIPT=flow/final.tcl RUN_LOG_NAME_STEM=6_final))
 
 # DEF of the main stages, for sign-off and OpenROAD
@@ -155,7 +167,7 @@ $(RESULTS)/%.def: $(STAMPS)/%.md5
 floorplan: $(foreach stage,$(filter 2_%,$(DEF_STAGES)),$(RESULTS)/$(stage).def)
 
 # Placed timing at the slow corner alone, and a trial global route for congestion
-place: $(foreach stage,$(DEF_STAGES),$(RESULTS)/$(stage).def) $(HANDOFF)/synth.v $(HANDOFF)/placed.def \
+place: $(foreach stage,$(filter 2_% 3_%,$(DEF_STAGES)),$(RESULTS)/$(stage).def) $(HANDOFF)/synth.v $(HANDOFF)/placed.def \
   $(REPORTS)/3_place_timing.rpt
 
 $(REPORTS)/3_place_timing.rpt: $(STAMPS)/3_5_place_dp.md5 flow/report_place.tcl $(PNR_REPORT_TCL)
@@ -193,7 +205,7 @@ VIEW_CHECKS := $(foreach model,$(VIEW_MODELS),$(REPORTS)/7_model_$(model).rpt) \
   $(foreach mode,$(VIEW_MODES),$(REPORTS)/7_sdc_$(mode).rpt) $(REPORTS)/7_abstract.rpt
 
 # The layout that the views describe, for the manifest
-LAYOUT_RUN ?= $(if $(filter base,$(VARIANT)),release 1.3,the trial layout $(VARIANT))
+LAYOUT_RUN ?= $(if $(filter base,$(VARIANT)),release 1.4$(comma) the metal-only ECO of release 1.3,the trial layout $(VARIANT))
 
 handoff: $(HANDOFF)/synth.v $(foreach view,$(VIEWS),$(HANDOFF)/$(view)) $(HANDOFF)/MANIFEST.rst \
   $(REPORTS)/6_clock_slow.rpt $(REPORTS)/6_clock_fast.rpt $(REPORTS)/6_domains.rpt
@@ -513,6 +525,13 @@ check-domains-fails:
 	  cat $(BUILD)/misplaced_gate_spare.log; \
 	  echo "check-domains-fails: the check did not tell the misplaced gate and spares from the sound ones" >&2; exit 1; \
 	  else echo "check-domains-fails: the check failed the misplaced clock gate and spares, as it must"; fi
+	@if CHECK_DEF=tests/cases/toggle_clamp.def $(CHECK_DOMAINS) > $(BUILD)/toggle_clamp.log 2>&1; then \
+	  echo "check-domains-fails: the check passed a NAND clamp that a register file bit opens" >&2; exit 1; \
+	  elif ! grep -q '^MISS: spare_aon_block_0_3/A is always-on but toggle_after_n ' $(BUILD)/toggle_clamp.log \
+	  || grep -q '^MISS: spare_aon_block_0_2/' $(BUILD)/toggle_clamp.log; then \
+	  cat $(BUILD)/toggle_clamp.log; \
+	  echo "check-domains-fails: the check did not tell the clamp of the datapath reset release from the other" >&2; exit 1; \
+	  else echo "check-domains-fails: the check failed the NAND gate that a register file bit opens, as it must"; fi
 
 # Picture of the placed layout, drawn by OpenROAD from the DEF
 picture: $(BUILD)/bing_olivine.png
@@ -618,12 +637,6 @@ monitor-unit:
 monitor-unit-fails:
 	$(MONITOR_UNIT) monitor-unit-fails
 
-# Release 1.1 from its release commit. The commit is taken from the
-# repository's history into a folder of its own, built there (release 1.0
-# and its ECO), and the checksum of its final database, as its manifest
-# gives it, must equal the one that the release note records for 1.1.
-# Without the commit in the history the step fails.
-include scripts/release.mk
 
 # Every level from a clean checkout to GDS, the whole sign-off and the
 # project's own gate-level checks
@@ -631,24 +644,31 @@ SIGNOFF_JOBS := 8
 
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
-# The final layout of release 1.1 is built from its release commit beside
-# the layout of this release; the frozen check compares the two
+# Release 1.3 is rebuilt from its release commit, and the metal-only ECO
+# on its final database gives release 1.4, whose frozen check compares the
+# two. Release 1.1, which the cell table and the clock checks compare with,
+# is built beside them.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory release11 > $(SIGNOFF_LOGS)/release11.log 2>&1 & r11=$$!; \
-	  $(MAKE) --no-print-directory handoff; own=$$?; \
+	  $(MAKE) --no-print-directory release13 > $(SIGNOFF_LOGS)/release13.log 2>&1; r13=$$?; tail -2 $(SIGNOFF_LOGS)/release13.log; \
+	  if [ $$r13 -eq 0 ]; then $(MAKE) --no-print-directory handoff; own=$$?; else own=1; fi; \
 	  wait $$r11; r11_status=$$?; tail -5 $(SIGNOFF_LOGS)/release11.log; \
 	  test $$own -eq 0 && test $$r11_status -eq 0
 	signoff run signoff/bing_olivine.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(SIGNOFF_LOGS)/signoff.log; test $$status -eq 0
 	$(MAKE) -k gates gates-fails check-domains check-domains-fails clock-report clock-report-fails \
 	  port-latency port-latency-fails reset-slack reset-slack-fails model-arcs model-arcs-fails cell-table cell-table-fails \
-	  clock-gated-fails clock-late-column-fails \
+	  clock-gated-fails clock-late-column-fails release13-fails eco-paths gds-layers gds-layers-fails \
 	  check-views check-models-fails check-sdc-fails check-abstract-fails paths monitor-unit monitor-unit-fails sram-gate-unit sram-gate-unit-fails
 
 # Checks of release 1.2 against release 1.1: port latency, timing model
 # arcs, reset slack and gated branches
 include scripts/checks12.mk
+
+# Checks of release 1.4 against release 1.3: timing model arcs and the GDS
+include scripts/checks14.mk
+include scripts/gds14.mk
 
 # Cells and area by group of the final layout, beside the final layout of
 # release 1.1 and, once make release12 has built it, that of release 1.2,

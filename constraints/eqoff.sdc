@@ -19,6 +19,10 @@ source $constraints/mission.sdc
 # logic is timed, and the outputs and readback from the datapath hold zero.
 set_case_analysis 0 [get_pins u_aon*u_clamp_*u_and/B]
 
+# Close the clamp of the toggle's shadow too, which opens with the release
+# of the datapath reset rather than with the output clamps
+set_case_analysis 0 [get_pins {u_aon/u_seq/dp_rst_n$_DFF_PN0_/Q}]
+
 # interfaces
 source $constraints/ports.sdc
 source $constraints/scan.sdc

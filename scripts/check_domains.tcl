@@ -100,10 +100,38 @@ if { [catch {
   proc is_group_gate { inst } {
     return [expr { [string match *u_cg_* [$inst getName]] && [string match sg13g2_slgcp_* [[$inst getMaster] getName]] }]
   }
+  # The output clamps are the AND gates of u_aon/u_clamp_*. The toggle's
+  # clamp is a NAND gate whose other input comes from the wake sequencer's
+  # release of the datapath reset, which the metal-only change of release
+  # 1.4 built from a spare.
   proc is_clamp_input { iterm } {
     set inst [$iterm getInst]
-    return [expr { [string match u_aon/u_clamp_* [$inst getName]]
-      && [[$inst getMaster] getName] eq "sg13g2_and2_1" && [[$iterm getMTerm] getName] eq "A" }]
+    set master [[$inst getMaster] getName]
+    if { [[$iterm getMTerm] getName] ne "A" } {
+      return 0
+    }
+    if { [string match u_aon/u_clamp_* [$inst getName]] && $master eq "sg13g2_and2_1" } {
+      return 1
+    }
+    if { ![string match sg13g2_nand2_* $master] } {
+      return 0
+    }
+    set net [[$inst findITerm B] getNet]
+    for { set depth 0 } { $net ne "NULL" && $depth < 64 } { incr depth } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        return 0
+      }
+      set source [$driver getInst]
+      if { [string match {u_aon/u_seq/dp_rst_n$_DFF*} [$source getName]] } {
+        return 1
+      }
+      if { [kind $source] ne "buffer" || [string match sg13g2_inv* [[$source getMaster] getName]] } {
+        return 0
+      }
+      set net [[input_of $source] getNet]
+    }
+    return 0
   }
 
   set domain_of [dict create]

@@ -1,6 +1,6 @@
 # Checks of release 1.2 against release 1.1
 
-.PHONY: port-latency port-latency-fails model-arcs model-arcs-fails reset-slack reset-slack-fails \
+.PHONY: port-latency port-latency-fails model-arcs-11 model-arcs-11-fails reset-slack reset-slack-fails \
   clock-gated-fails clock-late-column-fails release11-clock
 
 # Final layout, models and clock reports of release 1.1. The results folder
@@ -126,13 +126,13 @@ MODEL_ARCS_LIMIT := 0.05
 COMPARE_MODELS    = python3 scripts/compare_models.py --limit $(MODEL_ARCS_LIMIT)
 MODEL_ARCS_PORT   = ^MISS: [^:]*: [a-z ]* of [^ ]* is [-+][0-9.]* ns against 1.1
 
-model-arcs: $(foreach model,$(VIEW_MODELS),$(MODEL_ARCS_NEW)/$(model).lib $(RELEASE11_RESULTS)/$(model).lib) \
+model-arcs-11: $(foreach model,$(VIEW_MODELS),$(MODEL_ARCS_NEW)/$(model).lib $(RELEASE11_RESULTS)/$(model).lib) \
   scripts/compare_models.py
 	@mkdir -p $(REPORTS)
-	$(COMPARE_MODELS) $(MODEL_ARCS_NEW) $(RELEASE11_RESULTS) $(VIEW_MODELS) > $(REPORTS)/7_model_arcs.rpt; \
-	  status=$$?; grep -v '^model arcs: reading\|^note: \|$(MODEL_ARCS_PORT)' $(REPORTS)/7_model_arcs.rpt; \
-	  echo "model-arcs: $$(grep -c '$(MODEL_ARCS_PORT)' $(REPORTS)/7_model_arcs.rpt) port figures beyond the limit and" \
-	    "$$(grep -c '^note: ' $(REPORTS)/7_model_arcs.rpt) lower, each listed in $(REPORTS)/7_model_arcs.rpt"; \
+	$(COMPARE_MODELS) $(MODEL_ARCS_NEW) $(RELEASE11_RESULTS) $(VIEW_MODELS) > $(REPORTS)/7_model_arcs_11.rpt; \
+	  status=$$?; grep -v '^model arcs: reading\|^note: \|$(MODEL_ARCS_PORT)' $(REPORTS)/7_model_arcs_11.rpt; \
+	  echo "model-arcs-11: $$(grep -c '$(MODEL_ARCS_PORT)' $(REPORTS)/7_model_arcs_11.rpt) port figures beyond the limit and" \
+	    "$$(grep -c '^note: ' $(REPORTS)/7_model_arcs_11.rpt) lower, each listed in $(REPORTS)/7_model_arcs_11.rpt"; \
 	  exit $$status
 
 # The comparison must fail on a 1.1 model with the adc_sample constraints
@@ -142,29 +142,29 @@ model-arcs: $(foreach model,$(VIEW_MODELS),$(MODEL_ARCS_NEW)/$(model).lib $(RELE
 MODEL_ARCS_CASE  = $(CHECKS12_TESTS)/model_arcs
 MODEL_ARCS_EARLY = $(CHECKS12_TESTS)/model_arcs_early
 
-model-arcs-fails: $(RELEASE11_RESULTS)/bing_olivine_func_slow.lib
+model-arcs-11-fails: $(RELEASE11_RESULTS)/bing_olivine_func_slow.lib
 	@mkdir -p $(MODEL_ARCS_CASE) $(MODEL_ARCS_EARLY)
 	sed -f tests/cases/model_arcs_edits.sed $< > $(MODEL_ARCS_CASE)/bing_olivine_func_slow.lib
 	@if $(COMPARE_MODELS) $(MODEL_ARCS_CASE) $(RELEASE11_RESULTS) bing_olivine_func_slow \
 	  > $(MODEL_ARCS_CASE)/compare.log; then \
-	  echo "model-arcs-fails: the comparison passed an edited model" >&2; exit 1; fi
+	  echo "model-arcs-11-fails: the comparison passed an edited model" >&2; exit 1; fi
 	@grep '^MISS: .* is \(gone\|new\)\|^model arcs: [^r]' $(MODEL_ARCS_CASE)/compare.log
 	@grep '^MISS: ' $(MODEL_ARCS_CASE)/compare.log | grep -v ' is \(gone\|new\)$$' | head -3
 	@if grep -q '^MISS: .* is gone' $(MODEL_ARCS_CASE)/compare.log && \
 	  grep -q '^MISS: .* is new' $(MODEL_ARCS_CASE)/compare.log && \
 	  grep -q '^MISS: [^:]*: \(setup\|hold\) of adc_sample\[[0-9]*\] is +' $(MODEL_ARCS_CASE)/compare.log; then \
-	  echo "model-arcs-fails: the comparison failed the edited model on all three edits, as it must"; \
-	  else echo "model-arcs-fails: the comparison missed an edit" >&2; exit 1; fi
+	  echo "model-arcs-11-fails: the comparison failed the edited model on all three edits, as it must"; \
+	  else echo "model-arcs-11-fails: the comparison missed an edit" >&2; exit 1; fi
 	python3 tests/cases/early_pcs_rx.py < $< > $(MODEL_ARCS_EARLY)/bing_olivine_func_slow.lib
 	@if $(COMPARE_MODELS) $(MODEL_ARCS_EARLY) $(RELEASE11_RESULTS) bing_olivine_func_slow \
 	  > $(MODEL_ARCS_EARLY)/compare.log; then \
-	  echo "model-arcs-fails: the comparison passed a model with early pcs_rx_* outputs" >&2; exit 1; fi
+	  echo "model-arcs-11-fails: the comparison passed a model with early pcs_rx_* outputs" >&2; exit 1; fi
 	@grep '^pcs_rx_\|^model arcs: [^r]' $(MODEL_ARCS_EARLY)/compare.log
 	@grep '^MISS: ' $(MODEL_ARCS_EARLY)/compare.log | head -3
 	@if grep -q '^MISS: [^:]*: clock to output of pcs_rx_[^ ]* is -' $(MODEL_ARCS_EARLY)/compare.log && \
 	  ! grep '^MISS: ' $(MODEL_ARCS_EARLY)/compare.log | grep -qv ': clock to output of pcs_rx_[^ ]* is -'; then \
-	  echo "model-arcs-fails: the comparison failed the early pcs_rx_* outputs, and nothing else, as it must"; \
-	  else echo "model-arcs-fails: the comparison missed the early pcs_rx_* outputs or failed another arc" >&2; exit 1; fi
+	  echo "model-arcs-11-fails: the comparison failed the early pcs_rx_* outputs, and nothing else, as it must"; \
+	  else echo "model-arcs-11-fails: the comparison missed the early pcs_rx_* outputs or failed another arc" >&2; exit 1; fi
 
 # Worst setup and recovery slack of the paths from the reset pins and the
 # reset synchronizers, every mode at the slow corner, each in a session of

@@ -56,6 +56,7 @@ step sram_gate_unit_fails make sram-gate-unit-fails
 # checksum that differs from the release note's
 step release_fails make release11-fails
 step release12_fails make release12-fails
+step release13_fails make release13-fails
 
 # Layout through global and detailed placement
 step place make place THREADS="$JOBS"

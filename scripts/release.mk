@@ -83,3 +83,47 @@ release12-fails:
 	  $(BUILD)/tests/other_checksum12.log; then \
 	  echo "release12-fails: the step failed the manifest with another checksum, as it must"; \
 	  else echo "release12-fails: the step stopped for another reason" >&2; exit 1; fi
+
+# Release 1.3, whose final database release 1.4 changes in metal alone
+RELEASE13_COMMIT  := 67bd49becea65d78b3b4710277f611cdfd7daffc
+RELEASE13_DIR     := $(BUILD)/release13
+RELEASE13_NOTE    := doc/release.rst
+RELEASE13_RESULTS ?= $(RELEASE13_DIR)/build/orfs/results/ihp-sg13g2/bing_olivine/base
+RELEASE13_HANDOFF ?= $(RELEASE13_DIR)/build/bing_olivine
+
+.PHONY: release13 release13-sources release13-fails
+
+release13: $(RELEASE13_DIR)/checked
+
+release13-sources: $(RELEASE13_DIR)/.extracted-$(RELEASE13_COMMIT)
+
+$(RELEASE13_DIR)/.extracted-$(RELEASE13_COMMIT):
+	$(RELEASE_CHECK) extract $(RELEASE13_COMMIT) $(RELEASE13_DIR)
+	@touch $@
+
+$(RELEASE13_DIR)/checked: $(RELEASE13_DIR)/.extracted-$(RELEASE13_COMMIT) $(RELEASE13_NOTE) $(RELEASE_CHECK) FORCE
+	$(MAKE) --no-print-directory -C $(RELEASE13_DIR) handoff
+	$(RELEASE_CHECK) compare $(RELEASE13_HANDOFF)/MANIFEST.rst $(RELEASE13_NOTE) 1.3
+	@touch $@
+
+$(RELEASE13_RESULTS)/6_final.odb $(RELEASE13_HANDOFF)/final.def $(RELEASE13_HANDOFF)/final.gds:
+	@echo "$@ is missing: make release13 builds the final layout of release 1.3" >&2; exit 1
+
+# The step must fail on a commit that the history does not hold and on a
+# manifest with another checksum, each for that reason
+release13-fails:
+	@mkdir -p $(BUILD)/tests
+	@if $(RELEASE_CHECK) extract 0000000000000000000000000000000000000000 $(BUILD)/tests/no_commit13 \
+	  > $(BUILD)/tests/no_commit13.log 2>&1; then \
+	  echo "release13-fails: the step took a commit that does not exist" >&2; exit 1; fi
+	@tail -1 $(BUILD)/tests/no_commit13.log
+	@grep -q 'the history does not hold commit 0\{40\}$$' $(BUILD)/tests/no_commit13.log || \
+	  { echo "release13-fails: the step stopped for another reason on the missing commit" >&2; exit 1; }
+	@if $(RELEASE_CHECK) compare tests/cases/other_checksum.rst $(RELEASE13_NOTE) 1.3 \
+	  > $(BUILD)/tests/other_checksum13.log 2>&1; then \
+	  echo "release13-fails: the step passed a manifest with another checksum" >&2; exit 1; fi
+	@tail -1 $(BUILD)/tests/other_checksum13.log
+	@grep -q 'release 1.3 built with final database 0\{32\}, the release note records bafe75be940e9949bf517ed54741d24a$$' \
+	  $(BUILD)/tests/other_checksum13.log || \
+	  { echo "release13-fails: the step stopped for another reason on the other checksum" >&2; exit 1; }
+	@echo "release13-fails: the step failed the missing commit and the other checksum, as it must"

@@ -1,0 +1,86 @@
+# Release 1.4: the metal-only ECO on the final database of release 1.3
+#
+# make release13 rebuilds release 1.3 from its release commit and checks
+# its final database against the release note. The ECO takes the ID bits
+# that change from the synthesized netlist of this RTL, connects 1.3's
+# spare gates and tie cells into the patch, routes the changed nets alone
+# with every other net held, and copies their wires into the database. The
+# final step then writes the views of 1.4 as for any layout.
+
+STAMP_metal = flow/metal_eco.tcl flow/metal_route.tcl flow/metal_wires.tcl flow/wires.tcl flow/domains.tcl tools/layout.mk \
+  flow/hooks/pre_global_route.tcl scripts/eco_decode.py
+ECO_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# The start layout, redone only when its content changes
+$(STAMPS)/release13.md5: $(RELEASE13_DIR)/checked
+	@mkdir -p $(STAMPS)
+	@md5sum $(RELEASE13_RESULTS)/6_final.odb | awk '{ print $$1 }' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RESULTS)/5_4_eco_decode.tcl: $(STAMPS)/release13.md5 $(SYNTH)/bing_olivine.v scripts/eco_decode.py
+	@mkdir -p $(RESULTS)
+	python3 scripts/eco_decode.py --lib $(ECO_LIB) --old $(RELEASE13_HANDOFF)/final.v --new $(SYNTH)/bing_olivine.v \
+	  > $@.new
+	mv $@.new $@
+
+$(STAMPS)/5_4_eco.done: $(STAMPS)/release13.md5 $(RESULTS)/5_4_eco_decode.tcl $(STAMPS)/metal.md5 $(STAMPS)/config.md5
+	@mkdir -p $(RESULTS) $(LOGS)
+	$(ORFS) ECO_BASE_ODB=$(abspath $(RELEASE13_RESULTS)/6_final.odb) ECO_DECODE_TCL=$(abspath $(RESULTS)/5_4_eco_decode.tcl) \
+	  run RUN_SCRIPT=flow/metal_eco.tcl RUN_LOG_NAME_STEM=5_4_metal_eco > /dev/null 2>&1 \
+	  || (tail -20 $(LOGS)/5_4_metal_eco.log; exit 1)
+	@grep '^metal_eco:' $(LOGS)/5_4_metal_eco.log
+	$(ORFS) run RUN_SCRIPT=flow/metal_route.tcl RUN_LOG_NAME_STEM=5_4_metal_route > /dev/null 2>&1 \
+	  || (tail -20 $(LOGS)/5_4_metal_route.log; exit 1)
+	@grep '^metal_route:\|DRT-0199\|Number of violations' $(LOGS)/5_4_metal_route.log | tail -5
+	$(ORFS) run RUN_SCRIPT=flow/metal_wires.tcl RUN_LOG_NAME_STEM=5_4_metal_wires > /dev/null 2>&1 \
+	  || (tail -20 $(LOGS)/5_4_metal_wires.log; exit 1)
+	@grep '^metal_wires:' $(LOGS)/5_4_metal_wires.log
+	cp $(RELEASE13_RESULTS)/5_4_eco.sdc $(RESULTS)/5_4_eco.sdc
+	@md5sum $(RESULTS)/5_4_eco.odb > $(STAMPS)/5_4_eco.new
+	@cmp -s $(STAMPS)/5_4_eco.new $(STAMPS)/5_4_eco.md5 || cp $(STAMPS)/5_4_eco.new $(STAMPS)/5_4_eco.md5
+	@touch $@
+
+$(STAMPS)/5_4_eco.md5: $(STAMPS)/5_4_eco.done ;
+
+# The three new paths in every mode at both corners, and the ports whose
+# paths pass a changed net, which the comparison of the timing models with
+# release 1.3's may find changed: a net whose connections changed, or a
+# data net whose capacitance the new wires changed. Clock nets are left
+# out, so that a clock that the new wires slow is found by the comparison.
+ECO_PATH_MODES   := func eqoff bist shift
+ECO_PATH_CORNERS := slow fast
+ECO_PATH_REPORTS := $(foreach mode,$(ECO_PATH_MODES),$(foreach corner,$(ECO_PATH_CORNERS),$(REPORTS)/7_eco_paths_$(mode)_$(corner).rpt))
+
+# Nets that the new wires pass close enough to change their capacitance
+# by half a femtofarad or more, about 3 um of wire
+$(RESULTS)/5_4_eco_capacitance.txt: $(STAMPS)/6_final.md5 $(STAMPS)/release13.md5 scripts/spef_changes.py
+	python3 scripts/spef_changes.py --min-ff 0.5 $(RELEASE13_RESULTS)/6_final.spef $(RESULTS)/6_final.spef > $@.new
+	mv $@.new $@
+
+define eco_paths
+$(REPORTS)/7_eco_paths_$(1)_$(2).rpt: constraints/$(1).sdc $(STAMPS)/6_final.md5 flow/eco_paths.tcl \
+  $(RESULTS)/5_4_eco_capacitance.txt
+	$(ORFS) CORNERS=$(2) VIEW_MODE=$(1) VIEW_SPEF=$$(SPEF_$(2)) run RUN_SCRIPT=flow/eco_paths.tcl \
+	  RUN_LOG_NAME_STEM=7_eco_paths_$(1)_$(2) > /dev/null 2>&1 || (tail -20 $(LOGS)/7_eco_paths_$(1)_$(2).log; exit 1)
+	@grep '^eco_paths:' $(LOGS)/7_eco_paths_$(1)_$(2).log | tail -1
+endef
+$(foreach mode,$(ECO_PATH_MODES),$(foreach corner,$(ECO_PATH_CORNERS),$(eval $(call eco_paths,$(mode),$(corner)))))
+
+$(RESULTS)/patched_ports.txt: $(ECO_PATH_REPORTS)
+	@test -n "$^"
+	@awk 'FNR == 1 { on = 0 } /^Ports whose paths pass a changed net/ { on = 1; next } on && NF { print }' $^ \
+	  | sort -u -k1,1 > $@.new
+	@echo "# ports whose paths pass a net that the metal-only ECO changed" > $@
+	@cat $@.new >> $@ && rm $@.new
+	@echo "patched ports: $$(grep -vc '^#' $@) in $@"
+
+# Every new path is timed in func at both corners and meets setup and hold
+# wherever it is timed
+.PHONY: eco-paths
+eco-paths: $(ECO_PATH_REPORTS) $(RESULTS)/patched_ports.txt
+	@cat $(ECO_PATH_REPORTS) | grep -v '^Ports\|#' | grep ' setup \| hold '
+	@if grep -h ' \(setup\|hold\) *-[0-9.]* ' $(ECO_PATH_REPORTS); then \
+	  echo "eco-paths: a new path misses its slack" >&2; exit 1; fi
+	@if grep -h ' \(setup\|hold\) *not timed' $(REPORTS)/7_eco_paths_func_slow.rpt $(REPORTS)/7_eco_paths_func_fast.rpt; then \
+	  echo "eco-paths: a new path is not timed in func" >&2; exit 1; fi
+	@echo "eco-paths: the three new paths meet setup and hold wherever they are timed, and are timed in func"
