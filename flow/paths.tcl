@@ -10,18 +10,16 @@ if { [llength $corner] != 1 } {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# Read the mode's constraints with ideal inputs
-# Sign-off times every input from an ideal edge, so the driving cells of the
-# constraints are left out here.
-rename set_driving_cell board_driving_cell
-proc set_driving_cell { args } {}
+# Read the flow's extraction first. The port budgets name the register
+# nearest the mean clock arrival, which needs the wires.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set spef $::env(PATHS_SPEF)
+read_spef $::env(RESULTS_DIR)/$spef
+
+# Read the mode's constraints as sign-off does, board drive and loads included
 set ::clock_tree_built 1
 set mode $::env(PATHS_MODE)
 read_sdc constraints/$mode.sdc
-rename set_driving_cell ""
-rename board_driving_cell set_driving_cell
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(RESULTS_DIR)/$::env(PATHS_SPEF)
 set_propagated_clock [all_clocks]
 
 # Describe what limits a path
@@ -77,7 +75,7 @@ set launch_edge [expr { $check eq "setup" ? "max" : "min" }]
 set capture_edge [expr { $check eq "setup" ? "min" : "max" }]
 set report $::env(REPORTS_DIR)/7_paths_${mode}_$check.txt
 set file [open $report w]
-puts $file "# $mode $check at the $corner corner, ideal inputs"
+puts $file "# $mode $check at the $corner corner, board inputs, parasitics $spef"
 puts $file "# slack_ns launch_ns capture_ns skew_ns data_ns class startpoint endpoint"
 set paths [find_timing_paths -path_delay $path_delay -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
 set count 0
