@@ -543,6 +543,13 @@ class Design:
 def domain_of(path):
     """Supply domain of a leaf by its place in the hierarchy or its flat name."""
     first = path[0] if path else ""
+
+    # Spares carry the domain of their group in their name, and a spare of
+    # the always-on block may be a clamp
+    if first.startswith("spare_aon_"):
+        return "u_aon"
+    if first.startswith("spare_"):
+        return "u_eq"
     for domain in ("u_eq", "u_aon"):
         if first == domain:
             return domain

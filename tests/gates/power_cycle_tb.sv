@@ -602,7 +602,7 @@ module power_cycle_tb;
 
     // always-on side works while VDD_EQ is off
     note("registers in use with VDD_EQ off");
-    expect_read(ADDR_ID, 32'h424F0110, "ID");
+    expect_read(ADDR_ID, 32'h424F0140, "ID");
     expect_read(ADDR_STATUS, 32'h00000000, "STATUS");
     expect_read(ADDR_COEF_DATA, 32'h00000000, "COEF_DATA");
     expect_read(ADDR_MON_CTRL, 32'h00000000, "MON_CTRL");

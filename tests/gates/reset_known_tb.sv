@@ -239,7 +239,7 @@ module reset_known_tb;
     wait_cycles(8);
     axi_read(ADDR_ID, data);
     note($sformatf("ID reads %h", data));
-    if (data !== 32'h424F0110) fail($sformatf("ID reads %h, expected 424f0110", data));
+    if (data !== 32'h424F0140) fail($sformatf("ID reads %h, expected 424f0140", data));
     axi_read(ADDR_MON_CTRL, data);
     note($sformatf("MON_CTRL reads %h", data));
     if (data !== 32'h00000004) fail($sformatf("MON_CTRL reads %h, expected the reset value 00000004", data));
