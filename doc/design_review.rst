@@ -9,9 +9,6 @@ every fix. The last five rows are faults found later on the signed-off
 layout of routed run 15 and during its closure, fixed in the layout of
 routed run 20.
 
-The next four rows are the findings on the plan of release 1.2, and the
-last five those on the plan of release 1.3.
-
 The coverage column gives the state on commit 63df465 and the layout of
 routed run 15 unless a row names a later run. "Whole sign-off run 6" means
 its bench on the RTL and its gate-level runs on the synthesized and final
@@ -211,9 +208,13 @@ Release 1.1
 -----------
 
 The plan of the error monitor, made as an ECO on the signed-off layout of
-release 1.0, got the same review. The first six rows are its findings; the
-others are faults that the ECO's own runs found. "ECO run 1" is the layout
-that ``make eco`` builds from routed run 20.
+release 1.0, got the same review. The first six rows are its findings, and
+the next three are faults that the ECO's own runs found. "ECO run 1" is the
+layout that ``make eco`` builds from routed run 20. The next four rows are
+the findings on the plan of release 1.2, the five after them those on the
+plan of release 1.3, and the last three those on the plan of release 1.4,
+a metal-only change of release 1.3. The rows of release 1.4 give the fix in
+the plan and the cases and runs that cover it, without results.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +298,8 @@ that ``make eco`` builds from routed run 20.
        back, so they do not restart the period.
      - minor
      - The specification states the parity rule; a change of LENGTH
-       restarts the period in any case.
+       restarts the period in any case. Release 1.4 drops the rule, and
+       every write restarts the period.
      - bench run shadow (two, three and two changing writes before one
        symbol)
    * - Release 1.2: the frozen check needs the final layout of release 1.1,
@@ -306,7 +308,7 @@ that ``make eco`` builds from routed run 20.
      - serious
      - ``make signoff`` extracts release commit 38e9703 into build/release11,
        builds 1.0 and its ECO there, and compares the final database's
-       checksum with the one that doc/release.rst records; a missing commit
+       checksum with the one that the release notes record; a missing commit
        or another checksum fails the step, and the frozen check then has no
        start.
      - ``make release11`` (release: PASS) and ``make release11-fails`` (CI);
@@ -386,3 +388,47 @@ that ``make eco`` builds from routed run 20.
      - A tie drives at most 8 pins of one polarity, in their domain, within
        150 um (flow/ties.tcl): 28 ties a macro.
      - sign-off's electrical check and the release run's cell table
+   * - Release 1.4: with the shadow's own output crossing to the register
+       file, a MON_CTRL write at the edge that samples adc_valid of symbol
+       m, while an earlier write waits, reads the shadow from before the
+       edge and leaves the toggle as the earlier write set it. The shadow
+       restarts the period at m, but not at m + 1, where the later write
+       asks for it.
+     - serious
+     - The window sequencer forms the shadow's value after the edge with one
+       spare multiplexer, mon_toggle where the shadow gate opens and
+       toggle_shadow elsewhere, and that value crosses through the clamp.
+       The paths from adc_valid and toggle_shadow to mon_toggle and the
+       round trip of mon_toggle are timed as synchronous paths.
+     - bench cases of a write at the sampling edge while an earlier write
+       waits, at a sampling edge that is a cfg_clk edge and at one that is
+       not, on the RTL and both netlists; sign-off's slack and crossings
+       checks
+   * - Release 1.4: with the toggle's clamp on the output clamps' enable, a
+       write while off sets the toggle to 1. At power-up symbol 0 can be
+       sampled between the release of the datapath reset and the opening of
+       the clamps, and the shadow takes 1. A write before the clamps open
+       reads 0 through the closed clamp and leaves the toggle at 1, so
+       symbol 1 does not restart.
+     - moderate
+     - The toggle's clamp opens with the wake sequencer's release of the
+       datapath reset, not with the output clamps, so it is closed only
+       while the shadow is held at 0 or the domain is off. The power
+       intent, the domain check and the eqoff case analysis give it its own
+       enable.
+     - bench case with a write in every cfg_clk cycle from the release of
+       the datapath reset to pwr_on_ack; the power-cycle simulation of the
+       final netlist (``make gates``)
+   * - Release 1.4: release 1.3 missed its power target of 192.7 mW at
+       195.8 mW, and a metal-only change moves no cell, so a bound of
+       0.5 mW against 1.3 would report 1.4 signed off 3.1 mW over its
+       target. Exit code 0 was promised without saying what ended the
+       sign-off of 1.3 with exit code 2.
+     - moderate
+     - At most 192.7 mW stays the target, open in signoff/pending with the
+       cause found for 1.3, and the 0.5 mW bound is the patch's own check.
+       The exit code 2 of 1.3 came from the comparison of the timing models
+       with 1.1, which ``make signoff`` of 1.4 replaces by the comparison
+       with 1.3. The comparison with 1.1 stays a make target, and its
+       result stays in signoff/pending.
+     - sign-off's power goal and the pending list of the 1.4 release run

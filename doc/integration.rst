@@ -10,6 +10,85 @@ clock gate of eq_clk sit on the always-on supply VDD. VSS is common.
 build/bing_olivine/, with a manifest that names the layout and the
 checksum of its final database.
 
+Release 1.4
+-----------
+
+Release 1.4 is a metal respin of release 1.3. Its cells, their places and
+sizes, the fill, the clock tree, the ports, pins, pin order, outline, grid
+and taps are those of the final database of 1.3, so the chip keeps 1.3's
+base masks and takes new masks for Metal1 to Metal5 and Via1 to Via4 only.
+Take the GDS, the DEF, the netlists, the parasitics and the timing models of
+1.4 from build/bing_olivine/ after ``make handoff``, and keep 1.3's abstract
+and pin order, which do not change.
+
+Firmware sees two changes. ID reads 0x424F0140, so that firmware can tell
+1.4 from 1.1 to 1.3 (0x424F0110). Every MON_CTRL write restarts the monitor
+period from the symbol that it applies to, however many writes come before
+that symbol (the interface, section Colliding requests). Nothing else of the
+register map or the function changes.
+
+The patch uses 12 of the 408 spare gates of 1.3 and one of its tie cells.
+In the hub, two NAND gates rebuild the shadow gate's enable from the
+adc_valid pin's buffer, and a mux gives the value that the toggle's shadow
+holds after each edge. Four spare inverters in the switched domain carry it
+2.8 mm to the register block, where a spare NAND gate on VDD clamps it, with
+the wake sequencer's release of the datapath reset as its enable, and a
+spare mux sets the toggle on a MON_CTRL write. A NOR gate and an inverter set
+bit 6 of the ID, and the tie cell clears bit 4. runs/eco14.rst lists each
+spare with its place, domain and function, and every net that was rerouted.
+
+The timing models of 1.4 equal 1.3's within 0.01 ns on every arc of every
+port, in every mode at the slow, typical and fast corners, except the ports
+whose paths the patch changes (``make model-arcs``). Those changes are below,
+the largest of any arc of the port at each corner. Every port budget of the
+interface still holds at sign-off. The setup arcs of s_axi_araddr and
+s_axi_awaddr grow because the read data and the MON_CTRL write now pass one
+more gate, and cfg_clk's minimum period grows because the toggle's path now
+runs to the hub and back.
+
+.. list-table:: Port arcs of 1.4 that differ from 1.3's by more than 0.01 ns
+   :header-rows: 1
+
+   * - Port
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - adc_valid (setup)
+     - +0.031
+     - +0.020
+     - +0.013
+   * - cfg_clk (minimum period)
+     - +0.543
+     - +0.093
+     - within 0.01
+   * - cfg_rst_n (recovery, shift mode)
+     - +0.036
+     - +0.021
+     - +0.011
+   * - s_axi_araddr[2] to [5] (setup)
+     - +0.104 to +0.174
+     - +0.069 to +0.091
+     - +0.044 to +0.056
+   * - s_axi_awaddr[3] to [11] (setup)
+     - +0.081 to +0.280
+     - up to +0.172
+     - +0.023 to +0.094
+   * - s_axi_wdata[7] (hold, setup)
+     - -0.036
+     - +0.020
+     - +0.011
+   * - s_axi_wdata[8] (setup)
+     - +0.013
+     - within 0.01
+     - within 0.01
+
+Clock latencies at the port registers and the gated branches stay within
+the figures of 1.3, because the new wires only pass beside the clock nets.
+The power intent names the new clamp as its own isolation strategy,
+iso_eq_toggle, with the spare spare_aon_block_1_2 as its cell. In the mode
+with VDD_EQ off, the case analysis holds that clamp closed through the
+release of the datapath reset.
+
 Release 1.3
 -----------
 

@@ -4,7 +4,7 @@ Bing-Olivine interface
 This page describes what you see at the ports and registers of
 ``bing_olivine``: every port, every register, and the outcome wherever two
 requests can meet on one address or resource. The function behind it is in
-the specification (doc/specification.rst).
+the Bing-Olivine specification.
 
 Ports
 -----
@@ -173,8 +173,9 @@ writes and answers OKAY. Every response is OKAY.
    * - 0x000
      - ID
      - RO
-     - 0x424F0110
-     - identification: 0x424F0110 for release 1.1, 0x424F0100 for release 1.0
+     - 0x424F0140
+     - identification of the release: 0x424F0140 for release 1.4,
+       0x424F0110 for releases 1.1 to 1.3 and 0x424F0100 for release 1.0
    * - 0x004
      - CTRL
      - RW
@@ -249,8 +250,8 @@ carries them zero-extended, and a result of 32,768 or more (65,025 for an
 error that stays at the clamp) reads as a large positive number. The
 specification, section Error monitor, defines both values.
 
-Release 1.0 has no error monitor. Its ID reads 0x424F0100, and COEF_SEL[11]
-and MON_CTRL read zero and ignore writes.
+Release 1.0 has no error monitor. In it COEF_SEL[11] and MON_CTRL read zero
+and ignore writes.
 
 COEF_DATA reads zero in every state of the wake sequencer but On, because
 the readback crosses from the switched domain through a clamp that opens
@@ -268,12 +269,12 @@ Colliding requests
      - The slave serves one transfer at a time and the write first. The read
        is accepted after the write response and returns the new value.
    * - Register write against the datapath reading it
-     - CTRL, STEP and COEF_SEL are sampled once per symbol, by the edge that
-       samples adc_valid, which takes the values from before that edge. A
-       register is updated at the edge of its write handshake (WVALID and
-       WREADY both high). A write updated before the sampling edge applies to
-       that whole window; one updated at that edge or later applies from the
-       next window.
+     - CTRL, STEP, COEF_SEL and MON_CTRL are sampled once per symbol, by the
+       edge that samples adc_valid, which takes the values from before that
+       edge. A register is updated at the edge of its write handshake
+       (WVALID and WREADY both high). A write updated before the sampling
+       edge applies to that whole window; one updated at that edge or later
+       applies from the next window.
    * - Readback of a coefficient being updated
      - COEF_DATA holds the value that the selected coefficient was given
        by the most recent completed update of a window (written back, so
@@ -326,9 +327,23 @@ Colliding requests
        period too.
    * - MON_CTRL written twice or more before the same symbol, for
        example while no adc_valid comes
-     - The period restarts if the number of writes is odd or if LENGTH
-       changed. An even number of writes that leaves LENGTH as it was
-       leaves the period running.
+     - The period restarts from that symbol with the LENGTH written last,
+       whatever the number of writes and whether LENGTH changed. Release 1.3
+       left the period running after an even number of writes that kept
+       LENGTH.
+   * - MON_CTRL written at the edge that samples adc_valid of symbol m,
+       while an earlier write waits to apply from m
+     - The period restarts twice. The earlier write restarts it from m with
+       its LENGTH, and the later one from m + 1 with its own, so the period
+       that starts with m is dropped after one symbol without a result.
+   * - MON_CTRL written while VDD_EQ is off or the datapath is in reset
+     - The register file keeps the write. The first period starts with
+       symbol 0, as after any datapath reset.
+   * - MON_CTRL written during a power-up, between the release of the
+       datapath reset and pwr_on_ack
+     - The write restarts the period from the first symbol that it applies
+       to, as in On. Symbol 0 can be accepted before pwr_on_ack, so such a
+       write can apply from symbol 1 or later.
    * - COEF_SEL changed while a monitor value is read
      - As for a coefficient, COEF_DATA is free until three windows have
        passed after the change. Its upper half follows COEF_SEL[11] at

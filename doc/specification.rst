@@ -15,9 +15,16 @@ the wake sequencer, the clamps and the root clock gate sit on the always-on
 supply VDD.
 
 Ports, registers and the outcome of colliding requests are specified in the
-interface description (doc/interface.rst). This document gives the function,
-the formats, the timing of a symbol, the sequences, the floorplan and the
-budgets that verification and layout work to.
+Bing-Olivine interface. This document gives the function, the formats, the
+timing of a symbol, the sequences, the floorplan and the budgets that
+verification and layout work to.
+
+Release 1.4 is a metal-only change of release 1.3 that changes two things
+you can see at the registers. Every MON_CTRL write restarts the error
+monitor (section Error monitor), and the ID register reads a value of its
+own, so that firmware can tell 1.4 from releases 1.1 to 1.3 (the
+Bing-Olivine interface, section Registers). Nothing else at the ports or
+registers changes, and the equalizer works as in release 1.3.
 
 Equalizer
 ---------
@@ -244,21 +251,63 @@ the count of the period that ends with symbol m can be read from the 64th
 eq_clk cycle after the edge that accepts adc_valid of symbol m. Before that,
 the previous result and count are read.
 
-MON_CTRL is shadowed like CTRL (see Datapath control). A write to MON_CTRL,
-even one that keeps the value of LENGTH, restarts the measurement from the
-first symbol that the write applies to, m. The sums of the unfinished period
-are dropped and a new period starts with symbol m and the new LENGTH. The
-result and the count keep their values until the new period ends. A period
-that ended with symbol m - 1 has already given its result. Where several
-writes apply first to the same symbol, the period restarts if their number
-is odd or if LENGTH differs from that of the symbol before. An even number
-of writes that leaves LENGTH as it was does not restart it, because the
-datapath sees each write as a change of a write parity bit.
+MON_CTRL is shadowed like CTRL (see Datapath control). Every write to
+MON_CTRL restarts the measurement from the first symbol that it applies to,
+m, even a write that keeps the value of LENGTH, and however many writes come
+before m. A write updated before the edge that samples adc_valid of symbol m
+applies from m, and one updated at that edge or later applies from m + 1,
+as in release 1.3. The sums of the unfinished period are dropped and a new
+period starts with symbol m and the LENGTH of symbol m. The result and the
+count keep their values until the new period ends. A period that ended with
+symbol m - 1 has already given its result.
+
+A write updated at the edge that samples adc_valid of symbol m, while an
+earlier write still waits to apply from m, gives two restarts. The earlier
+write restarts the period from m and the later one from m + 1, so the
+period that starts with m is dropped after one symbol without a result.
 
 A datapath reset clears the sums, the four results and the count, and
 periods start again from symbol 0. Symbols 0 and 1, whose updates are off,
 count like any other symbol. The monitor runs whatever the values of
 CTRL.ADAPT and CTRL.FREEZE.
+
+A write while VDD_EQ is off or the datapath is in reset is kept by the
+register file, and the first period starts with symbol 0, as after any
+datapath reset. From the release of the datapath reset on, a write restarts
+the period as it does in On, also before pwr_on_ack.
+
+The register file tells the datapath of a write through a toggle,
+mon_toggle, which the window sequencer shadows as toggle_shadow. The period
+restarts with a symbol whose shadow differs from that of the symbol before.
+In release 1.3 every write flipped the toggle, so an even number of writes
+before one symbol that left LENGTH as it was did not restart the period.
+In release 1.4 a write sets the toggle to the inverse of the value that
+toggle_shadow holds after the same cfg_clk edge. No register holds that
+value, because the shadow is clocked through its gate. The window sequencer
+forms it with one multiplexer, as mon_toggle where the shadow gate opens at
+that edge and as toggle_shadow elsewhere, and sends it to the register file
+as toggle_after, through a clamp of its own (see Power domains). This adds
+the three paths of the table, and each is timed as a synchronous path.
+
+.. list-table:: Paths of the MON_CTRL restart
+   :header-rows: 1
+
+   * - From
+     - To
+     - Budget
+     - Length
+   * - adc_valid, through the shadow gate's enable
+     - mon_toggle
+     - 4.23 ns (7.352 - 2.9 - 0.22) plus the cfg_clk latency at mon_toggle, less the mean eq_clk latency from which the input budget counts
+     - about 2.7 mm
+   * - toggle_shadow
+     - mon_toggle
+     - one eq_clk period
+     -
+   * - mon_toggle, through the window sequencer
+     - mon_toggle
+     - one cfg_clk period
+     - about 5.4 mm
 
 Lanes and memories
 ------------------
@@ -429,9 +478,9 @@ registers. Scan shift runs both clocks at 25 MHz.
 Every flip-flop is a scan flip-flop. Chains 0 to 15 are in the switched
 domain on eq_clk and chains 16 and 17 in the always-on domain on cfg_clk, so
 no chain crosses a domain. test_mode holds pwr_switch_en high, opens the
-clamps and the root clock gate, and drives every internally generated reset
-from its pin, so shifting through the wake sequencer and the reset
-synchronizers changes neither the supply nor any reset.
+output clamps and the root clock gate, and drives every internally
+generated reset from its pin, so shifting through the wake sequencer and
+the reset synchronizers changes neither the supply nor any reset.
 
 Clock gates and reset groups
 ----------------------------
@@ -750,12 +799,33 @@ clamps and the root clock gate of eq_clk. Everything else, the 14 macros
 included, is on VDD_EQ. VSS is common.
 
 Every signal that leaves the switched domain passes a clamp, scan outputs
-included. The library has no isolation cells, so a clamp is a two-input AND
-gate on VDD, instantiated through a wrapper and kept through synthesis. Only
-a clamp's data input may connect to a net driven from VDD_EQ, and every
-buffer in front of a clamp stays on VDD_EQ, so that no always-on cell has an
-unpowered input during standby. Signals into the switched domain need no
-clamp.
+included. The library has no isolation cells, so a clamp is a two-input gate
+on VDD, instantiated through a wrapper and kept through synthesis as a
+placed cell. Only a clamp's data input may connect to a net driven from
+VDD_EQ, and every buffer in front of a clamp stays on VDD_EQ, so that no
+always-on cell has an unpowered input during standby. Signals into the
+switched domain need no clamp.
+
+The output clamps (u_aon/u_clamp_rx, u_clamp_rdbk and u_clamp_scan) are AND
+gates that hold the outputs, the readback and the scan outputs at zero.
+They open with the wake sequencer's clamp_open, which is high in On, or with
+test_mode.
+
+Release 1.4 adds one clamp with its own enable. toggle_after, the value of
+the MON_CTRL toggle's shadow after each edge, reaches the register file
+through u_aon/u_clamp_toggle, an sg13g2_nand2_2 behind the wrapper
+bo_clamp_n. The gate inverts, so a closed clamp holds its output at one and
+the register file reads the shadow as 0. Its enable is the wake sequencer's
+release of the datapath reset (seq_rst_n, high in Release and On). It is
+therefore closed only while the domain is off or the shadow is held at its
+reset value of 0, so a closed clamp never hides a shadow of 1. The output
+clamps' enable would not do, because it opens only in On. Symbol 0 can be
+sampled in Release and set the shadow to 1, and a MON_CTRL write before On
+would then read 0 through the closed clamp and set the toggle to 1, which
+the shadow already holds, so the write would be lost. test_mode does not
+open this clamp. The power intent and the domain check describe it with its
+own enable, and the eqoff mode holds it closed by case analysis like the
+others.
 
 Wake sequence
 ~~~~~~~~~~~~~
@@ -866,8 +936,12 @@ keeps both, so that domain membership can be found by query.
      - register values, shadowed in u_eq
    * - mon_length, mon_toggle
      - u_aon to u_eq
-     - MON_CTRL.LENGTH and the write parity bit of MON_CTRL (release 1.1),
-       shadowed in u_eq
+     - MON_CTRL.LENGTH and the toggle that marks a MON_CTRL write, shadowed
+       in u_eq
+   * - toggle_after
+     - u_eq to u_aon, through u_clamp_toggle (release 1.4)
+     - the value of the toggle's shadow after each edge, inverted by the
+       clamp
    * - pcs_rx_valid, pcs_rx_sample, pcs_rx_decision
      - u_eq to u_aon, clamped
      - outputs to the PCS
