@@ -18,6 +18,7 @@ lef_files = os.environ["PICTURE_LEFS"].split()
 def_file = os.environ["PICTURE_DEF"]
 png_file = os.environ["PICTURE_PNG"]
 width = int(os.environ.get("PICTURE_WIDTH", "1000"))
+highlight_file = os.environ.get("PICTURE_HIGHLIGHT", "")
 
 # Read the cell classes
 classes = {}
@@ -129,6 +130,20 @@ for name in routing_layers:
             clock_wires.insert(shape.polygon)
         elif shape.prop_id not in supply_ids:
             wires[name].insert(shape.polygon)
+# Take out the nets to highlight, such as those that an ECO rerouted
+highlight_nets = set()
+if highlight_file:
+    with open(highlight_file) as file:
+        highlight_nets = {line.split()[0] for line in file if line.strip() and not line.startswith("#")}
+highlight_ids = {layout.properties_id({1: net}) for net in highlight_nets}
+highlight_wires = db.Region()
+for name in routing_layers:
+    if name in layers:
+        for shape in top.shapes(layers[name]).each():
+            if shape.prop_id in highlight_ids:
+                highlight_wires.insert(shape.polygon)
+if highlight_nets and highlight_wires.is_empty():
+    sys.exit(f"picture: none of the {len(highlight_nets)} nets of {highlight_file} has a wire")
 counts = ", ".join(f"{name} {wires[name].count()}" for name in routing_layers)
 print(f"picture: wires {counts}, clock {clock_wires.count()}")
 if not macros or cells.is_empty() or clock_wires.is_empty():
@@ -181,6 +196,9 @@ for name in routing_layers:
     colour, gain = styles[name]
     paint(colour, 1 - numpy.exp(-gain * coverage(wires[name])))
 paint(clock_colour, 1 - numpy.exp(-8 * coverage(clock_wires)))
+highlight_colour = (0, 0, 0)
+if highlight_nets:
+    paint(highlight_colour, coverage(highlight_wires.sized(step)) > 0)
 paint((20, 22, 28), coverage(macro_frames))
 paint(region_colour, coverage(region_frames))
 picture[[0, -1], :] = 0
@@ -210,6 +228,8 @@ def write(ink, x):
 legend = [("SRAM macros", macro_colour), ("standard cells", cell_colour)]
 legend += [(name, styles[name][0]) for name in routing_layers if not wires[name].is_empty()]
 legend += [("clock", clock_colour)]
+if highlight_nets:
+    legend += [(os.environ.get("PICTURE_HIGHLIGHT_NAME", "highlighted nets"), highlight_colour)]
 if not always_on.is_empty():
     legend += [("always-on regions", region_colour)]
 x = 8
