@@ -40,47 +40,87 @@ spare with its place, domain and function, and every net that was rerouted.
 The timing models of 1.4 equal 1.3's within 0.01 ns on every arc of every
 port, in every mode at the slow, typical and fast corners, except the ports
 whose paths the patch changes (``make model-arcs``). Those changes are below,
-the largest of any arc of the port at each corner. Every port budget of the
-interface still holds at sign-off. The setup arcs of s_axi_araddr and
-s_axi_awaddr grow because the read data and the MON_CTRL write now pass one
-more gate, and cfg_clk's minimum period grows because the toggle's path now
-runs to the hub and back.
+the largest of any arc of that kind at each corner, positive where 1.4 asks
+more of the chip. Every port budget of the interface still holds at
+sign-off. The MON_CTRL write now passes a mux in place of an XOR, so the
+setup of s_axi_awaddr grows. The decode of word 0 now also feeds the NOR
+of read data bit 6, so the hold of s_axi_araddr grows. adc_valid now also
+reaches mon_toggle, so it has setup and hold arcs against cfg_clk too, and
+cfg_clk's minimum period grows because the toggle's path now runs to the
+hub and back. s_axi_wdata[7] and [8] pass beside the new wires.
 
 .. list-table:: Port arcs of 1.4 that differ from 1.3's by more than 0.01 ns
    :header-rows: 1
 
    * - Port
+     - Arc
      - Slow (ns)
      - Typical (ns)
      - Fast (ns)
-   * - adc_valid (setup)
-     - +0.031
+   * - adc_valid
+     - setup against eq_clk
+     - +0.032
      - +0.020
      - +0.013
-   * - cfg_clk (minimum period)
-     - +0.543
-     - +0.093
+   * - adc_valid
+     - setup and hold against cfg_clk
+     - new
+     - new
+     - new
+   * - cfg_clk
+     - minimum period
+     - +0.541
+     - +0.091
      - within 0.01
-   * - cfg_rst_n (recovery, shift mode)
+   * - cfg_rst_n
+     - setup, shift mode
      - +0.036
      - +0.021
      - +0.011
-   * - s_axi_araddr[2] to [5] (setup)
+   * - eq_rst_n
+     - setup against cfg_clk, shift mode
+     - new
+     - new
+     - new
+   * - eq_rst_n
+     - setup against eq_clk, eqoff mode
+     - gone
+     - gone
+     - gone
+   * - s_axi_araddr[2] to [5]
+     - hold
      - +0.104 to +0.174
      - +0.069 to +0.091
      - +0.044 to +0.056
-   * - s_axi_awaddr[3] to [11] (setup)
+   * - s_axi_araddr[4]
+     - setup
+     - +0.030
+     - +0.024
+     - +0.014
+   * - s_axi_awaddr[3] to [11]
+     - setup
      - +0.081 to +0.280
-     - up to +0.172
+     - +0.024 to +0.172
      - +0.023 to +0.094
-   * - s_axi_wdata[7] (hold, setup)
-     - -0.036
-     - +0.020
-     - +0.011
-   * - s_axi_wdata[8] (setup)
+   * - s_axi_awaddr[4]
+     - hold
+     - -0.084
+     - -0.042
+     - -0.030
+   * - s_axi_wdata[7]
+     - setup, hold
+     - +0.035, -0.036
+     - +0.020, -0.020
+     - +0.011, -0.011
+   * - s_axi_wdata[8]
+     - setup
      - +0.013
      - within 0.01
      - within 0.01
+
+The other ports that the patch's paths pass (cfg_rst_n outside shift,
+eq_clk, pwr_good, pwr_on_req, s_axi_araddr[6] to [11], s_axi_awvalid,
+s_axi_wvalid, s_axi_wdata[2] and s_axi_rdata[15]) stay within 0.01 ns.
 
 Clock latencies at the port registers and the gated branches stay within
 the figures of 1.3, because the new wires only pass beside the clock nets.
