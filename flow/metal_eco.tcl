@@ -228,10 +228,24 @@ connect $accept_nand B $open
 set refused [new_net eco_accept_n]
 connect $accept_nand Y $refused
 
-# The nearest net of the same reset tree with room for one more load
+# The net of the same reset tree nearest its root, with room for one more
+# load and within 500 um of the gate
+# The reset's path through the shadow enable reaches the register file, so
+# each buffer of the tree that it skips gives that path back about 0.27 ns.
+proc tree_depth { net } {
+  set depth 0
+  set source [driver $net]
+  while { $source ne "NULL" && [string match sg13g2_buf_* [[$source getMaster] getName]] } {
+    incr depth
+    set source [driver [pin_net $source A]]
+  }
+  return $depth
+}
+
 proc take_reset { reset near } {
   set root [through_buffers $reset]
   lassign [center $near] x y
+  set reach [expr { 500 * $::dbu }]
   set best ""
   foreach net [$::block getNets] {
     set source [driver $net]
@@ -240,15 +254,20 @@ proc take_reset { reset near } {
     }
     lassign [center $source] sx sy
     set distance [expr { abs($sx - $x) + abs($sy - $y) }]
-    if { $best eq "" || $distance < [lindex $best 0] } {
-      set best [list $distance $net]
+    if { $distance > $reach } {
+      continue
+    }
+    set key [list [tree_depth $net] $distance]
+    if { $best eq "" || [lindex $key 0] < [lindex $best 0] ||
+         ([lindex $key 0] == [lindex $best 0] && $distance < [lindex $best 1]) } {
+      set best [list {*}$key $net]
     }
   }
   if { $best eq "" } {
     utl::error FLW 998 "No net of the reset tree of [$reset getName] has room for a load."
   }
-  say "reset [[lindex $best 1] getName], of the tree of [$reset getName], for [$near getName]"
-  return [lindex $best 1]
+  say "reset [[lindex $best 2] getName], [lindex $best 0] buffers from the root of [$reset getName], for [$near getName]"
+  return [lindex $best 2]
 }
 
 # Build the shadow's value after the edge in the hub
