@@ -20,6 +20,8 @@ module bo_tb;
   localparam logic [11:0] ADDR_COEF_DATA   = 12'h034;
   localparam logic [11:0] ADDR_MON_CTRL    = 12'h038;
 
+  localparam logic [31:0] ID_VALUE = 32'h424F0140;
+
   localparam int LATENCY = 40;
   localparam int MONITOR_DELAY = 64;
   localparam int STATE_ON = 5;
@@ -174,7 +176,6 @@ module bo_tb;
   logic [2:0]  reg_mon_length;
   int          mon_writes;
   int          mon_writes_applied;
-  logic [2:0]  mon_length_shadow;
   bit          aw_have;
   bit          w_have;
   logic [11:0] aw_addr;
@@ -185,6 +186,8 @@ module bo_tb;
 
   // datapath acceptance
   int          release_count = 0;
+  bit          early_release = 1'b0;
+  longint      release_edge = -1;
   bit          bist_hold = 1'b0;
   bit          bist_hold_seen = 1'b0;
   bit          model_clear = 1'b0;
@@ -258,6 +261,11 @@ module bo_tb;
   longint      period_end_edge = -1;
   bit          monitor_follow = 1'b0;
 
+  // Squared errors of the last symbols, to tell whether two periods that
+  // start one symbol apart give different results
+  localparam int SQUARES = 4096;
+  longint      mon_squares [SQUARES][PAIRS];
+
   function automatic void monitor_push(longint first_edge, longint previous_last, longint last_symbol);
     monitor_entry_t entry;
     if (monitor_history.size() > 0) monitor_history[$].last_edge = previous_last;
@@ -285,6 +293,24 @@ module bo_tb;
   // handshake, before the bench sees the write response.
   function automatic void monitor_cleared();
     monitor_push(cycle - 8, cycle, -1);
+  endfunction
+
+  // Result of a period of LENGTH length from symbol first
+  function automatic int period_mse(longint first, int length, int pair);
+    longint sum;
+    sum = 0;
+    for (longint m = first; m < first + (longint'(1) << (8 + length)); m++) sum += mon_squares[m % SQUARES][pair];
+    return int'(sum >> (8 + length));
+  endfunction
+
+  // Whether periods from symbol a and from symbol b differ in any result
+  function automatic bit periods_differ(longint a, longint b, int length);
+    if (model.n < ((a > b) ? a : b) + (longint'(1) << (8 + length)) || model.n > ((a < b) ? a : b) + SQUARES) begin
+      fail($sformatf("bench: periods from symbols %0d and %0d compared after symbol %0d", a, b, model.n - 1));
+      return 1'b0;
+    end
+    for (int r = 0; r < PAIRS; r++) if (period_mse(a, length, r) != period_mse(b, length, r)) return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic int monitor_entry_value(monitor_entry_t entry, int pair, int tap);
@@ -397,10 +423,9 @@ module bo_tb;
   endfunction
 
   // Whether the MON_CTRL writes since the last symbol restart the period:
-  // an odd number of them, or any that change LENGTH from the last symbol's
+  // every write does, whatever LENGTH it leaves
   function automatic bit monitor_restart();
-    if (mon_writes % 2 == 1) return 1'b1;
-    return mon_writes > 0 && reg_mon_length != mon_length_shadow;
+    return mon_writes > 0;
   endfunction
 
   // Take one accepted symbol through the model
@@ -417,7 +442,7 @@ module bo_tb;
     model.symbol(adc, tx, reg_ctrl, reg_step, reg_mon_length, monitor_restart());
     mon_writes_applied = mon_writes;
     mon_writes = 0;
-    mon_length_shadow = reg_mon_length;
+    for (int r = 0; r < PAIRS; r++) mon_squares[item.index % SQUARES][r] = longint'(model.mon_q[r]) * model.mon_q[r];
     if (model.mon_ended) monitor_result();
     item.due = cycle + LATENCY;
     item.sample = model.rx_sample;
@@ -495,6 +520,7 @@ module bo_tb;
   // Monitor at every rising edge of eq_clk
   always @(posedge eq_clk) begin
     bit ready;
+    bit released;
     cycle++;
 
     if (!cfg_rst_n) registers_reset();
@@ -502,7 +528,12 @@ module bo_tb;
     // datapath resets
     if (!eq_rst_n) release_count = 0;
     else if (release_count < 3) release_count++;
-    if (!cfg_rst_n || !cap_ack || !eq_rst_n) begin
+
+    // A test that sets early_release expects the wake sequencer to release
+    // the datapath at release_edge, four cfg_clk cycles before pwr_on_ack,
+    // and symbols to be taken from the third cycle after it
+    released = cap_ack || (early_release && cycle > release_edge);
+    if (!cfg_rst_n || !released || !eq_rst_n) begin
       datapath_reset(1'b1);
     end
     else if (bist_hold && !bist_hold_seen) begin
@@ -526,7 +557,8 @@ module bo_tb;
     switch_last = cap_switch;
 
     // inputs the datapath accepts at this edge
-    ready = cfg_rst_n && cap_ack && eq_rst_n && release_count >= 3 && !bist_hold;
+    ready = cfg_rst_n && (cap_ack || (early_release && cycle >= release_edge + 3)) && eq_rst_n && release_count >= 3 &&
+            !bist_hold;
     if (ready && pcs_tx_valid) begin
       staged_codes = pcs_tx_symbol;
       staged_valid = 1'b1;
@@ -1162,7 +1194,7 @@ module bo_tb;
     watchdog_cycles = 30000;
 
     note("reset values");
-    expect_read(ADDR_ID, 32'h424F0110);
+    expect_read(ADDR_ID, ID_VALUE);
     expect_read(ADDR_CTRL, 32'h00000007);
     expect_read(ADDR_STEP, 32'h00000AAC);
     expect_read(ADDR_STATUS, 32'h00000000);
@@ -1213,7 +1245,7 @@ module bo_tb;
 
     note("read-only and write-only registers");
     axi_write(ADDR_ID, 32'h00000000);
-    expect_read(ADDR_ID, 32'h424F0110);
+    expect_read(ADDR_ID, ID_VALUE);
     axi_write(ADDR_STATUS, 32'hFFFFFFEF);
     expect_read(ADDR_STATUS, 32'h00000000);
     axi_write(ADDR_BIST_STATUS, 32'hFFFFFFFF);
@@ -1234,7 +1266,7 @@ module bo_tb;
       axi_write(unmapped[i], 32'hFFFFFFFF);
       expect_read(unmapped[i], 32'h00000000);
     end
-    expect_read(ADDR_ID, 32'h424F0110);
+    expect_read(ADDR_ID, ID_VALUE);
     expect_read(ADDR_CTRL, 32'h00000015);
     expect_read(ADDR_STEP, 32'h00000ABC);
     expect_read(ADDR_STATUS, 32'h00000000);
@@ -1249,7 +1281,7 @@ module bo_tb;
     expect_read(ADDR_CTRL | 12'h1, 32'h00000025);
     axi_write(ADDR_PWR_SETTLE | 12'h2, 32'h00000077);
     expect_read(ADDR_PWR_SETTLE | 12'h3, 32'h00000077);
-    expect_read(ADDR_ID | 12'h2, 32'h424F0110);
+    expect_read(ADDR_ID | 12'h2, ID_VALUE);
     axi_write(ADDR_MON_CTRL | 12'h1, 32'h00000005);
     expect_read(ADDR_MON_CTRL | 12'h2, 32'h00000005);
     axi_write(ADDR_CTRL, 32'h00000015);
@@ -2206,6 +2238,114 @@ module bo_tb;
     wait_symbols(40);
     source_stop();
     drain();
+    power_restarts();
+  endtask
+
+  // MON_CTRL written while the domain is off, while eq_rst_n holds the
+  // datapath and in each cfg_clk cycle from the release of the datapath
+  // reset to pwr_on_ack. FREEZE with TARGET 0 leaves the whole sample as the
+  // error, so that periods from symbol 0 and from symbol 1 give different
+  // results. Each case is repeated until they do.
+  task automatic power_restarts();
+    bit told;
+    watchdog_cycles = cycle + 160000;
+    axi_write(ADDR_CTRL, 32'h08);
+    measure_write_latency();
+
+    note("MON_CTRL written twice while the domain is off");
+    told = 1'b0;
+    for (int tries = 0; tries < 4 && !told; tries++) begin
+      source_stop();
+      power_down();
+      axi_write(ADDR_MON_CTRL, 32'h0);
+      axi_write(ADDR_MON_CTRL, 32'h0);
+      expect_read(ADDR_MON_CTRL, 32'h0);
+      power_up();
+      source_start(2);
+      first_period(0, told);
+    end
+    if (!told) fail("bench: no period after a power-up told symbol 0 from symbol 1");
+
+    note("MON_CTRL written twice while eq_rst_n holds the datapath");
+    told = 1'b0;
+    for (int tries = 0; tries < 4 && !told; tries++) begin
+      source_stop();
+      drain();
+      @(negedge eq_clk);
+      eq_rst_n = 1'b0;
+      axi_write(ADDR_MON_CTRL, 32'h0);
+      axi_write(ADDR_MON_CTRL, 32'h0);
+      @(negedge eq_clk);
+      eq_rst_n = 1'b1;
+      source_start(2);
+      first_period(0, told);
+    end
+    if (!told) fail("bench: no period after eq_rst_n told symbol 0 from symbol 1");
+
+    note("MON_CTRL written in each cfg_clk cycle from the release of the datapath reset to pwr_on_ack");
+    for (int offset = -2; offset <= 8; offset += 2) begin
+      told = 1'b0;
+      for (int tries = 0; tries < 4 && !told; tries++) release_write(offset, told);
+      if (!told) fail($sformatf("bench: no period told symbol 0 from symbol 1 with the write %0d cycles after the release", offset));
+    end
+    source_stop();
+    drain();
+    axi_write(ADDR_CTRL, 32'h27);
+  endtask
+
+  // Power up with a MON_CTRL write while off and another offset cycles
+  // after the release of the datapath reset, and symbol 0 taken four cycles
+  // after the release, before pwr_on_ack. A write before the sampling edge
+  // of symbol 0 leaves the first period as it is, and a later one restarts
+  // it with symbol 1.
+  task automatic release_write(int offset, output bit told);
+    longint requested;
+    note($sformatf("MON_CTRL written %0d cycles %s the release of the datapath reset", (offset < 0) ? -offset : offset,
+                   (offset < 0) ? "before" : "after"));
+    told = 1'b1;
+    source_stop();
+    power_down();
+    axi_write(ADDR_MON_CTRL, 32'h0);
+    axi_write(ADDR_PWR_SETTLE, 32'd4);
+    cfg_step();
+    requested = cycle;
+    pwr_on_req = 1'b1;
+    while (good_rise_edge <= requested) begin
+      @(negedge eq_clk);
+      if (cycle > requested + 400) begin
+        fail("pwr_good did not rise");
+        return;
+      end
+    end
+
+    // Settle takes PWR_SETTLE cycles from the edge that samples pwr_good,
+    // and Clock 8 more
+    release_edge = good_rise_edge + 2 * (4 + 8);
+    early_release = 1'b1;
+    force_adc_edge = release_edge + 4;
+    force_tx_edge = release_edge + 4;
+    axi_write_at(ADDR_MON_CTRL, 32'h0, release_edge + offset);
+    wait_ack(1'b1, 100, "after the release of the datapath reset");
+    early_release = 1'b0;
+    if (ack_rise_edge != release_edge + 9)
+      fail($sformatf("pwr_on_ack rose %0d cycles after the predicted release, not 9", ack_rise_edge - release_edge));
+    if (model.n != 1 || accept_edges[$] != release_edge + 4) fail("bench: symbol 0 was not taken before pwr_on_ack");
+    source_start(2, 32);
+    first_period((offset >= 4) ? 1 : 0, told);
+  endtask
+
+  // Run the first period after a datapath reset, which must start with
+  // symbol first, and compare its results. told is set when they differ
+  // from those of a period that starts one symbol away.
+  task automatic first_period(longint first, output bit told);
+    while (model.mon_count == 0 || cycle <= period_end_edge + MONITOR_DELAY) wait_symbols(1);
+    if (model.mon_count != 1 || monitor_history[$].last_symbol != first + model.period_symbols() - 1)
+      fail($sformatf("bench: the first period ended with symbol %0d, not %0d", monitor_history[$].last_symbol,
+                     first + model.period_symbols() - 1));
+    while (model.n < 1 + model.period_symbols()) wait_symbols(1);
+    check_monitor_all();
+    told = periods_differ(0, 1, model.mon_length);
+    if (!told) note("periods from symbols 0 and 1 give the same results, once more");
   endtask
 
   // Power up with COEF_DATA read back to back. The datapath leaves reset in
@@ -2418,6 +2558,7 @@ module bo_tb;
     check_coef(selection(3, FILTER_TAIL, 1, 11), 1'b0);
     check_coef(selection(0, FILTER_DFE1, 0, 0), 1'b0);
     shadow_monitor();
+    shadow_restarts();
     source_stop();
     drain();
   endtask
@@ -2487,8 +2628,8 @@ module bo_tb;
     note("MON_CTRL written twice before one symbol, keeping LENGTH, near a period end");
     last = model.period_last();
     while (model.n < last - 3) wait_symbols(1);
-    monitor_writes('{0, 0}, 1'b0);
-    monitor_writes('{1, 0}, 1'b0);
+    monitor_writes('{0, 0}, 1'b1);
+    monitor_writes('{1, 0}, 1'b1);
     while (model.n < last + 4) wait_symbols(1);
     check_monitor_all();
 
@@ -2507,6 +2648,125 @@ module bo_tb;
 
     selection_change({1'b0, negative_coefficient()}, monitor_selection(monitor_busiest(), 0));
     selection_change(monitor_selection(monitor_busiest(), 1), {1'b0, negative_coefficient()});
+  endtask
+
+  // MON_CTRL restarts with the coefficients frozen. TARGET 0 leaves the
+  // whole sample as the error, so the squares differ widely from symbol to
+  // symbol and a period can be told from one that starts a symbol away.
+  task automatic shadow_restarts();
+    watchdog_cycles = cycle + 120000;
+    note("MON_CTRL restarts with the coefficients frozen and the error at full scale");
+    axi_write(ADDR_CTRL, 32'h08);
+    axi_write(ADDR_MON_CTRL, 32'h0);
+    gap_min = 32;
+    gap_max = 32;
+    early_percent = 0;
+    wait_symbols(4);
+    measure_write_latency();
+    monitor_burst(2);
+    monitor_burst(4);
+    for (int aligned = 1; aligned >= 0; aligned--)
+      for (int late = 0; late < 2; late++) monitor_edge(aligned, late);
+    axi_write(ADDR_CTRL, 32'h27);
+  endtask
+
+  // MON_CTRL written several times in mid-period with no symbol between the
+  // writes, keeping LENGTH
+  task automatic monitor_burst(int writes);
+    longint old_last;
+    longint first;
+    int count;
+    int pair;
+    int ended;
+    logic [31:0] data;
+    note($sformatf("%0d MON_CTRL writes before one symbol in mid-period, keeping LENGTH", writes));
+    pair = stimulus.range(0, 3);
+    axi_write(ADDR_COEF_SEL, 32'(monitor_selection(pair, 1)));
+    wait_symbols(4);
+    while (model.n < model.mon_first + 48 || model.n > model.period_last() - 96) wait_symbols(1);
+    old_last = model.period_last();
+    count = model.mon_count;
+    ended = periods_ended;
+
+    // hold the symbols back so that every write meets the same one
+    source_stop();
+    wait_cycles(40);
+    repeat (writes) axi_write(ADDR_MON_CTRL, {29'h0, 3'(model.mon_length)});
+    source_start(2);
+    wait_symbols(1);
+    first = model.n - 1;
+    if (mon_writes_applied != writes)
+      fail($sformatf("bench: %0d MON_CTRL writes met symbol %0d, not %0d", mon_writes_applied, first, writes));
+    if (model.mon_first != first) fail($sformatf("bench: %0d writes did not restart the period at symbol %0d", writes, first));
+
+    // read the count after the old period's end
+    while (model.n < old_last + 4) wait_symbols(1);
+    if (periods_ended != ended || model.mon_count != count) fail("bench: a period ended after the restart");
+    read_monitor(pair, 1, data, 1'b0);
+
+    // compare the new period at its end
+    while (periods_ended == ended || cycle <= period_end_edge + MONITOR_DELAY) wait_symbols(1);
+    if (monitor_history[$].last_symbol != first + model.period_symbols() - 1)
+      fail($sformatf("bench: the period from symbol %0d ended with symbol %0d", first, monitor_history[$].last_symbol));
+    check_monitor_all();
+  endtask
+
+  // One MON_CTRL write waits for symbol m while a second lands at the
+  // sampling edge of m (late) or at the cfg_clk edge before it, with that
+  // sampling edge on a cfg_clk edge (aligned) or between two
+  task automatic monitor_edge(bit aligned, bit late);
+    longint m;
+    longint at;
+    longint first;
+    longint other;
+    longint early_target;
+    longint late_target;
+    int ended;
+    int tries;
+    note($sformatf("MON_CTRL written %s the sampling edge of a symbol %s cfg_clk, with an earlier write waiting",
+                   late ? "at" : "just before", aligned ? "on" : "off"));
+    for (tries = 1; tries <= 4; tries++) begin
+      while (model.n < model.mon_first + 16 || model.n > model.period_last() - 32) wait_symbols(1);
+
+      // move the symbols by one cycle to reach the other alignment
+      if (is_cfg_edge(symbol_edge(model.n + 2)) != aligned) begin
+        gap_min = 33;
+        gap_max = 33;
+        wait_symbols(1);
+        gap_min = 32;
+        gap_max = 32;
+        wait_symbols(2);
+      end
+      m = model.n + 2;
+      at = symbol_edge(m);
+      if (is_cfg_edge(at) != aligned) fail($sformatf("bench: symbol %0d at edge %0d is not where the case needs it", m, at));
+      early_target = is_cfg_edge(at - 24) ? at - 24 : at - 25;
+      late_target = aligned ? at : at + 1;
+      if (!late) late_target = aligned ? at - 2 : at - 1;
+      ended = periods_ended;
+      axi_write_at(ADDR_MON_CTRL, 32'h0, early_target);
+      axi_write_at(ADDR_MON_CTRL, 32'h0, late_target);
+
+      // check the bench's own restarts, at m and for a late write at m + 1
+      while (model.n <= m) wait_symbols(1);
+      if (model.mon_first != m || accept_edges[$] != at)
+        fail($sformatf("bench: symbol %0d accepted at edge %0d, period from %0d", m, accept_edges[$], model.mon_first));
+      wait_symbols(1);
+      first = late ? m + 1 : m;
+      other = late ? m : m + 1;
+      if (model.mon_first != first) fail($sformatf("bench: the period starts at symbol %0d, not %0d", model.mon_first, first));
+
+      // compare the results of the period and see that they tell it from
+      // one that starts a symbol away
+      while (periods_ended == ended || cycle <= period_end_edge + MONITOR_DELAY) wait_symbols(1);
+      if (monitor_history[$].last_symbol != first + model.period_symbols() - 1)
+        fail($sformatf("bench: the period from symbol %0d ended with symbol %0d", first, monitor_history[$].last_symbol));
+      while (model.n < m + 1 + model.period_symbols()) wait_symbols(1);
+      check_monitor_all();
+      if (periods_differ(first, other, model.mon_length)) break;
+      note($sformatf("periods from symbols %0d and %0d give the same results, once more", first, other));
+    end
+    if (tries > 4) fail("bench: no period told the two restarts apart");
   endtask
 
   // Write MON_CTRL with each LENGTH in turn, all before the next symbol,
