@@ -23,7 +23,7 @@ MODEL_ARCS_14_PORT   = ^MISS: [^:]*: [a-z ]* of [^ ]* is [-+][0-9.]* ns against 
 MODEL_ARCS_14_REPORT = $(REPORTS)/7_model_arcs.rpt
 
 model-arcs: $(foreach model,$(VIEW_MODELS),$(MODEL_ARCS_14)/$(model).lib $(RELEASE13_RESULTS)/$(model).lib) \
-  scripts/compare_eco_models.py scripts/compare_models.py
+  $(MODEL_ARCS_PATCHED) scripts/compare_eco_models.py scripts/compare_models.py
 	@mkdir -p $(REPORTS)
 	$(COMPARE_MODELS_14) --patched $(MODEL_ARCS_PATCHED) $(MODEL_ARCS_14) $(RELEASE13_RESULTS) $(VIEW_MODELS) \
 	  > $(MODEL_ARCS_14_REPORT); \
