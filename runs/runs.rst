@@ -16,6 +16,11 @@ routed layouts (the layouts of the flow as it took shape, up to commit
 count with 9,279 registers. A later RTL change needs a reason from a
 report, a review or a failing test.
 
+The RTL of release 1.4 is frozen at commit c5a9f08: release 1.3's with
+the MON_CTRL restart rule and ID 0x424F0140. Its layout is release 1.3's
+final database with the metal-only ECO of runs/eco14.rst (final database
+baa8d1d895015fdf10d33b18a763a088).
+
 The layout flow of release 1.3 is frozen at commit 7af590c, on the RTL
 of 1.2. Its layout is the one that the second release run of 1.3 built
 from a clean clone of commit 67bd49b (final database
@@ -263,6 +268,27 @@ record in this folder.
      - 0
      - 0
      - 52,128 synthesized, 65,173 placed
+     - 1.1471e6 (sign-off cell area)
+   * - trials of the metal-only ECO of 1.4 on 1.3's final database
+       (eco14.rst)
+     - 897626b with changes, to 7075a64
+     - metal ECO, views, partial sign-off
+     - -0.564 (flow, func, first trial) to +0.447 (flow, func)
+     - -0.564 to 0
+     - +0.148 (sign-off, partial run)
+     - 0
+     - 0
+     - 65,168 placed, as 1.3
+     - 1.1471e6 (sign-off cell area)
+   * - first release run of 1.4 (release14.rst)
+     - d712459
+     - sign-off
+     - +0.317 (all modes)
+     - 0
+     - +0.148
+     - 0
+     - 0
+     - 52,131 synthesized, 65,168 placed
      - 1.1471e6 (sign-off cell area)
 
 
