@@ -1,19 +1,48 @@
 Releases
 ========
 
-Release 1.3, clock and area recovery, is the current release. It replaces
-releases 1.2 and 1.1 in the chip without change to the chip: the same RTL
-as 1.2, ports, pins, pin order, outline, supply taps, register map and
-function, laid out anew with a clock designed for its gates, at
-1,147,096 um2 of cells against 1,209,501 um2 in 1.2. Release 1.2 recovered
-power from 1.1 with clock gates in the RTL. Release 1.1 added the per-pair
-error monitor of the specification, section Error monitor, to release 1.0
-as a functional ECO on the routed database of release 1.0.
+Release 1.4 is the current release. It is a metal-only change of release
+1.3 in the chip's database: the same cells in the same places, fill
+included, with new metal and via masks only. Every MON_CTRL write restarts
+the error monitor's period, and ID reads 0x424F0140. Release 1.3, clock
+and area recovery, replaced releases 1.2 and 1.1 in the chip without change
+to the chip: the same RTL as 1.2, laid out anew with a clock designed for
+its gates. Release 1.2 recovered power from 1.1 with clock gates in the
+RTL. Release 1.1 added the per-pair error monitor of the specification,
+section Error monitor, to release 1.0 as a functional ECO on the routed
+database of release 1.0.
+
+Release 1.4
+-----------
+
+The RTL of release 1.4 is that of release 1.3 with the two changes of the
+specification, sections Error monitor and Power domains. The layout is the
+final database of release 1.3, which ``make release13`` rebuilds from
+commit 67bd49b and checks against its checksum below, with the metal-only
+ECO of runs/eco14.rst: 12 spare gates and one tie cell of 1.3 take the
+patch, and 33 nets are routed anew while every other net keeps its wires
+(the integration notes, section Release 1.4).
+
+The second release run of 1.4 (runs/release14.rst) started ``make signoff`` in a
+clean clone of commit 40af9b4. It rebuilt release 1.3 and release 1.1 from
+their release commits and checked their checksums, applied the ECO, built
+every view of 1.4, ran the whole sign-off of 1.4 with --record, which gave
+SIGNOFF PASS (30 passed), and the project's checks. Every project check and failing case passed, and ``make signoff`` ended with exit code 0. A first release run, of commit d712459, built the same final database and sign-off but ended with exit code 2, because the port-arc comparison ran before the list of patched ports existed, which commit 40af9b4 mends. Its figures are in the README and
+runs/release14.rst.
+
+Release 1.4 is built by ``make handoff``, which writes every view into
+build/bing_olivine/ with its manifest, and signed off by ``make signoff``.
+The final database of release 1.4 has the checksum baa8d1d895015fdf10d33b18a763a088.
+
+Release 1.4 leaves open what 1.3 left open (signoff/pending): 195.8 mW
+against the target of 192.7 mW, which no change of metal alone can reach,
+the port arcs of 1.3 against 1.1's, and the ends of the two always-on scan
+chains.
 
 Release 1.3
 -----------
 
-The RTL of release 1.3 is that of release 1.2, frozen at commit 79cafca.
+Release 1.3 was the current release until release 1.4. The RTL of release 1.3 is that of release 1.2, frozen at commit 79cafca.
 The layout clones the spread clock gates after placement, each clone within
 one clock column, buffers the gates whose registers load them heavily,
 hangs the gates and each column's free registers on one trunk from the

@@ -290,6 +290,16 @@ record in this folder.
      - 0
      - 52,131 synthesized, 65,168 placed
      - 1.1471e6 (sign-off cell area)
+   * - second release run of 1.4 (release14.rst)
+     - 40af9b4
+     - sign-off
+     - +0.317 (all modes)
+     - 0
+     - +0.148
+     - 0
+     - 0
+     - 52,131 synthesized, 65,168 placed
+     - 1.1471e6 (sign-off cell area)
 
 
 Cells are those of synthesis, or the placed cells without fill where the

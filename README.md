@@ -7,129 +7,126 @@ and a MIMO decision-feedback equalizer, all adapting by sign-error LMS. It
 is one flat block, `bing_olivine`, in IHP SG13G2 at 136 MHz, with 14 two-port
 SRAMs and the datapath on the switched supply VDD_EQ.
 
-![Routed layout of release 1.3](runs/layout13.png)
+![Routed layout of release 1.4, the nets of its metal-only change in black](runs/layout14.png)
 
-**Status: release 1.3, clock and area recovery, a drop-in replacement for
-releases 1.2 and 1.1.** The second release run of 1.3 started `make signoff`
-in a clean clone of commit 67bd49b with an empty build folder
-(runs/release13.rst). It rebuilt release 1.1 from its release commit 38e9703
-and matched the checksum that doc/release.rst records, built 1.3 to GDS and
-every hand-off view, and gave SIGNOFF PASS (30 passed) on the whole sign-off
-of 1.3, whose frozen check holds ports, pins, pin order and outline to 1.1's
-final layout. The project's checks passed but one, the port arcs against
-1.1, a target of 1.3 that is open (signoff/pending), so `make signoff` ended
-with exit code 2; the strict clock report, the cell table and every failing
-case passed. Every figure below is that run's unless its row names another;
-the later commits change documents and records only. The first release run
-of 1.3 (commit a935b2d) is superseded: its layout left three gated branches
-beyond 0.1 ns and 3,453 hold buffers, and CI of its records failed on a
-failing case of the placed equivalence, mended in commit 2f98bc8
-(tools/README.rst, section Equivalence). `make release12` rebuilt release
-1.2 from its release commit f01a97e with the final database checksum that
-doc/release.rst records (release: PASS). The RTL of 1.2, frozen at commit
-79cafca, is the RTL of 1.3. Releases 1.0 (bf0a25a), 1.1 (38e9703) and 1.2
-(f01a97e) are built from their release commits (doc/release.rst).
+**Status: release 1.4, a metal-only change of release 1.3.** Every MON_CTRL
+write now restarts the error monitor's period, and ID reads 0x424F0140, so
+that firmware can tell the release. The second release run of 1.4 started `make
+signoff` in a clean clone of commit 40af9b4 with an empty build folder
+(runs/release14.rst). It rebuilt release 1.3 from its release commit
+67bd49b and matched the checksum that doc/release.rst records, applied the
+metal-only ECO to 1.3's final database (runs/eco14.rst), built every
+hand-off view of 1.4, and gave SIGNOFF PASS (30 passed) on the whole sign-off, whose frozen
+check holds 1.4 to 1.3's final layout: no cell added, removed, moved or
+resized, fill included, with ports, pins, pin order and outline kept.
+Every project check and failing case passed, and `make signoff` ended with exit code 0. A first release run, of commit d712459, built the same final database and sign-off but ended with exit code 2, because the port-arc comparison ran before the list of patched ports existed, which commit 40af9b4 mends. The final database of 1.4 has the checksum baa8d1d895015fdf10d33b18a763a088 in both runs. The run also rebuilt release 1.1 from its release commit beside them, and
+`make release12` rebuilt release 1.2, each with the checksum of the release
+note. Every figure below is that run's unless its row names another; the
+later commits change documents and records only.
 
-| Target | Measured, release 1.3 | Run |
+| Target | Measured, release 1.4 | Run |
 |---|---|---|
-| Power at the training workload at most 200 mW (specification); 1.3's target at most 192.7 mW | 195.8 mW, missed against 192.7 (1.2: 192.7 mW, 1.1: 223.5 mW); clock 22.3 mW (runs/power.rst) | second release run of 1.3 |
-| Cell area at most 1,160,000 um2 (sign-off goal) | 1,147,096 um2 (1.2: 1,209,501) | second release run of 1.3 |
-| Placed cells without fill, taps and diodes at most 66,000 | 65,168 (1.2: 70,599) (`make cell-table`) | second release run of 1.3 |
-| Hold buffers, by leaf name, at most 3,400 | 3,235 (1.2: 6,758, 1.1: 3,306) (`make cell-table`) | second release run of 1.3 |
-| Tie cells at most 1,000 | 822 (1.2: 3,300), at most 8 pins each | second release run of 1.3 |
-| Hold slack at sign-off at least +0.09 ns | +0.148 ns; worst setup +0.905 ns over every mode and corner | second release run of 1.3 |
-| Gated branches and clones within 0.1 ns of their column's free registers | none of 838 beyond at either corner: worst -0.095 ns at the slow corner, +0.079 ns at the fast corner (project clock report) | second release run of 1.3 |
-| Port-register latency within 0.05 ns of 1.1's | eq_clk 1.956 / 0.833 ns, cfg_clk 1.932 / 0.805 ns at the slow / fast corner (1.1: 1.967 / 0.837, 1.934 / 0.807) (`make port-latency`) | second release run of 1.3 |
-| Port arcs against 1.1, port by port | missed: 1,616 port figures beyond 0.05 ns over the 12 models, 198 in func at the slow corner (`make model-arcs`; first release run of 1.3: 2,054 and 222) | second release run of 1.3 |
-| Every reset path at least 2.0 ns of setup slack in every mode | +2.558 ns in func, eqoff and bist, +3.111 ns in shift, at the slow corner (`make reset-slack`) | second release run of 1.3 |
-| Bit-exact against the reference model, bench of 1.1 unchanged | 16 of 16 bench runs on RTL, gatesim 24 of 24 on both netlists; coverage 99.5% of lines, 98.9% of branches; mutants 29 of 30 and 18 of 20 in control logic | second release run of 1.3 |
-| Power-cycle, scan-shift and reset simulation of the final netlist | PASS: 18 chains shifted with the 841 gates in their clock paths, bit-exact after the power cycle (`make gates`) | second release run of 1.3 |
-| Clamps, domains, gates, clones and spares in their domains | PASS (`make check-domains`) | second release run of 1.3 |
-| Static IR at most 1.6% at the workload's power | VDD_EQ 0.61%, VDD 0.41%, VSS 0.64% at 195.8 mW | second release run of 1.3 |
-| Ports, pins, pin order and outline of 1.1 | frozen 4 of 4 items | second release run of 1.3 |
-| DRC (no waiver) and LVS | DRC 3 of 3 items passed (862 rules of the kit's deck); LVS 10 of 10 items | second release run of 1.3 |
-| Equivalence, RTL check, crossings | equiv 6 of 6, rtl 7 of 7, crossings 8 of 8 | second release run of 1.3 |
-| Planned size, about 32,000 cells as placed | missed: 52,128 synthesized (ceiling 64,000), 65,168 placed (signoff/pending) | second release run of 1.3 |
+| Cells added, removed, moved or resized against 1.3 | none: 0, 0, 0 and 0 (sign-off frozen, 5 of 5 items) | second release run of 1.4 |
+| Spare gates used | 12 of 408 and one tie cell, each with its place, domain and function in runs/eco14.rst | second release run of 1.4 |
+| GDS layers that differ from 1.3's | Metal2 to Metal5 and Via1 to Via4 (Metal1 equal by XOR); 1,912,357 placements of base cells equal (`make gds-layers`) | second release run of 1.4 |
+| Nets rerouted | 33 nets whose connections changed, 32 with wire, 6,588 um, listed in runs/eco14.rst; sign-off counts 32 nets rerouted | second release run of 1.4 |
+| Setup and hold slack, every mode and corner, at least 0 / +0.09 ns | +0.317 / +0.148 ns (1.3: +0.905 / +0.148); the worst setup is the new path from adc_valid to the toggle | second release run of 1.4 |
+| Power at the workload, target at most 192.7 mW (open), the patch within 0.5 mW of 1.3 | 195.80 mW, 0.02 mW over 1.3's 195.78 | second release run of 1.4 |
+| Static IR, at most 1.6% and within 0.02 points of 1.3 | VDD_EQ 0.61%, VDD 0.41%, VSS 0.64% (1.3: VDD_EQ 0.61%, VDD 0.41%, VSS 0.64%) | second release run of 1.4 |
+| Port arcs against 1.3, port by port, within 0.01 ns but the patched ports | 0 figures beyond over the 12 models; 33 ports whose paths the patch changes are listed with their change, 19 of them changed (integration notes, section Release 1.4) (`make model-arcs`) | second release run of 1.4 |
+| Port-register latency, gated branches and reset slack as 1.3 | latency eq_clk 1.957 / 0.833 ns and cfg_clk 1.932 / 0.805 ns at the slow / fast corner (1.3: 1.956 / 0.833, 1.932 / 0.805); gated branches 0 of 838 beyond 0.1 ns (worst -0.095 / +0.079 ns, as 1.3); reset slack +2.132 ns in func and bist, +2.558 in eqoff and +2.403 in shift, against 1.3's +2.558 / +3.111, above the 2.0 ns bound, lower because the new enable carries the hub's reset to the toggle | second release run of 1.4 |
+| The three new paths timed in every mode at both corners | adc_valid to the toggle +0.447 ns of setup at the slow corner by the flow's extraction (+0.317 by sign-off's), the others above +3.4 ns; none timed in eqoff, where the clamp is closed (`make eco-paths`) | second release run of 1.4 |
+| Bench of 1.4 on the RTL and both netlists, model unchanged | 16 of 16 bench runs on the RTL, gatesim 24 of 24 on the synthesized and final netlists; coverage 99.5% of lines, 98.9% of branches; mutants 29 of 30 and 18 of 20 in control logic | second release run of 1.4 |
+| Power-cycle, scan-shift and reset simulation of the final netlist | PASS: 18 chains with 9,279 scan flops and 841 clock gates in their clock paths, no always-on register unknown through the power cycle (`make gates`) | second release run of 1.4 |
+| `make signoff` from a clean checkout | SIGNOFF PASS, exit code 0 (the first release run: exit code 2, from a missing prerequisite of `make model-arcs`, mended in commit 40af9b4) | second release run of 1.4 |
 
-CI (`make ci` through .ci/run) passed 17 of 17 steps in a fresh clone of
-commit 3719126 at five jobs, in 847 s of steps, and in one of commit
-67bd49b, in 1,023 s. The later commits change this README only.
+CI (`make ci` through .ci/run) passed 18 of 18 steps in a fresh clone of
+commit 567672b at five jobs, in 846 s of steps, and in fresh clones of
+commits 2b295dd (851 s) and 4351f0b (801 s). The later commits change
+documents and records only.
 
-Release 1.2 stays as signed off on commit f01a97e (runs/release12.rst),
-release 1.1 on commit d813c80 (runs/release11.rst) and release 1.0 on
-commit bf0a25a (runs/release.rst).
+Release 1.3 stays as signed off on commit 67bd49b (runs/release13.rst),
+release 1.2 on commit f01a97e (runs/release12.rst), release 1.1 on commit
+d813c80 (runs/release11.rst) and release 1.0 on commit bf0a25a
+(runs/release.rst).
 
 ## Closed and open
 
 Closed:
 
-- Release 1.3, clock and area recovery. The same RTL as 1.2 laid out anew
-  with a clock designed for its gates: each spread gate cloned beside
-  compact clusters of its registers within one clock column (163 gates, 838
-  instances), a buffer behind the gates whose registers load them with
-  more than 30 fF, the gates and the free registers of each column on one
-  trunk from the root gate, and the columns and gates balanced again on the
-  extracted layout (runs/clock13.rst). The gated branches came from 48 of
-  166 beyond 0.1 ns of their columns (89 against free registers) to none of
-  838, the hold buffers from 6,758 to 3,235 and the cell area from
-  1,209,501 to 1,147,096 um2. Its ports, pins, pin order and outline are 1.1's,
-  so it drops into the chip in place of 1.2 and 1.1 (doc/release.rst,
-  integration notes, section Release 1.3).
-- Tie cells shared, at most eight pins of one polarity each (822 against
-  3,300). Scan chains of the switched domain start and end beside their
-  pins.
-- The clock report measures each gated branch against its column's free
-  registers and runs strict in `make signoff`; the timing models are
-  compared with 1.1's port by port; the cell table counts every group by
-  leaf name and cell against the targets; each with a failing case.
-- The model check reads an input's setup under the models' own condition,
-  the other inputs at their slew limits (specification, section Timing
-  views), and passes on every layout rebuilt, with its tolerance of 10 ps.
-- Release 1.2 (power recovery), 1.1 (the per-pair error monitor) and 1.0,
-  each buildable from its release commit and checked against the checksum
-  that the release note records.
+- Release 1.4, a metal-only change of release 1.3. The RTL sets the toggle
+  on a MON_CTRL write to the inverse of the shadow's value after the same
+  edge, which the hub builds with one mux and sends through a clamp of its
+  own that the release of the datapath reset opens, and ID reads
+  0x424F0140. `make release13` rebuilds 1.3 from its release commit and
+  checks its checksum. The ECO takes the ID bits that change from the
+  synthesized netlist of the new RTL, connects 12 spare gates and one tie
+  cell of 1.3 into the patch, found by query as the nearest free spare of
+  each type in its domain, routes the 33 changed nets with every other net
+  held, and copies their wires into 1.3's database (runs/eco14.rst).
+  Sign-off's frozen check holds the base layers, ports, pins, pin order and
+  outline to 1.3's final layout, and the project compares the GDS layer by
+  layer and the timing models port by port with 1.3's.
+- The bench of 1.4 (runs/bench14.rst) checks the restart rule with two and
+  four writes before one symbol, a write at the sampling edge while one
+  waits, at an aligned and an unaligned sampling edge, a write at each
+  cfg_clk edge from the release of the datapath reset to pwr_on_ack, and
+  writes while off and in reset. On the RTL of 1.3 it fails the ID and the
+  cases of two and four writes.
+- `make paths` against sign-off: the flow's extraction, with vias at a
+  tenth of the technology LEF's resistance and 2.5% more capacitance, reads
+  the worst func setup of 1.3 as +0.803 ns where sign-off reads +0.905 ns;
+  runs/paths.rst gives the experiments and states the difference.
+- Release 1.3 (clock and area recovery), 1.2 (power recovery), 1.1 (the
+  per-pair error monitor) and 1.0, each buildable from its release commit
+  and checked against the checksum that the release note records.
 
 Open (signoff/pending):
 
 - Power: 195.8 mW against the target of 192.7 mW, within the limit of
-  200 mW. Three attempts missed it (runs/clock13.rst). The clock of the
-  cloned gates costs 5.0 mW over 1.2: 838 gate instances, each clocked at
-  every edge, the buffers that feed them from the column arms, the buffers
-  behind the heavier gates and the delay cells that balance them.
-- Port arcs. Compared port by port, the 1.3 timing models differ from 1.1's by more than 0.05 ns on 1,616 port figures over the 12 models (1.2: 1,998). Each port's arc follows the place of its register
-  and the path to its pin, which no new layout repeats, and the scan chains
-  that now end beside their pins lower scan_out's clock to output by up to
-  1.4 ns. The chip must take the 1.3 models; the port budgets of the
-  interface hold.
-- `make signoff` ends with exit code 2 while the port arcs stay open.
+  200 mW. Three attempts on 1.3 missed it (runs/clock13.rst): the clock of
+  the cloned gates costs 5.0 mW over 1.2. A metal-only change moves no
+  cell, so 1.4 keeps 1.3's figure.
+- Port arcs of 1.3 against 1.1's. Compared port by port, the 1.3 timing
+  models differ from 1.1's by more than 0.05 ns on 1,616 port figures
+  (`make model-arcs-11`). 1.4 is compared with 1.3's models instead.
 - The two always-on scan chains start and end about 2 mm from their pins,
   because every always-on flop lies in the register block at the west end.
-- The planned size. The requirements estimate about 32,000 cells as placed.
-  Release 1.3 synthesizes to 52,128 cells and places 65,168 without fill,
-  taps and diodes, within the locked ceiling of 64,000 synthesized cells.
-  The specification, section Size, shows where the difference lies.
+- The planned size. The requirements estimate about 32,000 cells as placed;
+  1.3 and 1.4 place 65,168 without fill, taps and diodes.
+
+Known weaknesses, listed so that they are not lost:
+
+- The reset slack of func and bist fell from +2.558 to +2.132 ns and
+  that of shift from +3.111 to +2.403 ns, above the bound of 2.0 ns,
+  because the rebuilt shadow enable carries the hub's reset to the toggle.
+- In test_mode with the wake sequencer off, the toggle's clamp stays
+  closed, so MON_CTRL writes after the first no longer restart the period
+  there. The specification gives no restart rule for test_mode, and no test
+  checks it. A mutant that holds the clamp's enable at 1 survives a second
+  draw of the mutants (`--seed 2`, 25 of 30, below the bar), and so do three
+  hand-made mutants that change the toggle only while the datapath is off or
+  in reset (runs/bench14.rst). The default draw passes, 29 of 30.
+- The ECO's patch is written for the difference of this RTL: it finds the
+  ID bits that change, and every net, pin and spare, by query, but the
+  logic of the restart is its own, checked by sign-off's equivalence of the
+  final netlist with the synthesized one and with the RTL.
+- The flow's extraction takes Via1 to Via4 at 2 ohms a cut, a tenth of the
+  technology LEF's value, so the hand-off SPEF and the flow's own hold
+  figures are optimistic by up to 53 ps against sign-off's extraction
+  (runs/paths.rst). 1.4 keeps it so that its models compare with 1.3's.
 - The equivalence tool finds no relation between the RTL and a placed
   netlist with cloned gates, so CI proves the synthesized netlist equal to
-  the RTL and the placed netlist equal to the synthesized one (`make equiv`,
-  `make equiv-placed`); sign-off's equiv and rtl checks prove the final
-  netlist. On the failing case of a clone moved to another gate's enable,
-  the equivalence tool finds the difference in some runs and ends without
-  an answer in others, so that case counts either as a rejection
-  (tools/README.rst, section Equivalence).
-- Mutant survivors. The bench catches 29 of 30 mutants and 18 of 20 in
-  control logic. The two survivors in the gate logic of 1.2, the reset
-  term of the macro wrappers' read-gate enable, change only power, and the
-  unit bench of the wrapper fails both.
-- The check on the sequencer's clock enable watches the clock at the macro
-  models, where a macro without supply must see no edge. No port shows that
-  fault.
+  the RTL and the placed netlist equal to the synthesized one; on the
+  failing case of a clone moved to another gate's enable it finds the
+  difference in some runs and no answer in others (tools/README.rst,
+  section Equivalence).
 - No full IEEE 1801 reader has read the power intent. OpenROAD refuses the
   file and the layout tool refuses set_isolation -instance
-  (runs/power_intent.rst).
+  (runs/power_intent.rst), also for the toggle's clamp.
 - In the three windows after a change of COEF_SEL, COEF_DATA is free, and
-  its upper half may already follow the new selection's extension; an even
-  number of MON_CTRL writes before one symbol that keeps LENGTH does not
-  restart the period. The interface states both.
+  its upper half may already follow the new selection's extension. The
+  interface states it.
 
 ## Using the repository
 
@@ -144,18 +141,22 @@ RTL and the placed netlist equal to the synthesized one, and runs the early
 sign-off of the constraints on the placed layout; it also runs the unit
 benches of the monitor's count and of the macro wrapper's read gate with
 their failing cases, and the failing cases of the release steps. `make`
-builds the layout of the mainline through placement. `make handoff` builds
-the routed layout and every view that the integration notes list, checks
-the timing models, the constraints and the abstract, and writes a manifest
-that names the layout. `make release11` and `make release12` take the
-release commits of 1.1 and 1.2 out of the history into build/release11 and
-build/release12, build them there and compare each final database's
-checksum with the release note's. `make signoff` builds the mainline and
-release 1.1 side by side from a clean checkout, runs the whole sign-off of
-the mainline with --record, whose frozen check holds ports, pins and outline
-to 1.1's final layout, and then the project's own checks: the strict clock
-report, the checks against 1.1 (port latency, reset slack, port arcs) and
-the cell table against the targets of 1.3, each with its failing case.
+builds a fresh layout of the mainline RTL through placement, as CI does.
+`make release11`, `make release12` and `make release13` take the release
+commits of 1.1, 1.2 and 1.3 out of the history into build/release11,
+build/release12 and build/release13, build them there and compare each
+final database's checksum with the release note's. `make handoff` builds
+release 1.4: it rebuilds 1.3, applies the metal-only ECO to 1.3's final
+database (scripts/metal_eco.mk), builds every view that the integration
+notes list, checks the timing models, the constraints and the abstract,
+and writes a manifest that names the layout. `make signoff` builds release
+1.1 beside 1.3 and 1.4 from a clean checkout, runs the whole sign-off of
+1.4 with --record, whose frozen check holds 1.4 to 1.3's final layout, and
+then the project's own checks: the gate-level simulations, the domain
+check, the strict clock report, the port latency and reset slack, the port
+arcs against 1.3 (`make model-arcs`), the new paths (`make eco-paths`), the
+GDS layers against 1.3 (`make gds-layers`) and the cell table, each with
+its failing case. `make model-arcs-11` compares the models with 1.1's.
 `make paths` lists the worst paths of every mode, which
 scripts/paths_table.py turns into runs/paths.rst; scripts/clone_table.py
 lists the gates and their clones from a final DEF; `make floorplan-picture`
