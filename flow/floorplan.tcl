@@ -43,14 +43,16 @@ set macro_width  [expr { [$macro_master getWidth] / double($dbu) }]
 set macro_height [expr { [$macro_master getHeight] / double($dbu) }]
 
 # Bands, south to north: south band, row 1, band A, rows 2 and 3 back to
-# back, band B, always-on strip. The bands share the height that the macros
-# and the strip leave in the proportion of the logic they hold.
+# back with the flow's MACRO_GAP_UM between them, band B, always-on strip.
+# The bands share the height that the macros and the strip leave in the
+# proportion of the logic they hold; band B gives up the gap.
 set strip_height 40.0
 set strip_bottom [snap [expr { $core_uy - $strip_height }] $vss_pitch $core_ly]
+set macro_gap    $::env(MACRO_GAP_UM)
 set free_height  [expr { $strip_bottom - $core_ly - 3.0 * $macro_height }]
 set row1_y [snap [expr { $core_ly + 0.22 * $free_height }] $row_height $core_ly]
 set row2_y [snap [expr { $row1_y + $macro_height + 0.36 * $free_height }] $row_height $core_ly]
-set row3_y [expr { $row2_y + $macro_height }]
+set row3_y [expr { $row2_y + $macro_height + $macro_gap }]
 set band_b_bottom [expr { $row3_y + $macro_height }]
 
 # Macro x by column: the outer pairs flush with the core edge, the inner

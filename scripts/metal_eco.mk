@@ -1,4 +1,4 @@
-# Release 1.5: the metal-only ECOs on the final database of release 1.3
+# Release 1.6: the ECOs on the final database of release 1.3
 #
 # make release13 rebuilds release 1.3 from its release commit and checks
 # its final database against the release note. The first round, the ECO
@@ -7,10 +7,12 @@
 # patch, routes the changed nets alone with every other net held, and
 # copies their wires into the database. The second round puts spare
 # inverting gates into the nets of scan_en that come near their
-# capacitance limit in shift, in the same way. The final step then writes
-# the views of 1.5 as for any layout.
+# capacitance limit in shift, in the same way, which gives the final
+# database of 1.5. The third round moves the north macro of each pair that
+# stands back to back by a gap, and routes its nets again in the same way.
+# The final step then writes the views of 1.6 as for any layout.
 
-STAMP_metal = flow/metal_eco.tcl flow/metal_procs.tcl flow/scan_en_eco.tcl flow/metal_route.tcl flow/metal_wires.tcl flow/wires.tcl flow/domains.tcl tools/layout.mk \
+STAMP_metal = flow/metal_eco.tcl flow/metal_procs.tcl flow/scan_en_eco.tcl flow/macro_eco.tcl flow/metal_route.tcl flow/metal_wires.tcl flow/wires.tcl flow/domains.tcl tools/layout.mk \
   flow/hooks/pre_global_route.tcl scripts/eco_decode.py
 ECO_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
@@ -26,11 +28,14 @@ $(RESULTS)/5_4_eco_decode.tcl: $(STAMPS)/release13.md5 $(SYNTH)/bing_olivine.v s
 	  > $@.new
 	mv $@.new $@
 
-# The ECO runs in two rounds, each routing its own nets with every other
+# The ECO runs in three rounds, each routing its own nets with every other
 # net held: the restart of release 1.4 on the final database of 1.3, which
-# gives the final database of 1.4, then the repeaters of scan_en on that.
-# The nets and changes of both rounds are listed together.
-ECO_ROUNDS := 5_4_restart 5_4_scan_en
+# gives the final database of 1.4, the repeaters of scan_en on that, which
+# give that of 1.5, then the gap between the macros. The nets and changes
+# of all rounds are listed together.
+ECO_ROUNDS := 5_4_restart 5_4_scan_en 5_4_macros
+
+# The gap between the macros is the flow's MACRO_GAP_UM
 
 # The repeaters' wires run for millimetres beside clock nets, so they are
 # routed at three times the layers' spacing
@@ -53,7 +58,8 @@ $(STAMPS)/5_4_eco.done: $(STAMPS)/release13.md5 $(RESULTS)/5_4_eco_decode.tcl $(
 	$(call metal_round,5_4_restart,ECO_BASE_ODB=$(abspath $(RELEASE13_RESULTS)/6_final.odb) \
 	  ECO_DECODE_TCL=$(abspath $(RESULTS)/5_4_eco_decode.tcl),flow/metal_eco.tcl,5_4_restart)
 	$(call metal_round,5_4_scan_en,ECO_START=5_4_restart ECO_BASE_SPEF=$(abspath $(RELEASE13_RESULTS)/6_final_slow.spef) \
-	  ECO_BASE_DEF=$(abspath $(RELEASE13_RESULTS)/6_final.def) ECO_SLOW_LIBS="$(CORNER_LIBS_slow)",flow/scan_en_eco.tcl,5_4_eco)
+	  ECO_BASE_DEF=$(abspath $(RELEASE13_RESULTS)/6_final.def) ECO_SLOW_LIBS="$(CORNER_LIBS_slow)",flow/scan_en_eco.tcl,5_4_scan_en)
+	$(call metal_round,5_4_macros,ECO_START=5_4_scan_en,flow/macro_eco.tcl,5_4_eco)
 	cat $(foreach round,$(ECO_ROUNDS),$(RESULTS)/$(round)_nets.txt) | sort -u > $(RESULTS)/5_4_eco_nets.txt
 	cat $(foreach round,$(ECO_ROUNDS),$(RESULTS)/$(round)_changes.rpt) > $(RESULTS)/5_4_eco_changes.rpt
 	cat $(foreach round,$(ECO_ROUNDS),$(REPORTS)/$(round)_nets.rpt) > $(REPORTS)/5_4_eco_nets.rpt
