@@ -556,15 +556,21 @@ CHECK_PLACED_DEF ?= $(RESULTS)/3_5_place_dp.def
 check: $(CHECK_PLACED_DEF)
 	CHECK_LEFS="$(LEFS)" CHECK_DEF=$< CHECK_SETTINGS=flow/config.mk $(CHECK)
 
-# The check must fail on a layout that breaks the targets, and on flops
-# clocked through a gate whose SCE is not on scan_en, a gate of the other
-# domain and a gate on the other clock, while it passes the sound gates
-# in front of them
+# The check must fail on a layout that breaks the targets, on two macros
+# back to back with no gap, and on flops clocked through a gate whose SCE
+# is not on scan_en, a gate of the other domain and a gate on the other
+# clock, while it passes the sound gates in front of them
 check-fails:
 	@if CHECK_LEFS="$(LEFS)" CHECK_DEF=tests/cases/turned_macro.def CHECK_SETTINGS=tests/cases/turned_macro.mk \
 	  $(CHECK); then echo "check-fails: the check passed a bad layout" >&2; exit 1; \
 	  else echo "check-fails: the check failed the bad layout, as it must"; fi
 	@mkdir -p $(BUILD)
+	@if CHECK_LEFS="$(LEFS)" CHECK_DEF=tests/cases/stacked_macros.def CHECK_SETTINGS=flow/config.mk \
+	  $(CHECK) > $(BUILD)/stacked_macros.log 2>&1; then \
+	  echo "check-fails: the check passed two macros back to back" >&2; exit 1; \
+	  elif ! grep '^MISS: u_eq/u_ram_c00/u_macro and u_eq/u_ram_c01/u_macro stand 0.000 um apart' $(BUILD)/stacked_macros.log; then \
+	  echo "check-fails: the check did not find the two macros back to back" >&2; exit 1; \
+	  else echo "check-fails: the check failed the macros back to back, as it must"; fi
 	@if CHECK_LEFS="$(LEFS)" CHECK_DEF=tests/cases/clock_gate_faults.def CHECK_SETTINGS=flow/config.mk \
 	  $(CHECK) > $(BUILD)/clock_gate_faults.log 2>&1; then \
 	  echo "check-fails: the check passed flops behind faulty clock gates" >&2; exit 1; \

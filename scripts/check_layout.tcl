@@ -154,12 +154,27 @@ if { [catch {
       miss "the macro rows are not in the order 1, 2, 3 from the south"
     }
   }
+  # Two macros at least the flow's MACRO_GAP_UM apart, which the kit's
+  # rules need between the SRAMs' own shapes
+  if { [dict exists $settings MACRO_GAP_UM] && [string is double -strict [dict get $settings MACRO_GAP_UM]] } {
+    set macro_gap [expr { round([dict get $settings MACRO_GAP_UM] * $dbu) }]
+  } else {
+    miss "the settings give no MACRO_GAP_UM"
+    set macro_gap 0
+  }
   for { set i 0 } { $i < [llength $macros] } { incr i } {
     for { set j [expr { $i + 1 }] } { $j < [llength $macros] } { incr j } {
       set a [[lindex $macros $i] getBBox]
       set b [[lindex $macros $j] getBBox]
       if { [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax] } {
         miss "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+        continue
+      }
+      set dx [expr { max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax]) }]
+      set dy [expr { max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax]) }]
+      if { max($dx, $dy) < $macro_gap } {
+        miss [format "%s and %s stand %.3f um apart, under the %.3f um of MACRO_GAP_UM" \
+          [[lindex $macros $i] getName] [[lindex $macros $j] getName] [um [expr { max($dx, $dy) }]] [um $macro_gap]]
       }
     }
   }
