@@ -65,9 +65,11 @@ def instance_key(instance):
 class Side:
     """One GDS file read for comparison"""
 
-    def __init__(self, label, path, top_name):
+    def __init__(self, label, path, top_name, moves=()):
         self.label = label
         self.path = path
+        self.moved = []
+        self.unmoved = []
 
         # Read the file and find the top cell
         if not os.path.isfile(path):
@@ -83,6 +85,25 @@ class Side:
         others = [cell.name for cell in self.layout.top_cells() if cell.name != top_name]
         if others:
             print(f"note: {label} GDS holds other top cells, not compared: {' '.join(sorted(others))}")
+
+        # Put each listed moved instance of the top cell back where it stood,
+        # so that the comparison sees every other difference
+        for cell_name, x, y, dx, dy in moves:
+            cell = self.layout.cell(cell_name)
+            found = []
+            if cell is not None:
+                for instance in self.top.each_inst():
+                    disp = instance.dcplx_trans.disp
+                    if instance.cell_index == cell.cell_index() and abs(disp.x - (x + dx)) < 1e-4 \
+                            and abs(disp.y - (y + dy)) < 1e-4:
+                        found.append(instance)
+            if len(found) != 1:
+                self.unmoved.append(f"{cell_name} moved by ({dx:g}, {dy:g}) um from ({x:g}, {y:g}) um: "
+                                    f"{len(found)} such instances in the {label} GDS, not one")
+                continue
+            trans = found[0].dcplx_trans
+            found[0].dcplx_trans = db.DCplxTrans(trans.mag, trans.angle, trans.is_mirror(), db.DVector(x, y))
+            self.moved.append(f"{cell_name} from ({x:g}, {y:g}) to ({x + dx:g}, {y + dy:g}) um")
 
         self.layers = {}
         for index in self.layout.layer_indexes():
@@ -239,7 +260,7 @@ def compare(arguments):
     # Read both files
     old = Side("old", arguments.old, arguments.top)
     progress(f"read old GDS {arguments.old}: {len(old.tree)} cells")
-    new = Side("new", arguments.new, arguments.top)
+    new = Side("new", arguments.new, arguments.top, arguments.moved)
     progress(f"read new GDS {arguments.new}: {len(new.tree)} cells")
     if abs(old.layout.dbu - new.layout.dbu) > 1e-9:
         print(f"note: database units differ, {old.layout.dbu} um old and {new.layout.dbu} um new")
@@ -298,6 +319,9 @@ def compare(arguments):
     print(f"{'cell instances':<20} {'-':>7} {base_instances[0]:>11} {base_instances[1]:>11}  {'hierarchy':<9}  {result:<7}  no")
     print()
 
+    for line in new.moved:
+        print(f"moved as listed: {line}")
+    misses = new.unmoved + misses
     for line in misses:
         print(f"MISS: {line}")
     for line in placement[:arguments.listed]:
@@ -311,8 +335,9 @@ def compare(arguments):
         print(f"gds-layers: FAIL {len(base)} of {len(rows)} layers outside the metal change differ, "
               f"{len(placement)} instances of base cells moved, added or removed")
         return 1
+    moved = f", {len(new.moved)} of them where the listed moves put them" if new.moved else ""
     print(f"gds-layers: PASS {len(rows)} layers, {len(differing)} differ, all within "
-          f"{' '.join(arguments.allow)}; {base_instances[0]} instances of base cells in place")
+          f"{' '.join(arguments.allow)}; {base_instances[0]} instances of base cells in place{moved}")
     return 0
 
 
@@ -327,8 +352,22 @@ def main():
     parser.add_argument("--flat", action="store_true", help="compare every layer by XOR")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--listed", type=int, default=20, help="instances listed at most")
+    parser.add_argument("--moved", action="append", default=[], metavar="CELL:X,Y:DX,DY",
+                        help="an instance of CELL in the top cell that the new GDS moves from X,Y by DX,DY (um)")
     arguments = parser.parse_args()
     arguments.allow = [name for name in arguments.allow.split(",") if name]
+    moves = []
+    for text in arguments.moved:
+        try:
+            cell_name, origin, shift = text.split(":")
+            x, y = (float(value) for value in origin.split(","))
+            dx, dy = (float(value) for value in shift.split(","))
+        except ValueError:
+            print(f"MISS: cannot read the move {text}, which wants CELL:X,Y:DX,DY")
+            print("gds-layers: FAIL the comparison could not run")
+            return 2
+        moves.append((cell_name, x, y, dx, dy))
+    arguments.moved = moves
 
     # Fail, never pass, when the comparison cannot run
     try:
