@@ -35,10 +35,12 @@ export KEEP_CORE_AREA = 10.08 11.34 4374.72 1084.86
 export KEEP_AON_BLOCK_HEIGHT = 158.76
 # Space between the macros of rows 2 and 3, which stand back to back. The
 # kit's SRAM draws NWell up to the edge opposite its pins and Metal2 to
-# within 0.03 um of it, so macros edge to edge break the kit's rules. Half
-# a row clears the 1.80 um that those rules ask between NWells of
-# different nets, and so every lesser space.
-export MACRO_GAP_UM = 1.89
+# within 0.03 um of it, so macros edge to edge break the kit's rules. Both
+# macros' NWells are on VDD_EQ, joined through the grid, and the kit asks
+# 0.62 um between NWells of one net (NW.b). 0.735 um leaves 0.115 um more,
+# and lets the ECO of release 1.6 split each pair's move so that no clock
+# wire but the macros' own moves.
+export MACRO_GAP_UM = 0.735
 # Share of the standard-cell area that placement adds in buffers and
 # sizing, mostly the reset and scan enable trees (8% in the first placement)
 export PLACE_CELL_GROWTH  = 0.08

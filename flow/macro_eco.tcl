@@ -1,18 +1,23 @@
 # ECO: a gap between macros placed back to back
 #
-# The kit's SRAM draws NWell up to its north edge and Metal2 to within
-# 0.03 um of it, so two of them mirrored edge to edge break the kit's NWell
-# space (NW.b) and Metal2 space (M2.b) rules where they meet. The north
-# macro of each such pair moves north by the gap. Its signal nets, and any
-# net whose wires the moved macro now covers, are routed again by the next
-# step with every other net held. The Metal4 to Metal5 vias of the grid
-# that no longer land on the moved macro are taken off; every other via of
-# the grid lies on the same supply pin as before.
+# The kit's SRAM draws NWell up to the edge opposite its pins and Metal2 to
+# within 0.03 um of it, so two of them mirrored edge to edge break the kit's
+# NWell space (NW.b) and Metal2 space (M2.b) rules where they meet. Each
+# such pair is pulled apart to the flow's MACRO_GAP_UM: the south macro
+# moves south and the north macro north, by the split that moves the
+# fewest clock wires, then the fewest other wires. A wire must move where
+# the shapes of a moved macro, its obstructions and pins, now overlap it or
+# come closer than the layer's spacing. The moved macros' signal nets and
+# those wires' nets are routed again by the next step with every other net
+# held. The Metal4 to Metal5 vias of the grid whose centre no longer lies
+# on a moved macro are taken off; every other via of the grid stays on the
+# same supply pin as before.
 
 source [file join [file dirname [info script]] domains.tcl]
 
 read_db $::env(RESULTS_DIR)/$::env(ECO_START).odb
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set cells_before [llength [$block getInsts]]
 set report [open $::env(RESULTS_DIR)/$::env(ECO_ROUND)_changes.rpt w]
@@ -20,6 +25,13 @@ set report [open $::env(RESULTS_DIR)/$::env(ECO_ROUND)_changes.rpt w]
 source [file join [file dirname [info script]] metal_procs.tcl]
 
 set gap [expr { round($::env(MACRO_GAP_UM) * $dbu) }]
+# Steps of the split between the two macros of a pair
+set split_step [expr { round(0.105 * $dbu) }]
+set low_layers {Metal1 Metal2 Metal3 Metal4}
+foreach layer $low_layers {
+  set spacing($layer) [[$tech findLayer $layer] getSpacing]
+}
+
 proc um { value } {
   return [format %.3f [expr { $value / double($::dbu) }]]
 }
@@ -37,6 +49,72 @@ proc inside { point box } {
   return [expr { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 }]
 }
 
+# Layers of a wire shape or a special wire's box
+proc shape_layers { shape } {
+  if { [$shape isVia] } {
+    set via [$shape getTechVia]
+    if { $via eq "NULL" } {
+      # A special wire's box names its block via, a wire shape its via
+      if { [catch { $shape getBlockVia } via] } {
+        set via [$shape getVia]
+      }
+    }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  }
+  return [list [[$shape getTechLayer] getName]]
+}
+
+# Obstructions and pin shapes of a macro on Metal1 to Metal4, in the
+# master's coordinates
+proc master_shapes { master } {
+  set shapes {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if { $layer ne "NULL" && [$layer getName] in $::low_layers } {
+      lappend shapes [list [$layer getName] {*}[box_list $box]]
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if { $layer ne "NULL" && [$layer getName] in $::low_layers } {
+          lappend shapes [list [$layer getName] {*}[box_list $box]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+# The shapes of a placed macro moved north by dy (south where negative)
+proc placed_shapes { inst dy } {
+  lassign [$inst getOrigin] ox oy
+  set orient [$inst getOrient]
+  set placed {}
+  foreach shape [master_shapes [$inst getMaster]] {
+    lassign $shape layer x0 y0 x1 y1
+    switch $orient {
+      R0 { lappend placed [list $layer [expr { $ox + $x0 }] [expr { $oy + $y0 + $dy }] [expr { $ox + $x1 }] [expr { $oy + $y1 + $dy }]] }
+      MX { lappend placed [list $layer [expr { $ox + $x0 }] [expr { $oy - $y1 + $dy }] [expr { $ox + $x1 }] [expr { $oy - $y0 + $dy }]] }
+      default { utl::error FLW 976 "[$inst getName] is placed $orient, which the ECO does not move." }
+    }
+  }
+  return $placed
+}
+
+# Nets on a macro's signal pins
+proc pin_nets { inst } {
+  set nets [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set nets [$net getName] 1
+    }
+  }
+  return $nets
+}
+
 # Pairs of macros that share their x extent and lie closer than the gap,
 # one above the other
 set macros [list]
@@ -45,7 +123,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-set moves [list]
+set pairs [list]
 foreach south $macros {
   set a [box_list [$south getBBox]]
   foreach north $macros {
@@ -55,47 +133,142 @@ foreach south $macros {
     }
     set space [expr { [lindex $b 1] - [lindex $a 3] }]
     if { $space >= 0 && $space < $gap } {
-      lappend moves [list $north [expr { $gap - $space }] $south]
+      lappend pairs [list $south $north [expr { $gap - $space }]]
     }
   }
 }
-if { ![llength $moves] } {
+if { ![llength $pairs] } {
   utl::error FLW 971 "No two macros lie back to back."
 }
 
-# Move each north macro
-set changed [dict create]
-set bands [list]
-set old_boxes [list]
-set new_boxes [list]
-foreach move $moves {
-  lassign $move inst shift south
-  set old [box_list [$inst getBBox]]
-  lassign [$inst getLocation] x y
-  set status [$inst getPlacementStatus]
-  $inst setPlacementStatus PLACED
-  $inst setLocation $x [expr { $y + $shift }]
-  $inst setPlacementStatus $status
-  set new [box_list [$inst getBBox]]
-  if { [lindex $new 1] - [lindex $old 1] != $shift || [lindex $new 0] != [lindex $old 0] } {
-    utl::error FLW 972 "[$inst getName] did not move by [um $shift] um north."
+# Signal wire shapes on Metal1 to Metal4 within reach of the pairs
+set reach [expr { 40 * $dbu }]
+set areas [list]
+foreach pair $pairs {
+  lassign $pair south north
+  lassign [box_list [$south getBBox]] x0 y0
+  lassign [box_list [$north getBBox]] - - x1 y1
+  lappend areas [list [expr { $x0 - $reach }] [expr { $y0 - $reach }] [expr { $x1 + $reach }] [expr { $y1 + $reach }]]
+}
+set wires [list]
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
   }
-  lappend old_boxes $old
-  lappend new_boxes $new
-  # The strip that the macro now covers, with room for the spacing of its
-  # obstructions
-  lappend bands [list [expr { [lindex $new 0] - 500 }] [lindex $old 3] [expr { [lindex $new 2] + 500 }] \
-    [expr { [lindex $new 3] + 500 }]]
-  say "[$inst getName] moved [um $shift] um north, from ([um [lindex $old 0]], [um [lindex $old 1]]) to\
-    ([um [lindex $new 0]], [um [lindex $new 1]]), [um $gap] um above [$south getName]"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set changed [$net getName] 1
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    continue
+  }
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  set shape [odb::dbShape]
+  while { [$iterator next $shape] } {
+    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    set near 0
+    foreach area $areas {
+      if { [overlaps $box $area] } {
+        set near 1
+        break
+      }
+    }
+    if { !$near } {
+      continue
+    }
+    foreach layer [shape_layers $shape] {
+      if { $layer in $low_layers } {
+        lappend wires [list [$net getName] [$net getSigType] $layer {*}$box]
+      }
     }
   }
 }
-set pin_nets [dict size $changed]
+
+# Nets other than the macro's own whose wires the macro moved by dy meets
+proc met_nets { inst dy } {
+  set own [pin_nets $inst]
+  set box [box_list [$inst getBBox]]
+  lassign $box bx0 by0 bx1 by1
+  set margin [expr { abs($dy) + $::dbu }]
+  set near {}
+  foreach wire $::wires {
+    lassign $wire name type layer x0 y0 x1 y1
+    if { $x1 > $bx0 - $::dbu && $x0 < $bx1 + $::dbu && $y1 > $by0 - $margin && $y0 < $by1 + $margin
+         && ![dict exists $own $name] } {
+      lappend near $wire
+    }
+  }
+  set met [dict create]
+  foreach shape [placed_shapes $inst $dy] {
+    lassign $shape layer a0 b0 a1 b1
+    set space $::spacing($layer)
+    foreach wire $near {
+      lassign $wire name type wire_layer x0 y0 x1 y1
+      if { $wire_layer eq $layer && $x0 < $a1 + $space && $x1 > $a0 - $space && $y0 < $b1 + $space && $y1 > $b0 - $space } {
+        dict set met $name $type
+      }
+    }
+  }
+  return $met
+}
+proc clock_count { met } {
+  return [llength [lsearch -all [dict values $met] CLOCK]]
+}
+
+# Choose each pair's split, then move its macros
+set changed [dict create]
+set old_boxes [list]
+set new_boxes [list]
+set moved_count 0
+foreach pair $pairs {
+  lassign $pair south north shift
+  set best ""
+  for { set up 0 } { $up <= $shift } { incr up $split_step } {
+    set candidates [list $up]
+    if { $up + $split_step > $shift && $up != $shift } {
+      lappend candidates $shift
+    }
+    foreach north_move $candidates {
+      set south_move [expr { $shift - $north_move }]
+      set met [dict merge [met_nets $south [expr { -$south_move }]] [met_nets $north $north_move]]
+      set score [list [clock_count $met] [dict size $met]]
+      if { $best eq "" || [lindex $score 0] < [lindex $best 0 0]
+           || ([lindex $score 0] == [lindex $best 0 0] && [lindex $score 1] < [lindex $best 0 1]) } {
+        set best [list $score $south_move $north_move $met]
+      }
+    }
+  }
+  lassign $best score south_move north_move met
+  set clocks [lsort [dict keys [dict filter $met value CLOCK]]]
+  say "[$south getName] and [$north getName]: [$south getName] [um $south_move] um south, [$north getName]\
+    [um $north_move] um north, [um $gap] um apart; [lindex $score 1] other nets to route, clock nets among them:\
+    [expr { [llength $clocks] ? [join $clocks ", "] : "none" }]"
+  dict for { name type } $met {
+    dict set changed $name 1
+  }
+  foreach inst [list $south $north] dy [list [expr { -$south_move }] $north_move] {
+    if { $dy == 0 } {
+      continue
+    }
+    set old [box_list [$inst getBBox]]
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr { $y + $dy }]
+    $inst setPlacementStatus $status
+    set new [box_list [$inst getBBox]]
+    if { [lindex $new 1] - [lindex $old 1] != $dy || [lindex $new 0] != [lindex $old 0] } {
+      utl::error FLW 972 "[$inst getName] did not move by [um $dy] um."
+    }
+    lappend old_boxes $old
+    lappend new_boxes $new
+    incr moved_count
+    say "[$inst getName] moved [um [expr { abs($dy) }]] um [expr { $dy > 0 ? "north" : "south" }], from\
+      ([um [lindex $old 0]], [um [lindex $old 1]]) to ([um [lindex $new 0]], [um [lindex $new 1]])"
+    dict for { name value } [pin_nets $inst] {
+      dict set changed $name 1
+    }
+  }
+}
+say "$moved_count macros moved, [dict size $changed] nets to route"
 
 # No cell may lie where a macro now stands
 foreach inst [$block getInsts] {
@@ -110,80 +283,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Signal wires on Metal1 to Metal4 in the strips that the macros now cover
-set low_layers {Metal1 Metal2 Metal3 Metal4}
-proc shape_layers { shape } {
-  if { [$shape isVia] } {
-    set via [$shape getTechVia]
-    if { $via eq "NULL" } {
-      # A special wire's box names its block via, a wire shape its via
-      if { [catch { $shape getBlockVia } via] } {
-        set via [$shape getVia]
-      }
-    }
-    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-  }
-  return [list [[$shape getTechLayer] getName]]
-}
-set covered 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]] } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    continue
-  }
-  set iterator [odb::dbWireShapeItr]
-  $iterator begin $wire
-  set shape [odb::dbShape]
-  while { [$iterator next $shape] } {
-    set low 0
-    foreach layer [shape_layers $shape] {
-      if { $layer in $low_layers } {
-        set low 1
-      }
-    }
-    if { !$low } {
-      continue
-    }
-    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    foreach band $bands {
-      if { [overlaps $box $band] } {
-        dict set changed [$net getName] 1
-        incr covered
-        break
-      }
-    }
-    if { [dict exists $changed [$net getName]] } {
-      break
-    }
-  }
-}
-say "[dict size $changed] nets to route: $pin_nets on the moved macros' pins, $covered with wires where they now stand"
-
 # The grid: take off the vias to Metal4 that no longer land on a moved
-# macro; nothing else of the grid may lie where a macro now stands
+# macro; no other shape of the grid on Metal1 to Metal4 may lie on a moved
+# macro where it did not before
 set removed 0
 foreach name {VDD VDD_EQ VSS} {
   set net [$block findNet $name]
-  set kept 0
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       set layers [shape_layers $sbox]
-      set box [box_list $sbox]
-      set centre [list [expr { ([lindex $box 0] + [lindex $box 2]) / 2 }] [expr { ([lindex $box 1] + [lindex $box 3]) / 2 }]]
-      set low [expr { [lindex $layers 0] in $low_layers }]
-      if { !$low } {
+      if { [lindex $layers 0] ni $low_layers } {
         continue
       }
-      foreach old $old_boxes new $new_boxes band $bands {
-        if { [$sbox isVia] && $layers eq {Metal4 Metal5} && [inside $centre $old] && ![inside $centre $new] } {
-          odb::dbSBox_destroy $sbox
-          incr removed
+      set box [box_list $sbox]
+      set centre [list [expr { ([lindex $box 0] + [lindex $box 2]) / 2 }] [expr { ([lindex $box 1] + [lindex $box 3]) / 2 }]]
+      foreach old $old_boxes new $new_boxes {
+        if { [$sbox isVia] && $layers eq {Metal4 Metal5} && [inside $centre $old] } {
+          if { ![inside $centre $new] } {
+            odb::dbSBox_destroy $sbox
+            incr removed
+          }
           break
         }
-        if { [overlaps $box $band] && ![inside $centre $old] } {
+        if { [overlaps $box $new] && ![overlaps $box $old] } {
           utl::error FLW 974 "A $layers shape of $name at ([um [lindex $box 0]], [um [lindex $box 1]]) lies where a macro now stands."
         }
       }
@@ -196,62 +318,55 @@ if { [llength [$block getInsts]] != $cells_before } {
   utl::error FLW 975 "The patch changed the number of cells."
 }
 
-# Nets with wires beside the cell pins of the nets to route may make way
-# for them. Held, they left some of those pins without a way in. They keep
-# their wires, which the router moves only where it must.
-set reach [expr { round(0.4 * $dbu) }]
-set tile [expr { 20 * $dbu }]
-set pin_tiles [dict create]
-dict for { name value } $changed {
-  foreach iterm [[$block findNet $name] getITerms] {
-    if { [[[$iterm getInst] getMaster] isBlock] } {
-      continue
-    }
-    set box [$iterm getBBox]
-    set area [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
-      [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
-    lassign $area x0 y0 x1 y1
-    for { set tx [expr { $x0 / $tile }] } { $tx <= $x1 / $tile } { incr tx } {
-      for { set ty [expr { $y0 / $tile }] } { $ty <= $y1 / $tile } { incr ty } {
-        dict lappend pin_tiles $tx,$ty $area
-      }
-    }
-  }
-}
+# Nets whose wires lie beside a pin that a first route found no way into
+# may make way for the nets to route. They keep their wires, which the
+# router moves only where it must. Clock nets stay held, so that their
+# wires and their registers' clock stay as they are.
 set free [dict create]
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]] } {
-    continue
+set blocked [list]
+if { [info exists ::env(ECO_BLOCKED_PINS)] && [file exists $::env(ECO_BLOCKED_PINS)] } {
+  set file [open $::env(ECO_BLOCKED_PINS)]
+  set blocked [split [string trim [read $file]] "\n"]
+  close $file
+}
+set pin_reach [expr { round(1.0 * $dbu) }]
+set pin_areas [list]
+foreach pin $blocked {
+  set inst [$block findInst [file dirname $pin]]
+  if { $inst eq "NULL" || [set iterm [$inst findITerm [file tail $pin]]] eq "NULL" } {
+    utl::error FLW 977 "The layout has no pin $pin."
   }
-  set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    continue
-  }
-  set iterator [odb::dbWireShapeItr]
-  $iterator begin $wire
-  set shape [odb::dbShape]
-  while { ![dict exists $free [$net getName]] && [$iterator next $shape] } {
-    if { [lindex [shape_layers $shape] 0] ni {Metal1 Metal2} } {
+  set box [$iterm getBBox]
+  lappend pin_areas [list [expr { [$box xMin] - $pin_reach }] [expr { [$box yMin] - $pin_reach }] \
+    [expr { [$box xMax] + $pin_reach }] [expr { [$box yMax] + $pin_reach }]]
+}
+if { [llength $pin_areas] } {
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $changed [$net getName]] } {
       continue
     }
-    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    lassign $box x0 y0 x1 y1
-    for { set tx [expr { $x0 / $tile }] } { $tx <= $x1 / $tile } { incr tx } {
-      for { set ty [expr { $y0 / $tile }] } { $ty <= $y1 / $tile } { incr ty } {
-        if { ![dict exists $pin_tiles $tx,$ty] } {
-          continue
-        }
-        foreach area [dict get $pin_tiles $tx,$ty] {
-          if { [overlaps $box $area] } {
-            dict set free [$net getName] 1
-            break
-          }
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    set shape [odb::dbShape]
+    while { ![dict exists $free [$net getName]] && [$iterator next $shape] } {
+      if { [lindex [shape_layers $shape] 0] ni $low_layers } {
+        continue
+      }
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      foreach area $pin_areas {
+        if { [overlaps $box $area] } {
+          dict set free [$net getName] 1
+          break
         }
       }
     }
   }
 }
-say "[dict size $free] nets beside their cell pins may make way"
+say "[dict size $free] nets beside [llength $blocked] pins that the first route found no way into may make way"
 
 # Take the wires off the nets to route; the nets that may make way keep
 # theirs

@@ -51,12 +51,18 @@ puts "metal_route: $held nets held with $shapes shapes, [dict size $changed] net
 # Keep the changed nets of a round away from their neighbours
 # Long new wires beside a clock net add to its capacitance and move its
 # registers' clock arrival.
+# A listed net that still has its wires may make way for the others; it
+# keeps its own rules.
 if { [info exists ::env(ECO_SPACING)] && $::env(ECO_SPACING) ne "" } {
   create_ndr -name eco_spacing -spacing *$::env(ECO_SPACING)
+  set spaced 0
   dict for { name value } $changed {
-    assign_ndr -ndr eco_spacing -net $name
+    if { [[$block findNet $name] getWire] eq "NULL" } {
+      assign_ndr -ndr eco_spacing -net $name
+      incr spaced
+    }
   }
-  puts "metal_route: [dict size $changed] nets routed at $::env(ECO_SPACING) times the layers' spacing"
+  puts "metal_route: $spaced nets routed at $::env(ECO_SPACING) times the layers' spacing"
 }
 
 # Route the changed nets

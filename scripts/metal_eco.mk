@@ -13,7 +13,7 @@
 # The final step then writes the views of 1.6 as for any layout.
 
 STAMP_metal = flow/metal_eco.tcl flow/metal_procs.tcl flow/scan_en_eco.tcl flow/macro_eco.tcl flow/metal_route.tcl flow/metal_wires.tcl flow/wires.tcl flow/domains.tcl tools/layout.mk \
-  flow/hooks/pre_global_route.tcl scripts/eco_decode.py
+  flow/hooks/pre_global_route.tcl scripts/eco_decode.py scripts/metal_eco.mk
 ECO_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 # The start layout, redone only when its content changes
@@ -40,6 +40,7 @@ ECO_ROUNDS := 5_4_restart 5_4_scan_en 5_4_macros
 # The repeaters' wires run for millimetres beside clock nets, so they are
 # routed at three times the layers' spacing
 ECO_SPACING_5_4_scan_en := 3
+ECO_SPACING_5_4_macros  := 3
 
 define metal_round
 	$(ORFS) ECO_ROUND=$(1) $(2) run RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=$(1) > /dev/null 2>&1 \
@@ -53,13 +54,39 @@ define metal_round
 	@grep '^metal_wires:' $(LOGS)/$(1)_wires.log
 endef
 
+# The round of the macros routes once with every other net held. Where
+# that leaves pins without a way in (DRT-0073), the nets with wires beside
+# those pins may make way in a second route; a second failure stops.
+define macro_round
+	@rm -f $(RESULTS)/$(1)_blocked.txt
+	$(ORFS) ECO_ROUND=$(1) $(2) run RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=$(1) > /dev/null 2>&1 \
+	  || (tail -20 $(LOGS)/$(1).log; exit 1)
+	@grep '^metal_eco:' $(LOGS)/$(1).log
+	@if $(ORFS) ECO_ROUND=$(1) ECO_SPACING=$(ECO_SPACING_$(1)) run RUN_SCRIPT=flow/metal_route.tcl \
+	  RUN_LOG_NAME_STEM=$(1)_route > /dev/null 2>&1; then \
+	  grep '^metal_route:\|Number of violations' $(LOGS)/$(1)_route.log | tail -3; \
+	elif grep -q 'DRT-0073' $(LOGS)/$(1)_route.log; then \
+	  sed -n 's/.*DRT-007[34]\] No access point for \([^ ]*\) (.*/\1/p' $(LOGS)/$(1)_route.log | sort -u > $(RESULTS)/$(1)_blocked.txt; \
+	  echo "macro_round: $$(wc -l < $(RESULTS)/$(1)_blocked.txt) pins without a way in:" $$(cat $(RESULTS)/$(1)_blocked.txt); \
+	  $(ORFS) ECO_ROUND=$(1) $(2) ECO_BLOCKED_PINS=$(abspath $(RESULTS)/$(1)_blocked.txt) run RUN_SCRIPT=$(3) \
+	    RUN_LOG_NAME_STEM=$(1) > /dev/null 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
+	  grep '^metal_eco: [0-9]* nets beside' $(LOGS)/$(1).log; \
+	  $(ORFS) ECO_ROUND=$(1) ECO_SPACING=$(ECO_SPACING_$(1)) run RUN_SCRIPT=flow/metal_route.tcl \
+	    RUN_LOG_NAME_STEM=$(1)_route > /dev/null 2>&1 || { tail -20 $(LOGS)/$(1)_route.log; exit 1; }; \
+	  grep '^metal_route:\|Number of violations' $(LOGS)/$(1)_route.log | tail -3; \
+	else tail -20 $(LOGS)/$(1)_route.log; exit 1; fi
+	$(ORFS) ECO_ROUND=$(1) ECO_OUTPUT=$(4) run RUN_SCRIPT=flow/metal_wires.tcl RUN_LOG_NAME_STEM=$(1)_wires > /dev/null 2>&1 \
+	  || (tail -20 $(LOGS)/$(1)_wires.log; exit 1)
+	@grep '^metal_wires:' $(LOGS)/$(1)_wires.log
+endef
+
 $(STAMPS)/5_4_eco.done: $(STAMPS)/release13.md5 $(RESULTS)/5_4_eco_decode.tcl $(STAMPS)/metal.md5 $(STAMPS)/config.md5
 	@mkdir -p $(RESULTS) $(LOGS)
 	$(call metal_round,5_4_restart,ECO_BASE_ODB=$(abspath $(RELEASE13_RESULTS)/6_final.odb) \
 	  ECO_DECODE_TCL=$(abspath $(RESULTS)/5_4_eco_decode.tcl),flow/metal_eco.tcl,5_4_restart)
 	$(call metal_round,5_4_scan_en,ECO_START=5_4_restart ECO_BASE_SPEF=$(abspath $(RELEASE13_RESULTS)/6_final_slow.spef) \
 	  ECO_BASE_DEF=$(abspath $(RELEASE13_RESULTS)/6_final.def) ECO_SLOW_LIBS="$(CORNER_LIBS_slow)",flow/scan_en_eco.tcl,5_4_scan_en)
-	$(call metal_round,5_4_macros,ECO_START=5_4_scan_en,flow/macro_eco.tcl,5_4_eco)
+	$(call macro_round,5_4_macros,ECO_START=5_4_scan_en,flow/macro_eco.tcl,5_4_eco)
 	cat $(foreach round,$(ECO_ROUNDS),$(RESULTS)/$(round)_nets.txt) | sort -u > $(RESULTS)/5_4_eco_nets.txt
 	cat $(foreach round,$(ECO_ROUNDS),$(RESULTS)/$(round)_changes.rpt) > $(RESULTS)/5_4_eco_changes.rpt
 	cat $(foreach round,$(ECO_ROUNDS),$(REPORTS)/$(round)_nets.rpt) > $(REPORTS)/5_4_eco_nets.rpt

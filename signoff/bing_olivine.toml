@@ -133,5 +133,5 @@ output_pct = [0.0, 25.0]
 [frozen]
 start = "build/release13/build/bing_olivine/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-except = ["u_eq.u_ram_c01.u_macro", "u_eq.u_ram_c11.u_macro", "u_eq.u_ram_h1.u_macro", "u_eq.u_ram_c21.u_macro", "u_eq.u_ram_c31.u_macro"]
-reason = "Release 1.6 changes release 1.3 in the chip's database in metal, and moves the five macros of row 3 by 1.89 um north, away from the macros of row 2, against which they stood back to back and broke the kit's NWell and Metal2 space rules: every other cell in the same place, fill included, the same ports, pins, pin order and outline."
+except = ["u_eq.u_ram_c00.u_macro", "u_eq.u_ram_c01.u_macro", "u_eq.u_ram_c10.u_macro", "u_eq.u_ram_c11.u_macro", "u_eq.u_ram_c20.u_macro", "u_eq.u_ram_c21.u_macro", "u_eq.u_ram_c30.u_macro", "u_eq.u_ram_c31.u_macro", "u_eq.u_ram_h0.u_macro"]
+reason = "Release 1.6 changes release 1.3 in the chip's database in metal, and pulls apart the five pairs of macros in rows 2 and 3, which stood back to back and broke the kit's NWell and Metal2 space rules between them, to 0.735 um: nine macros move by 0.105 to 0.735 um in y. Every other cell stays in its place, fill included, with the same ports, pins, pin order and outline."
