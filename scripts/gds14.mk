@@ -2,10 +2,10 @@
 
 .PHONY: gds-layers gds-layers-fails
 
-# Release 1.6 changes the metal and via masks, and moves the north macro of
-# each pair that stands back to back by the flow's gap. Every other layer,
-# and the place of every other cell that holds one, must equal release
-# 1.3's; the macros must stand exactly where the moves put them.
+# Release 1.6 changes the metal and via masks, and pulls the two macros of
+# each pair that stood back to back apart to the flow's gap. Every other
+# layer, and the place of every other cell that holds one, must equal
+# release 1.3's; the macros must stand exactly where the moves put them.
 GDS_LAYERS_NEW    ?= $(HANDOFF)/final.gds
 GDS_LAYERS_OLD    ?= $(RELEASE13_HANDOFF)/final.gds
 GDS_LAYERS_ALLOW  := Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
@@ -14,11 +14,14 @@ GDS_LAYERS_REPORT := $(REPORTS)/7_gds_layers.rpt
 GDS_LAYERS_TESTS  := $(BUILD)/tests/gds_layers
 GDS_LAYERS         = $(PYTHON_EXE) scripts/compare_gds_layers.py --layer-table $(GDS_LAYERS_TABLE) \
   --allow $(GDS_LAYERS_ALLOW) --threads 4
-# The moved macros by their origin in release 1.3's GDS, and the move
+# The moved macros by their origin in release 1.3's GDS, each with its
+# move, as the ECO's report of release 1.6 gives them (runs/macro_gap16.rst)
 GDS_LAYERS_MACRO  := RM_IHPSG13_2P_256x32_c2_bm_bist
-GDS_LAYERS_MOVE   := 0,1.89
-GDS_LAYERS_MOVED  := 10.08,784.24 883.2,784.24 1840.8,784.24 2798.88,784.24 3671.52,784.24
-GDS_LAYERS_MOVES   = $(foreach origin,$(GDS_LAYERS_MOVED),--moved $(GDS_LAYERS_MACRO):$(origin):$(GDS_LAYERS_MOVE))
+GDS_LAYERS_MOVED  := 10.08,510.3:0,-0.105 10.08,784.24:0,0.63 883.2,510.3:0,-0.63 883.2,784.24:0,0.105 \
+  1840.8,510.3:0,-0.735 2798.88,510.3:0,-0.105 2798.88,784.24:0,0.63 3671.52,510.3:0,-0.63 3671.52,784.24:0,0.105
+GDS_LAYERS_MOVES   = $(foreach move,$(GDS_LAYERS_MOVED),--moved $(GDS_LAYERS_MACRO):$(move))
+# The failing case's move
+GDS_LAYERS_MOVE   := 0,0.63
 
 gds-layers: $(GDS_LAYERS_NEW) $(GDS_LAYERS_OLD) scripts/compare_gds_layers.py
 	@mkdir -p $(dir $(GDS_LAYERS_REPORT))
@@ -74,8 +77,8 @@ gds-layers-fails: $(GDS_LAYERS_OLD) scripts/compare_gds_layers.py tests/cases/mo
 	  status=$$?; grep '^MISS\|^moved as listed\|^gds-layers:' $(GDS_LAYERS_TESTS)/moved_macros.rpt; \
 	  if [ $$status -eq 0 ]; then echo "gds-layers-fails: the comparison passed a macro moved without a listing" >&2; exit 1; fi; \
 	  if [ $$status -ne 1 ] \
-	  || ! grep -q '^moved as listed: $(GDS_LAYERS_MACRO) from (10.08, 784.24) to (10.08, 786.13) um' $(GDS_LAYERS_TESTS)/moved_macros.rpt \
-	  || ! grep -q '^MISS: $(GDS_LAYERS_MACRO) at 883.2,786.13 um .* is in the new GDS only' $(GDS_LAYERS_TESTS)/moved_macros.rpt \
+	  || ! grep -q '^moved as listed: $(GDS_LAYERS_MACRO) from (10.08, 784.24) to (10.08, 784.87) um' $(GDS_LAYERS_TESTS)/moved_macros.rpt \
+	  || ! grep -q '^MISS: $(GDS_LAYERS_MACRO) at 883.2,784.87 um .* is in the new GDS only' $(GDS_LAYERS_TESTS)/moved_macros.rpt \
 	  || ! grep -q '^MISS: $(GDS_LAYERS_MACRO) at 883.2,784.24 um .* is in the old GDS only' $(GDS_LAYERS_TESTS)/moved_macros.rpt \
 	  || ! grep -q '^MISS: NWell.drawing 31/0 differs' $(GDS_LAYERS_TESTS)/moved_macros.rpt \
 	  || grep -q '^MISS: .*at 10.08' $(GDS_LAYERS_TESTS)/moved_macros.rpt; then \

@@ -15,7 +15,7 @@ def main():
     parser.add_argument("--cell", default="RM_IHPSG13_2P_256x32_c2_bm_bist")
     parser.add_argument("--at", action="append", required=True, metavar="X,Y",
                         help="origin of an instance to move, um")
-    parser.add_argument("--step", default="0,1.89", metavar="DX,DY", help="move, um")
+    parser.add_argument("--step", default="0,0.63", metavar="DX,DY", help="move, um")
     arguments = parser.parse_args()
     dx, dy = (float(value) for value in arguments.step.split(","))
 
