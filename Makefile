@@ -628,14 +628,18 @@ floorplan-picture: $(RESULTS)/3_5_place_dp.def flow/floorplan_picture.py
 	PICTURE_LEFS="$(filter-out %tech.lef,$(LEFS))" PICTURE_DEF=$< PICTURE_PNG=$(FLOORPLAN_PICTURE) PICTURE_WIDTH=1600 \
 	$(PYTHON_EXE) flow/floorplan_picture.py
 
-# Picture of the routed layout for the README, with the nets that the
-# metal-only ECO changed drawn in black where it has run
+# Picture of the routed layout for the README, with the nets whose wires
+# the ECOs changed against release 1.3 drawn in black
 LAYOUT_PICTURE      = runs/layout.png
-LAYOUT_PICTURE_NETS ?= $(wildcard $(RESULTS)/5_4_eco_nets.txt)
+LAYOUT_PICTURE_NETS ?= $(if $(filter base,$(VARIANT)),$(RESULTS)/6_final_changed_nets.txt)
 
-layout-picture: $(RESULTS)/6_final.def flow/layout_picture.py
+$(RESULTS)/6_final_changed_nets.txt: $(RESULTS)/6_final.def $(RELEASE13_HANDOFF)/final.def scripts/changed_nets.py
+	python3 scripts/changed_nets.py $(RELEASE13_HANDOFF)/final.def $< > $@.new
+	mv $@.new $@
+
+layout-picture: $(RESULTS)/6_final.def flow/layout_picture.py $(LAYOUT_PICTURE_NETS)
 	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT_PICTURE) PICTURE_WIDTH=1100 \
-	PICTURE_HIGHLIGHT="$(LAYOUT_PICTURE_NETS)" PICTURE_HIGHLIGHT_NAME="ECO nets" $(PYTHON_EXE) flow/layout_picture.py
+	PICTURE_HIGHLIGHT="$(LAYOUT_PICTURE_NETS)" PICTURE_HIGHLIGHT_NAME="changed nets" $(PYTHON_EXE) flow/layout_picture.py
 
 # The checks of every landing
 .PHONY: ci signoff layout-picture floorplan-picture paths
