@@ -205,7 +205,7 @@ VIEW_CHECKS := $(foreach model,$(VIEW_MODELS),$(REPORTS)/7_model_$(model).rpt) \
   $(foreach mode,$(VIEW_MODES),$(REPORTS)/7_sdc_$(mode).rpt) $(REPORTS)/7_abstract.rpt
 
 # The layout that the views describe, for the manifest
-LAYOUT_RUN ?= $(if $(filter base,$(VARIANT)),release 1.5$(comma) the metal-only ECOs of release 1.3,the trial layout $(VARIANT))
+LAYOUT_RUN ?= $(if $(filter base,$(VARIANT)),release 1.6$(comma) the ECOs of release 1.3,the trial layout $(VARIANT))
 
 handoff: $(HANDOFF)/synth.v $(foreach view,$(VIEWS),$(HANDOFF)/$(view)) $(HANDOFF)/MANIFEST.rst \
   $(REPORTS)/6_clock_slow.rpt $(REPORTS)/6_clock_fast.rpt $(REPORTS)/6_domains.rpt

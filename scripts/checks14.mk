@@ -1,4 +1,4 @@
-# Checks of release 1.5 against release 1.3
+# Checks of release 1.6 against release 1.3
 
 .PHONY: model-arcs model-arcs-fails
 
@@ -44,7 +44,7 @@ $(RELEASE13_SHIFT_RESULTS)/bing_olivine_shift_$(1).lib: $(RELEASE13_SHIFT_RESULT
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call release13_shift_model,$(corner))))
 
-# The models that 1.5 is compared with: 1.3's own for the mission modes,
+# The models that 1.6 is compared with: 1.3's own for the mission modes,
 # the ones timed again for shift
 $(RELEASE13_MODELS)/%.lib: $(RELEASE13_RESULTS)/%.lib
 	@mkdir -p $(RELEASE13_MODELS)
@@ -55,11 +55,12 @@ $(RELEASE13_MODELS)/bing_olivine_shift_%.lib: $(RELEASE13_SHIFT_RESULTS)/bing_ol
 	ln -sf $(abspath $<) $@
 
 # Port arcs of the 12 timing models against those of release 1.3. Release
-# 1.5 changes 1.3 in metal alone and the chip keeps 1.3's models, so every
-# table of every arc must stay within 0.01 ns either way at every index
-# point, and no arc may come or go. Only the ports in MODEL_ARCS_PATCHED,
-# which the ECO writes with a reason for each, are excepted: their changes
-# are listed instead. MODEL_ARCS_14 can name the models of another layout.
+# 1.6 changes 1.3 in metal and in the place of nine macros, and the chip
+# keeps 1.3's models, so every table of every arc must stay within 0.01 ns
+# either way at every index point, and no arc may come or go. Only the
+# ports in MODEL_ARCS_PATCHED, which the ECO writes with a reason for each,
+# are excepted: their changes are listed instead. MODEL_ARCS_14 can name
+# the models of another layout.
 MODEL_ARCS_14       ?= $(RESULTS)
 MODEL_ARCS_PATCHED  ?= $(RESULTS)/patched_ports.txt
 MODEL_ARCS_14_LIMIT := 0.01

@@ -8,9 +8,10 @@
 # copies their wires into the database. The second round puts spare
 # inverting gates into the nets of scan_en that come near their
 # capacitance limit in shift, in the same way, which gives the final
-# database of 1.5. The third round moves the north macro of each pair that
-# stands back to back by a gap, and routes its nets again in the same way.
-# The final step then writes the views of 1.6 as for any layout.
+# database of 1.5. The third round pulls apart the two macros of each pair
+# that stands back to back, to the flow's MACRO_GAP_UM, and routes the nets
+# that the moves touch again in the same way. The final step then writes
+# the views of 1.6 as for any layout.
 
 STAMP_metal = flow/metal_eco.tcl flow/metal_procs.tcl flow/scan_en_eco.tcl flow/macro_eco.tcl flow/metal_route.tcl flow/metal_wires.tcl flow/wires.tcl flow/domains.tcl tools/layout.mk \
   flow/hooks/pre_global_route.tcl scripts/eco_decode.py scripts/metal_eco.mk

@@ -84,7 +84,7 @@ release12-fails:
 	  echo "release12-fails: the step failed the manifest with another checksum, as it must"; \
 	  else echo "release12-fails: the step stopped for another reason" >&2; exit 1; fi
 
-# Release 1.3, whose final database release 1.5 changes in metal alone
+# Release 1.3, whose final database the ECOs of release 1.6 change
 RELEASE13_COMMIT  := 67bd49becea65d78b3b4710277f611cdfd7daffc
 RELEASE13_DIR     := $(BUILD)/release13
 RELEASE13_NOTE    := doc/release.rst

@@ -68,7 +68,7 @@ use_interface_cell clamp_and2 -strategy iso_eq_out -domain PD_EQ -lib_cells {sg1
 # gate on VDD of its own, whose enable is the wake sequencer's release of
 # the datapath reset (u_aon/u_seq/dp_rst_n), so that it opens before the
 # output clamps. A closed clamp holds the register file's input at 1, the
-# inverse of a shadow at 0. In the layouts of releases 1.4 and 1.5 the
+# inverse of a shadow at 0. In the layouts of releases 1.4 to 1.6 the
 # metal-only change built it from the spare spare_aon_block_1_2.
 set_isolation iso_eq_toggle -domain PD_EQ -elements {u_eq/toggle_after} \
   -isolation_power_net VDD -isolation_ground_net VSS \
