@@ -664,10 +664,11 @@ SIGNOFF_JOBS := 8
 
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
-# Release 1.3 is rebuilt from its release commit, and the metal-only ECOs
-# on its final database give release 1.5, whose frozen check compares the
-# two. Release 1.1, which the cell table and the clock checks compare with,
-# is built beside them.
+# Release 1.3 is rebuilt from its release commit, and the ECOs on its
+# final database give release 1.6, whose frozen check compares the two.
+# Release 1.1, which the cell table and the clock checks compare with, is
+# built beside them. The kit's decks around the macros and their failing
+# case run beside the sign-off, on three threads each.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory release11 > $(SIGNOFF_LOGS)/release11.log 2>&1 & r11=$$!; \
@@ -675,8 +676,13 @@ signoff:
 	  if [ $$r13 -eq 0 ]; then $(MAKE) --no-print-directory handoff; own=$$?; else own=1; fi; \
 	  wait $$r11; r11_status=$$?; tail -5 $(SIGNOFF_LOGS)/release11.log; \
 	  test $$own -eq 0 && test $$r11_status -eq 0
-	signoff run signoff/bing_olivine.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
-	  status=$$?; tail -40 $(SIGNOFF_LOGS)/signoff.log; test $$status -eq 0
+	$(MAKE) --no-print-directory macro-drc MACRO_DRC_THREADS=3 > $(SIGNOFF_LOGS)/macro_drc.log 2>&1 & drc=$$!; \
+	  $(MAKE) --no-print-directory macro-drc-fails MACRO_DRC_THREADS=3 > $(SIGNOFF_LOGS)/macro_drc_fails.log 2>&1 & drc_fails=$$!; \
+	  signoff run signoff/bing_olivine.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
+	  status=$$?; tail -40 $(SIGNOFF_LOGS)/signoff.log; \
+	  wait $$drc; drc_status=$$?; wait $$drc_fails; drc_fails_status=$$?; \
+	  cat $(SIGNOFF_LOGS)/macro_drc.log $(SIGNOFF_LOGS)/macro_drc_fails.log; \
+	  test $$status -eq 0 && test $$drc_status -eq 0 && test $$drc_fails_status -eq 0
 	$(MAKE) -k gates gates-fails check-domains check-domains-fails clock-report clock-report-fails \
 	  port-latency port-latency-fails reset-slack reset-slack-fails model-arcs model-arcs-fails cell-table cell-table-fails \
 	  clock-gated-fails clock-late-column-fails release13-fails eco-paths gds-layers gds-layers-fails \
@@ -686,9 +692,12 @@ signoff:
 # arcs, reset slack and gated branches
 include scripts/checks12.mk
 
-# Checks of release 1.5 against release 1.3: timing model arcs and the GDS
+# Checks of release 1.6 against release 1.3: timing model arcs and the GDS
 include scripts/checks14.mk
 include scripts/gds14.mk
+
+# The kit's DRC decks around the macros, which sign-off reads as black boxes
+include scripts/macro_drc.mk
 
 # Cells and area by group of the final layout, beside the final layout of
 # release 1.1 and, once make release12 has built it, that of release 1.2,
