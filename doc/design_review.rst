@@ -445,3 +445,19 @@ the plan and the cases and runs that cover it, without results.
        timed path (``make check-sdc``, and its case with scan_en held);
        sign-off's slack and electrical checks in shift; the port-arc
        comparison with 1.3 (``make model-arcs``)
+   * - Release 1.6: the plan put the macros of rows 2 and 3 back to back,
+       and the kit's SRAM draws NWell and Metal2 to the edge that met, so
+       releases 1.3 to 1.5 broke the kit's NW.b and M2.b rules between
+       the macros in all five columns. Sign-off's DRC reads the kit's
+       macros as black boxes and passed them.
+     - serious
+     - A third round of the ECO pulls each pair apart to 0.735 um, above
+       the 0.62 um that the kit asks between NWells of one net, split
+       between the two macros so that no clock wire moves. The floorplan
+       script keeps the gap for a new layout. The project runs the kit's
+       main and extra rule decks on the surroundings of every macro, as a
+       check that stands in for sign-off there (signoff/pending).
+     - ``make macro-drc`` and its failing case on 1.3's GDS; the
+       floorplan check and its case of two macros edge to edge
+       (``make check-fails``); the port-arc comparison with 1.3
+       (``make model-arcs``)

@@ -10,6 +10,32 @@ clock gate of eq_clk sit on the always-on supply VDD. VSS is common.
 build/bing_olivine/, with a manifest that names the layout and the
 checksum of its final database.
 
+Release 1.6
+-----------
+
+Release 1.6 replaces release 1.5, whose macros of rows 2 and 3 stood edge
+to edge and broke the kit's NWell and Metal2 space rules between them. It
+pulls each of the five pairs apart to 0.735 um: nine macros move in y, by
+0.105 to 0.735 um, and no other cell moves. Its RTL is that of 1.4 and 1.5,
+and ID still reads 0x424F0140, so firmware sees no change.
+
+- Masks: 1.6 is not a metal respin. The nine macros carry every base
+  layer with them, so the chip takes new masks for all layers. Outside the
+  macros, the cells, the fill, the clock tree and the taps are those of
+  1.3, and the GDS differs from 1.3's only in Metal2 to Metal5 and Via1 to
+  Via4 (``make gds-layers``).
+- The ports, pins, pin order, outline, abstract (bing_olivine.lef) and pin
+  list equal those of 1.3 and 1.5.
+- The timing models stay within 0.01 ns of 1.3's on every arc but the
+  patched ports of 1.4 and 1.5, which the sections below list; the nets
+  that the moves touch were routed again with every clock net held
+  (``make model-arcs``, runs/macro_gap16.rst).
+- The grid loses 80 of its Metal4 to Metal5 vias, those that no longer
+  land on the two macros that moved 0.630 um north; each macro keeps its
+  vias on every other strap.
+
+Take every view of 1.6 from build/bing_olivine/ after ``make handoff``.
+
 Release 1.5
 -----------
 
@@ -23,7 +49,7 @@ layers' spacing, to keep their coupling off the clock nets.
 runs/scan_en15.rst lists each net and spare. Firmware sees no change, and
 ID still reads 0x424F0140.
 
-Take every view of 1.5 from build/bing_olivine/ after ``make handoff``. The
+The views of 1.5 were built by ``make handoff`` at commit 6f0c7e0. The
 shift constraints time scan_en against its budget of 10 ns on both clocks,
 and the functional ports at 25 MHz, so the shift timing models have setup
 and hold arcs for scan_en and for the functional inputs and outputs.
@@ -1092,7 +1118,7 @@ budget. test_mode holds pwr_switch_en high, opens the clamps and the root
 clock gate, and takes every internal reset from its pin, so VDD_EQ must be
 up while you shift. Chain c runs from scan_in[c] to scan_out[c]. The
 lengths are those of the scan report of the layout of release 1.3, which
-releases 1.4 and 1.5 keep.
+releases 1.4 to 1.6 keep.
 
 .. list-table:: Scan chains
    :header-rows: 1

@@ -1,24 +1,53 @@
 Releases
 ========
 
-Release 1.5 is the current release. Like release 1.4, it is a metal-only
-change of release 1.3 in the chip's database: the same cells in the same
-places, fill included, with new metal and via masks only. It keeps every
-wire of 1.4 and adds spare gates to the scan enable tree, whose nets came
-near their capacitance limit once scan_en was timed in shift. Release
-1.4 made every MON_CTRL write restart the error monitor's period, with ID
-0x424F0140, which 1.5 keeps. Release 1.3, clock
-and area recovery, replaced releases 1.2 and 1.1 in the chip without change
-to the chip: the same RTL as 1.2, laid out anew with a clock designed for
-its gates. Release 1.2 recovered power from 1.1 with clock gates in the
-RTL. Release 1.1 added the per-pair error monitor of the specification,
-section Error monitor, to release 1.0 as a functional ECO on the routed
-database of release 1.0.
+Release 1.6 is the current release. It is release 1.5 with the macros of
+rows 2 and 3 pulled apart: they stood edge to edge, where the kit's SRAM
+draws NWell and Metal2 to its edge, and broke the kit's NWell and Metal2
+space rules between the macros in releases 1.3 to 1.5. Nine macros move,
+by 0.105 to 0.735 um; every other cell stays in its place, and the wires
+of 1.5 are kept but for the nets that the moves touch. Release 1.5 added
+spare gates to the scan enable tree, whose nets came near their
+capacitance limit once scan_en was timed in shift; like release 1.4, it
+was a metal-only change of release 1.3 in the chip's database. Release 1.4
+made every MON_CTRL write restart the error monitor's period, with ID
+0x424F0140, which 1.5 and 1.6 keep. Release 1.3, clock and area recovery,
+replaced releases 1.2 and 1.1 in the chip without change to the chip: the
+same RTL as 1.2, laid out anew with a clock designed for its gates.
+Release 1.2 recovered power from 1.1 with clock gates in the RTL. Release
+1.1 added the per-pair error monitor of the specification, section Error
+monitor, to release 1.0 as a functional ECO on the routed database of
+release 1.0.
+
+Release 1.6
+-----------
+
+The RTL of release 1.6 is that of release 1.4. The layout is the final
+database of release 1.5, rebuilt by the first two rounds of the ECO from
+release 1.3, with a third round (runs/macro_gap16.rst): each pair of
+macros in rows 2 and 3 is pulled apart to 0.735 um, split between the two
+macros so that the moves meet no clock wire, and the router routes the
+1,533 nets that the moves touch while every other net keeps its wires.
+The chip takes new masks for every layer, since the macros carry their
+base layers; outside them only metal and vias change (the integration
+notes, section Release 1.6).
+
+Release 1.6 is built by ``make handoff``, which writes every view into
+build/bing_olivine/ with its manifest, and signed off by ``make signoff``.
+It has not had its release run. The working build of commit bbbe34e gave
+the final database checksum cdffc46c7e22da8e0dc1f144f07e71c5.
+
+Release 1.6 leaves open what 1.5 left open (signoff/pending), and adds an
+open item of the sign-off tool: its DRC reads the kit's macros as black
+boxes, and the project's check of the macros' surroundings stands in.
 
 Release 1.5
 -----------
 
-The RTL of release 1.5 is that of release 1.4. The layout is the final
+Release 1.5 was the current release until release 1.6. Its macros of rows
+2 and 3 stand edge to edge and break the kit's NWell and Metal2 space
+rules between them, which its sign-off did not show. The RTL of release
+1.5 is that of release 1.4. The layout is the final
 database of release 1.4, rebuilt by the first round of the metal-only ECO
 from release 1.3, with a second round (runs/scan_en15.rst): ten spare gates
 of 1.3 repeat five nets of the scan_en tree, and the router routes the 20
@@ -36,9 +65,9 @@ checks. Every project check and failing case passed, and ``make signoff``
 ended with exit code 0. Its figures are in the README and
 runs/release15.rst.
 
-Release 1.5 is built by ``make handoff``, which writes every view into
-build/bing_olivine/ with its manifest, and signed off by ``make signoff``.
-The final database of release 1.5 has the checksum 0ac20f3df82e31c983f1820a808c7fec.
+Release 1.5 was built by ``make handoff`` at commit 6f0c7e0. The second
+round of the ECO of release 1.6 writes its final database again, as
+5_4_scan_en.odb. The final database of release 1.5 has the checksum 0ac20f3df82e31c983f1820a808c7fec.
 
 Release 1.5 leaves open what 1.4 left open (signoff/pending).
 

@@ -1000,6 +1000,12 @@ flows north inside its own column.
      - clamps under the pair's output pins
      - eq_clk pin and root clock gate
 
+Rows 2 and 3 stand back to back, 0.735 um apart. The kit's SRAM draws
+NWell up to the edge opposite its pins and Metal2 to within 0.03 um of it,
+so two macros edge to edge break the kit's NWell and Metal2 space rules;
+both NWells are on VDD_EQ, and the kit asks 0.62 um between NWells of one
+net.
+
 Macros are placed in R0 or MX only, with the pin edge facing the lanes that
 they serve, and with channels of about 170 um between the macros of two pair
 columns and about 255 um on each side of the hub's. The macros block Metal1

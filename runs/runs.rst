@@ -25,6 +25,9 @@ Release 1.5 keeps the RTL of 1.4. Its layout is 1.4's final database with
 the scan_en repeaters of runs/scan_en15.rst, built by the release run of
 commit 6f0c7e0 (final database 0ac20f3df82e31c983f1820a808c7fec).
 
+Release 1.6 keeps the RTL of 1.4. Its layout is 1.5's final database with
+the macros of rows 2 and 3 pulled apart to 0.735 um (runs/macro_gap16.rst).
+
 The layout flow of release 1.3 is frozen at commit 7af590c, on the RTL
 of 1.2. Its layout is the one that the second release run of 1.3 built
 from a clean clone of commit 67bd49b (final database
@@ -325,6 +328,17 @@ record in this folder.
      - 0
      - 0
      - 52,131 synthesized, 65,168 placed
+     - 1.1471e6 (sign-off cell area)
+   * - trials of the macro gap on 1.5's final database (macro_gap16.rst)
+     - 2c764d4 with changes, to bbbe34e
+     - ECO, views, sign-off subsets
+     - +0.302 (first trial, 1.89 um, sign-off slack subset); +0.331
+       (0.735 um, commit bbbe34e)
+     - 0
+     - +0.125 (first trial); +0.147 (commit bbbe34e)
+     - 0
+     - not run
+     - 65,168 placed, as 1.3
      - 1.1471e6 (sign-off cell area)
 
 

@@ -7,52 +7,41 @@ and a MIMO decision-feedback equalizer, all adapting by sign-error LMS. It
 is one flat block, `bing_olivine`, in IHP SG13G2 at 136 MHz, with 14 two-port
 SRAMs and the datapath on the switched supply VDD_EQ.
 
-![Routed layout of release 1.5, the nets of its metal-only changes in black](runs/layout15.png)
+![Routed layout of release 1.6, the nets whose wires differ from release 1.3 in black](runs/layout16.png)
 
-**Status: release 1.5, a metal-only change of release 1.4.** scan_en is
-now timed in shift against its budget of 10 ns, at every SE and SCE pin,
-and ten spare gates repeat the five nets of its tree that came near their
-capacitance limit once it switched there (runs/scan_en15.rst). The
-release run of 1.5 started `make signoff` in a clean clone of commit
-6f0c7e0 with an empty build folder (runs/release15.rst). It rebuilt release
-1.3 from its release commit 67bd49b and matched the checksum that
-doc/release.rst records, applied the two rounds of the metal-only ECO to
-1.3's final database, the first of which gives 1.4's final database
-(baa8d1d895015fdf10d33b18a763a088) again, built every hand-off view of
-1.5, and gave SIGNOFF PASS (30 passed) on the whole sign-off, whose
-frozen check holds 1.5 to 1.3's final layout: no cell added, removed,
-moved or resized, fill included, with ports, pins, pin order and outline
-kept. Every project check and failing case passed, and `make signoff`
-ended with exit code 0, in 85 minutes. The final database of 1.5 has the
-checksum
-0ac20f3df82e31c983f1820a808c7fec, the same in the working build. The run
-also rebuilt release 1.1 from its release commit beside them. Every figure
-below is that run's unless its row names another; the later commits change
-documents and records only.
+**Status: release 1.6, in work; not yet signed off.** The macros of rows
+2 and 3 stood back to back, and the kit's SRAM draws NWell and Metal2 to
+the edges that met, so releases 1.3 to 1.5 broke the kit's NWell space
+(NW.b) and Metal2 space (M2.b) rules between the macros' own shapes, in
+all five columns. Sign-off's DRC reads the kit's macros as black boxes
+and passed them; the release run of 1.5 gave SIGNOFF PASS on a layout
+with these faults. Release 1.6 adds a third round to the ECO on 1.3's
+final database: it pulls each pair apart to 0.735 um, moving nine macros
+by 0.105 to 0.735 um, and routes the 1,533 nets that the moves touch with
+every other net held (runs/macro_gap16.rst). The floorplan script and the
+floorplan check keep the same gap for a new layout, and the project's own
+check runs the kit's main and extra rule decks on the surroundings of
+every macro (`make macro-drc`). Every figure below is from the working
+build of commit bbbe34e and its sign-off subsets, unless its row names
+another run; release 1.6 has not had its release run.
 
-| Target | Measured, release 1.5 | Run |
+| Target | Measured, release 1.6 | Run |
 |---|---|---|
-| scan_en timed in shift at 25 MHz with its budget of 10 ns, setup and hold met at every SE and SCE pin at both corners | setup +17.957 ns (slow) and +25.525 ns (fast), hold +0.859 ns (slow) and +0.272 ns (fast), by the flow's extraction in the port figures of the shift views; 10,120 pins behind 1,822 buffers and inverters in 27 levels; sign-off's shift setup and hold +2.221 / +0.148 ns over all paths | release run of 1.5 |
-| A port budget that times nothing fails the constraint check | the check fails the constraints of commit 69af7e2 in all four modes (scan_en held at 0 or 1) and passes the current ones in every mode; in shift 270 ports have a budget and 241 are timed, the rest drive nothing, are tied or held constant inside the block (`make check-sdc`, `make check-sdc-fails`) | release run of 1.5; the old constraints in the working build (runs/scan_en15.rst) |
-| Capacitance limits of the scan_en tree in shift | 4 buffers over on 1.4's layout (383.8 fF worst, against 300 fF); none on 1.5, whose largest piece of a repeated net is 200.8 fF by the flow's extraction (sign-off electrical, 37 of 37 items) | sign-off subset on 1.4's layout; release run of 1.5 |
-| Cells added, removed, moved or resized against 1.3 | none: 0, 0, 0 and 0 (sign-off frozen, 5 of 5 items) | release run of 1.5 |
-| Spare gates used | 22 of 408 and one tie cell: 12 and the tie by the restart of 1.4, 10 by the scan_en repeaters, each with its place, domain and function in runs/eco14.rst and runs/scan_en15.rst | release run of 1.5 |
-| GDS layers that differ from 1.3's | Metal2 to Metal5 and Via1 to Via4 (Metal1 equal by XOR); 1,912,357 placements of base cells equal (`make gds-layers`) | release run of 1.5 |
-| Nets rerouted | 33 nets by the restart of 1.4 (6,588 um) and 20 by the repeaters (11,342 um, at three times the layers' spacing); sign-off counts 50 nets rerouted against 1.3 | release run of 1.5 |
-| Setup and hold slack, every mode and corner, at least 0 / +0.09 ns | +0.331 / +0.148 ns (1.4: +0.317 / +0.148); the worst setup is the path from adc_valid to the toggle | release run of 1.5 |
-| Power at the workload, target at most 192.7 mW (open) | 195.79 mW (1.4: 195.80, 1.3: 195.78) | release run of 1.5 |
-| Static IR, at most 1.6% | VDD_EQ 0.61%, VDD 0.41%, VSS 0.64%, as 1.4 | release run of 1.5 |
-| Port arcs against 1.3, port by port, within 0.01 ns but the patched ports | 0 figures beyond over the 12 models, the shift models against 1.3's layout timed with the same constraints; 34 ports whose paths the changes pass are listed, the same 19 of them changed as in 1.4, scan_en within 0.001 ns (integration notes, sections Release 1.5 and Release 1.4) (`make model-arcs`) | release run of 1.5 |
-| Port-register latency, gated branches and reset slack as 1.3 | latency eq_clk 1.957 / 0.833 ns and cfg_clk 1.932 / 0.805 ns at the slow / fast corner, as 1.4; gated branches 0 of 841 beyond 0.1 ns (worst -0.095 / +0.079 ns, as 1.3); reset slack +2.146 ns in func and bist, +2.558 in eqoff and +2.416 in shift (1.4: +2.132 / +2.558 / +2.403), above the 2.0 ns bound | release run of 1.5 |
-| Bench on the RTL and both netlists, model unchanged | 16 of 16 bench runs on the RTL, gatesim 24 of 24 on the synthesized and final netlists; coverage 99.5% of lines, 98.9% of branches; mutants 29 of 30 and 18 of 20 in control logic | release run of 1.5 |
-| Power-cycle, scan-shift and reset simulation of the final netlist | PASS: 18 chains with 9,279 scan flops and 841 clock gates in their clock paths, scan_en through the repeaters, no always-on register unknown through the power cycle (`make gates`) | release run of 1.5 |
-| `make signoff` from a clean checkout | SIGNOFF PASS (30 passed), exit code 0 | release run of 1.5 |
+| No fault of the kit's rules between the macros | not yet known: `make macro-drc` runs the kit's decks around every macro, and `make macro-drc-fails` runs them on 1.3's GDS; neither had finished when this was written | working build |
+| Macros apart by at least the flow's gap (0.735 um) | the five pairs 0.735 um apart in the final layout (the ECO's report); the placed layout of the flow passes `make check`, which fails two macros closer than the gap (`make check-fails`) | working build |
+| Port arcs against 1.3, port by port, within 0.01 ns but the patched ports | 0 figures beyond over the 12 models (`make model-arcs`) | working build |
+| Cells added, removed, moved or resized against 1.3 | none, but the nine listed macros (sign-off frozen) | working build |
+| GDS layers that differ from 1.3's | Metal2 to Metal5 and Via1 to Via4, and the nine macros where the listed moves put them; 1,912,357 placements of base cells equal (`make gds-layers`) | working build |
+| Setup and hold slack, every mode and corner, at least 0 / +0.09 ns | +0.331 / +0.147 ns (1.5: +0.331 / +0.148) | sign-off subset, working build |
+| Electrical limits, every mode and corner | 37 of 37 items (sign-off electrical) | sign-off subset, working build |
 
-CI (`make ci` through .ci/run) passed 18 of 18 steps in fresh clones of
-commit 6f0c7e0 (668 s of steps) and commit 0b7a991 (781 s) at five jobs.
-The commits after 6f0c7e0 change documents and records only.
+The last release signed off is 1.5, on commit 6f0c7e0 (runs/release15.rst):
+SIGNOFF PASS (30 passed), but its layout has the faults above. CI (`make
+ci` through .ci/run) passed 18 of 18 steps in fresh clones of commit
+6f0c7e0 and commit 0b7a991.
 
-Release 1.4 stays as signed off on commit 40af9b4 (runs/release14.rst),
+Release 1.5 was signed off on commit 6f0c7e0 (runs/release15.rst),
+release 1.4 on commit 40af9b4 (runs/release14.rst),
 release 1.3 on commit 67bd49b (runs/release13.rst), release 1.2 on commit
 f01a97e (runs/release12.rst), release 1.1 on commit d813c80
 (runs/release11.rst) and release 1.0 on commit bf0a25a (runs/release.rst).
@@ -61,6 +50,15 @@ f01a97e (runs/release12.rst), release 1.1 on commit d813c80
 
 Closed:
 
+- The fault between the macros of rows 2 and 3 in the layout: release 1.6
+  pulls each pair apart to 0.735 um, above the 0.62 um that the kit asks
+  between NWells of one net, by a third round of the ECO on 1.5's final
+  database. For each pair it takes the split of the gap between the two
+  macros whose moves meet the fewest wires and no clock wire, and routes
+  the 1,533 nets that the moves touch with every other net held, so that
+  the timing models stay within 0.01 ns of 1.3's. The floorplan script
+  keeps the gap for a new layout, and the floorplan check fails two
+  macros closer than the gap (runs/macro_gap16.rst).
 - Release 1.5, a metal-only change of release 1.4. Shift holds test_mode
   alone and times scan_en on both clocks against its budget of 10 ns; the
   mission modes hold it at 0 without a budget. The constraint check of
@@ -100,20 +98,39 @@ Closed:
 
 Open (signoff/pending):
 
+- The release run of 1.6 has not run, so 1.6 is not signed off.
+- Sign-off's DRC reads the kit's macros as black boxes, so it cannot judge
+  the macros' own shapes against each other or against the block's
+  shapes near them; it passed the faults of 1.3 to 1.5. The row begins
+  with 'tool:'. The project's check stands in: `make macro-drc` runs the
+  kit's run_drc.py, main rules and extra rules without density, on windows
+  around every macro with the macros' own layout, and fails on a marker
+  within 15 um of a macro; `make macro-drc-fails` runs it on 1.3's GDS.
 - Power: 195.8 mW against the target of 192.7 mW, within the limit of
   200 mW. Three attempts on 1.3 missed it (runs/clock13.rst): the clock of
   the cloned gates costs 5.0 mW over 1.2. A metal-only change moves no
-  cell, so 1.4 and 1.5 keep 1.3's figure.
+  cell, so 1.4 and 1.5 keep 1.3's figure, and 1.6 moves only macros.
 - Port arcs of 1.3 against 1.1's. Compared port by port, the 1.3 timing
   models differ from 1.1's by more than 0.05 ns on 1,616 port figures
-  (`make model-arcs-11`). 1.4 and 1.5 are compared with 1.3's models
+  (`make model-arcs-11`). 1.4 to 1.6 are compared with 1.3's models
   instead.
 - The two always-on scan chains start and end about 2 mm from their pins,
   because every always-on flop lies in the register block at the west end.
 - The planned size. The requirements estimate about 32,000 cells as placed;
-  1.3, 1.4 and 1.5 place 65,168 without fill, taps and diodes.
+  1.3 to 1.6 place 65,168 without fill, taps and diodes.
 
 Known weaknesses, listed so that they are not lost:
+
+- The gap of 0.735 um holds because both macros' NWells are one net,
+  VDD_EQ, joined through the grid. Were they of different nets, the kit
+  would ask 1.80 um (NW.b1). Two lone macros 0.735 um apart, with no grid,
+  are such a case, and the project's check of a layout cut without the
+  straps over both macros would find it.
+- The project's check of the macros' surroundings judges 15 um around each
+  macro only; beyond that, the block's own shapes rest on sign-off's DRC.
+- The ECO tries the splits of each pair's gap in steps of 0.105 um, and
+  judges what a move meets by the macro's LEF obstructions and pins, not by
+  its GDS.
 
 - The reset slack of func and bist fell from +2.558 ns in 1.3 to
   +2.146 ns in 1.5 and that of shift from +3.111 to +2.416 ns, above the
@@ -163,18 +180,20 @@ builds a fresh layout of the mainline RTL through placement, as CI does.
 commits of 1.1, 1.2 and 1.3 out of the history into build/release11,
 build/release12 and build/release13, build them there and compare each
 final database's checksum with the release note's. `make handoff` builds
-release 1.5: it rebuilds 1.3, applies the two rounds of the metal-only ECO
-to 1.3's final database (scripts/metal_eco.mk), the restart of 1.4 and the
-scan_en repeaters, builds every view that the integration notes list,
-checks the timing models, the constraints of every mode and the abstract,
-and writes a manifest that names the layout. `make signoff` builds release
-1.1 beside 1.3 and 1.5 from a clean checkout, runs the whole sign-off of
-1.5 with --record, whose frozen check holds 1.5 to 1.3's final layout, and
-then the project's own checks: the gate-level simulations, the domain
-check, the strict clock report, the port latency and reset slack, the port
-arcs against 1.3 (`make model-arcs`), the new paths (`make eco-paths`), the
-GDS layers against 1.3 (`make gds-layers`) and the cell table, each with
-its failing case. `make model-arcs-11` compares the models with 1.1's.
+release 1.6: it rebuilds 1.3, applies the three rounds of the ECO to 1.3's
+final database (scripts/metal_eco.mk), the restart of 1.4, the scan_en
+repeaters of 1.5 and the gap between the macros of 1.6, builds every view
+that the integration notes list, checks the timing models, the
+constraints of every mode and the abstract, and writes a manifest that
+names the layout. `make signoff` builds release 1.1 beside 1.3 and 1.6
+from a clean checkout, runs the whole sign-off of 1.6 with --record, whose
+frozen check holds 1.6 to 1.3's final layout but for the nine listed
+macros, beside it the kit's decks around the macros (`make macro-drc`) and
+their failing case, and then the project's own checks: the gate-level
+simulations, the domain check, the strict clock report, the port latency
+and reset slack, the port arcs against 1.3 (`make model-arcs`), the new
+paths (`make eco-paths`), the GDS layers against 1.3 (`make gds-layers`)
+and the cell table, each with its failing case. `make model-arcs-11` compares the models with 1.1's.
 `make paths` lists the worst paths of every mode, which
 scripts/paths_table.py turns into runs/paths.rst; scripts/clone_table.py
 lists the gates and their clones from a final DEF; `make floorplan-picture`
