@@ -10,7 +10,13 @@ main rule decks and its extra (maximal) rules, and without the density
 rules, which a window cannot judge. A marker within REACH um of a macro
 fails the check. Shapes cut at a window's edge give markers that the full
 layout does not have, so every window reaches MARGIN um beyond that, and
-markers there are counted apart and not judged.
+markers there are counted apart and not judged. Each window runs on its
+own, THREADS side by side. The decks' deep mode reports some markers inside
+the kit's SRAM that a flat check of the same shapes does not find, so a
+marker inside a macro is checked again flat on a cut around it, and counts
+only if found there too; the others are listed. A finished run of the
+decks on a window of the same content, with the same decks, is judged
+again rather than run again.
 
 Exit code 0: no marker near a macro. 1: markers. 2: the check could not
 run (missing GDS or deck, no macro, a deck that did not finish, a report
@@ -19,7 +25,9 @@ that cannot be read).
 
 import argparse
 import collections
+import concurrent.futures
 import glob
+import hashlib
 import os
 import re
 import subprocess
@@ -83,7 +91,7 @@ def main():
     parser.add_argument("--macros", default=r"^RM_IHPSG13_", help="pattern of the macros' cell names")
     parser.add_argument("--reach", type=float, default=15.0, help="um around each macro that is judged")
     parser.add_argument("--margin", type=float, default=25.0, help="um of each window beyond the reach")
-    parser.add_argument("--threads", type=int, default=8, help="parts of the decks that run side by side, two threads each")
+    parser.add_argument("--threads", type=int, default=8, help="runs of the decks side by side, one thread each")
     parser.add_argument("--work", required=True, help="folder for the windows and the decks' reports")
     parser.add_argument("--decks", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                                                          "ihp-sg13g2/libs.tech/klayout/tech/drc"))
@@ -139,64 +147,139 @@ def main():
                     break
             if joined:
                 break
-    clips = layout.multi_clip(top.cell_index(), [w.to_itype(layout.dbu) for w in windows])
-    union = layout.create_cell("macro_windows")
-    for clip in clips:
-        union.insert(kdb.CellInstArray(clip, kdb.Trans()))
     os.makedirs(args.work, exist_ok=True)
-    windows_gds = os.path.join(args.work, "macro_windows.gds")
-    options = kdb.SaveLayoutOptions()
-    options.select_cell(union.cell_index())
-    layout.write(windows_gds, options)
     area = kdb.Region([w.to_itype(layout.dbu) for w in windows]).merged().area() * layout.dbu ** 2 / 1e6
     print(f"macro-drc: {len(macros)} macros in {top.name} of {args.gds}, {len(windows)} windows of "
           f"{area:.2f} mm2 reaching {args.reach + args.margin:g} um beyond them")
+    deck_digest = ""
+    for deck in sorted(glob.glob(os.path.join(args.decks, "**", "*.drc"), recursive=True)) + [runner]:
+        with open(deck, "rb") as file:
+            deck_digest += hashlib.md5(file.read()).hexdigest()
 
-    # The kit's decks: main and extra rules, no density
-    run_dir = os.path.join(args.work, "run")
-    for old in glob.glob(os.path.join(run_dir, "*")):
-        os.remove(old)
-    command = [sys.executable, runner, f"--path={windows_gds}", "--topcell=macro_windows",
-               f"--mp={args.threads}", "--density_thr=2", "--no_density", "--run_mode=deep",
-               f"--run_dir={run_dir}"]
-    print("macro-drc: " + " ".join(command))
+    def write_cut(box, name, flat):
+        """The layout inside box as its own GDS; its path"""
+        cut = layout.clip(top.cell_index(), box.to_itype(layout.dbu))
+        layout.cell(cut).name = name
+        if flat:
+            layout.cell(cut).flatten(-1, True)
+        path = os.path.join(args.work, name + ".gds")
+        options = kdb.SaveLayoutOptions()
+        options.gds2_write_timestamps = False
+        options.select_cell(cut)
+        layout.write(path, options)
+        return path
+
+    def deck_run(path, name, mode):
+        """Run the kit's decks on one GDS, or take a finished run of the same
+        content; returns (its merged report, seconds, reused)"""
+        run_dir = os.path.join(args.work, name)
+        command = [sys.executable, runner, f"--path={path}", f"--topcell={name}", "--no_density",
+                   f"--run_mode={mode}", f"--run_dir={run_dir}", "--mp=1", "--density_thr=1"]
+        with open(path, "rb") as file:
+            key = hashlib.md5((hashlib.md5(file.read()).hexdigest() + deck_digest + " ".join(command)).encode()).hexdigest()
+        key_file = os.path.join(args.work, name + ".key")
+        reused = os.path.isfile(key_file) and open(key_file).read().strip() == key
+        seconds = 0.0
+        if not reused:
+            if os.path.isfile(key_file):
+                os.remove(key_file)
+            for old in glob.glob(os.path.join(run_dir, "*")):
+                os.remove(old)
+            begin = time.time()
+            with open(os.path.join(args.work, name + ".log"), "w") as log:
+                status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT)
+            seconds = time.time() - begin
+            if status not in (0, 1):
+                raise RuntimeError(f"run_drc.py ended with exit code {status} on {name}; see {args.work}/{name}.log")
+        # Every deck must have finished, the extra rules among them
+        logs = glob.glob(os.path.join(run_dir, f"{name}_{name}_*.log"))
+        if not logs:
+            raise RuntimeError(f"run_drc.py left no deck log in {run_dir}")
+        unfinished = []
+        for log_path in logs:
+            with open(log_path) as file:
+                lines = file.read().strip().splitlines()
+            if not lines or "completed in" not in lines[-1]:
+                unfinished.append(os.path.basename(log_path))
+        if unfinished:
+            raise RuntimeError(f"decks that did not finish on {name}: {', '.join(sorted(unfinished))}")
+        if not any(log_path.endswith("_sg13g2_maximal.log") for log_path in logs):
+            raise RuntimeError(f"the extra (maximal) rules did not run on {name}")
+        reports = glob.glob(os.path.join(run_dir, "*_full.lyrdb"))
+        if len(reports) != 1:
+            raise RuntimeError(f"run_drc.py left {len(reports)} merged reports in {run_dir}, not one")
+        if not reused:
+            with open(key_file, "w") as file:
+                file.write(key + "\n")
+        return reports[0], seconds, reused
+
+    def run_all(jobs):
+        results = {}
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
+            futures = {pool.submit(deck_run, *job): job[1] for job in jobs}
+            for future in concurrent.futures.as_completed(futures):
+                try:
+                    results[futures[future]] = future.result()
+                except RuntimeError as error:
+                    stop(str(error))
+        return results
+
+    # The kit's decks, main and extra rules, no density, on each window in
+    # a run of its own, the runs side by side
+    jobs = [(write_cut(window, f"macro_window_{index}", False), f"macro_window_{index}", "deep")
+            for index, window in enumerate(windows)]
     begin = time.time()
-    with open(os.path.join(args.work, "run_drc.log"), "w") as log:
-        status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT)
-    seconds = time.time() - begin
-    if status not in (0, 1):
-        stop(f"run_drc.py ended with exit code {status}; see {args.work}/run_drc.log")
+    results = run_all(jobs)
+    reused = sum(1 for result in results.values() if result[2])
+    print(f"macro-drc: the kit's main and extra rules finished on {len(jobs)} windows in {time.time() - begin:.0f} s"
+          + (f", {reused} of them judged again from a finished run of the same content" if reused else ""))
 
-    # Every deck must have finished, the extra rules among them
-    logs = [path for path in glob.glob(os.path.join(run_dir, "macro_windows_macro_windows_*.log"))]
-    if not logs:
-        stop(f"run_drc.py left no deck log in {run_dir}")
-    unfinished = []
-    for path in logs:
-        with open(path) as file:
-            lines = file.read().strip().splitlines()
-        if not lines or "completed in" not in lines[-1]:
-            unfinished.append(os.path.basename(path))
-    if unfinished:
-        stop(f"decks that did not finish: {', '.join(sorted(unfinished))}")
-    if not any(path.endswith("_sg13g2_maximal.log") for path in logs):
-        stop("the extra (maximal) rules did not run")
-    reports = glob.glob(os.path.join(run_dir, "*_full.lyrdb"))
-    if len(reports) != 1:
-        stop(f"run_drc.py left {len(reports)} merged reports in {run_dir}, not one")
-    print(f"macro-drc: {len(logs)} decks of the kit finished in {seconds:.0f} s, the extra rules among them")
-
-    # Judge the markers near the macros
+    # Judge the markers near the macros. A marker inside a macro, at least
+    # 1 um from its edge, is checked again on a flat cut of the layout
+    # around it, since the decks' deep mode reports some inside the kit's
+    # SRAM that a flat check of the same shapes does not; it counts only
+    # where the flat check finds the same rule within 0.5 um.
     near = collections.defaultdict(list)
     edge = collections.Counter()
-    for rule, box in marker_boxes(reports[0]):
-        if any(j.touches(box) for j in judged):
-            near[rule].append(box)
-        else:
-            edge[rule] += 1
+    inside = []
+    for name in sorted(results):
+        for rule, box in marker_boxes(results[name][0]):
+            if not any(j.touches(box) for j in judged):
+                edge[rule] += 1
+            elif any(m.contains(box.enlarged(1.0, 1.0).p1) and m.contains(box.enlarged(1.0, 1.0).p2) for _, m in macros):
+                inside.append((rule, box))
+            else:
+                near[rule].append(box)
     if edge:
         print(f"macro-drc: {sum(edge.values())} markers more than {args.reach:g} um from every macro, "
               f"on the windows' cut edges, not judged ({', '.join(sorted(edge))})")
+    unconfirmed = collections.defaultdict(list)
+    if inside:
+        clusters = collections.defaultdict(list)
+        for rule, box in inside:
+            centre = box.center()
+            clusters[(int(centre.x // 20), int(centre.y // 20))].append((rule, box))
+        cuts = []
+        for index, key in enumerate(sorted(clusters)):
+            box = kdb.DBox()
+            for _, marker in clusters[key]:
+                box = box + marker
+            cuts.append((write_cut(box.enlarged(20.0, 20.0), f"macro_flat_{index}", True), f"macro_flat_{index}", "flat"))
+        flat = run_all(cuts)
+        for index, key in enumerate(sorted(clusters)):
+            found = marker_boxes(flat[f"macro_flat_{index}"][0])
+            for rule, box in clusters[key]:
+                probe = box.enlarged(0.5, 0.5)
+                if any(other == rule and probe.touches(other_box) for other, other_box in found):
+                    near[rule].append(box)
+                else:
+                    unconfirmed[rule].append(box)
+        print(f"macro-drc: {len(inside)} markers inside the macros checked again flat on {len(cuts)} cuts")
+    for rule in sorted(unconfirmed):
+        boxes = sorted(unconfirmed[rule], key=lambda b: (b.left, b.bottom))
+        places = "; ".join(f"({b.center().x:.3f}, {b.center().y:.3f})" for b in boxes[:args.list])
+        print(f"macro-drc: {rule}: {len(boxes)} markers inside a macro that the flat check of the same place "
+              f"does not find, not judged: at {places}" + (" and more" if len(boxes) > args.list else ""))
     for rule in sorted(near):
         boxes = sorted(near[rule], key=lambda b: (b.left, b.bottom))
         places = "; ".join(f"({b.center().x:.3f}, {b.center().y:.3f})" for b in boxes[:args.list])
