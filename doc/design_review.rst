@@ -457,6 +457,9 @@ the plan and the cases and runs that cover it, without results.
        script keeps the gap for a new layout. The project runs the kit's
        main and extra rule decks on the surroundings of every macro, as a
        check that stands in for sign-off there (signoff/pending).
+       Sign-off's DRC, whose black boxes keep the macros' NWell without
+       their taps, holds the gaps to the 1.80 um of NWells of different
+       nets; that item is open with a 'tool:' reason.
      - ``make macro-drc`` and its failing case on 1.3's GDS; the
        floorplan check and its case of two macros edge to edge
        (``make check-fails``); the port-arc comparison with 1.3

@@ -33,6 +33,11 @@ and ID still reads 0x424F0140, so firmware sees no change.
 - The grid loses 80 of its Metal4 to Metal5 vias, those that no longer
   land on the two macros that moved 0.630 um north; each macro keeps its
   vias on every other strap.
+- The macros of a pair stand 0.735 um apart. Their NWells are both on
+  VDD_EQ, and the kit asks 0.62 um between NWells of one net. A DRC that
+  reads the kit's macros as black boxes, without the taps inside them,
+  sees two nets and asks 1.80 um (NW.b1): the block's own sign-off does so
+  (signoff/pending). Run the chip's DRC with the macros' full layout.
 
 Take every view of 1.6 from build/bing_olivine/ after ``make handoff``.
 

@@ -34,12 +34,20 @@ notes, section Release 1.6).
 
 Release 1.6 is built by ``make handoff``, which writes every view into
 build/bing_olivine/ with its manifest, and signed off by ``make signoff``.
-It has not had its release run. The working build of commit bbbe34e gave
-the final database checksum cdffc46c7e22da8e0dc1f144f07e71c5.
+The release run of 1.6 (runs/release16.rst) started ``make signoff`` in a
+clean clone of commit ecceadb. It rebuilt releases 1.3 and 1.1 and checked
+their checksums, built 1.6, and gave SIGNOFF FAIL (29 passed) on the DRC
+alone: NW.b1 in the five gaps between the macros, which sign-off's black
+boxes cannot join into one net. The project's check of the macros'
+surroundings in that commit failed on markers that the decks' deep mode
+alone reports, and ``make signoff`` ended with exit code 2. Release 1.6 is
+not signed off. The final database of release 1.6 has the checksum cdffc46c7e22da8e0dc1f144f07e71c5.
 
-Release 1.6 leaves open what 1.5 left open (signoff/pending), and adds an
-open item of the sign-off tool: its DRC reads the kit's macros as black
-boxes, and the project's check of the macros' surroundings stands in.
+Release 1.6 leaves open what 1.5 left open (signoff/pending), and adds two
+open items of the sign-off tool: its DRC reads the kit's macros as black
+boxes, so it judges no fault among their own shapes, for which the
+project's check of the macros' surroundings stands in, and it holds the
+gaps between the macros to the space of NWells of different nets.
 
 Release 1.5
 -----------

@@ -124,6 +124,13 @@ Attempts
    * - 0.735 um, three times the spacing, only the nets beside the pins
        that the first route found no way into free
      - 0 figures beyond; this is release 1.6
+   * - 1.89 um again, after sign-off's DRC held the 0.735 um gaps to the
+       1.80 um of NW.b1 (below), split per pair in the same way, three
+       times the spacing
+     - three pairs cannot split 1.89 um without a clock wire: three clock
+       nets rerouted (clock_gate_feed_155_net +37 fF); 470 figures beyond,
+       pcs_tx_symbol, pcs_rx_sample, pcs_rx_decision and scan_in, worst
+       +0.0355 ns
 
 Checks of the working build
 ---------------------------
@@ -139,6 +146,35 @@ Checks of the working build
 - Nets whose routing differs from 1.3's final DEF: 1,293
   (scripts/changed_nets.py), drawn black in runs/layout16.png.
 
+Sign-off's DRC of the 0.735 um gaps
+-----------------------------------
+
+The release run of commit ecceadb (runs/release16.rst) failed sign-off's
+DRC on NW.b1 alone: 660 markers, all in the five gaps. The GDS that
+sign-off checks keeps the kit's macros' NWell but none of the taps,
+contacts and metal inside them, so each macro's NWell is a net of its own
+there, and NW.b1 asks 1.80 um between NWells of different nets. Both
+NWells are on VDD_EQ, through each macro's taps and supply pins and the
+grid, and the kit's decks on the macros' full layout join them into one
+net and ask 0.62 um (NW.b): the project's check found neither NW.b1 nor
+NW.b in the gaps. A gap of 1.89 um moved the port arcs beyond 0.01 ns in
+all three attempts above, so release 1.6 keeps 0.735 um, and the item
+stays open in signoff/pending with a reason that begins with 'tool:'.
+
+Markers that deep mode alone reports
+------------------------------------
+
+The first version of the check, one run of the decks on all windows
+joined, reported 6 markers of M2.c1 (Metal2 endcap enclosure of Via1)
+inside the two macros of the hub, on cells of the SRAM's row decoder, at
+the same place in both macros, in release 1.3's GDS and in 1.6's alike.
+No other shape lies within 1 um of them, and no shape of the block lies on
+Metal1 to Metal3 over any macro. The kit's maximal deck finds no M2.c1
+there on the macro alone at the hub's place, nor on a flattened cut of
+40 x 20 um around the markers (the cut's only M2.c1 marker lies on its
+edge). The check therefore checks a marker inside a macro again, flat, on
+a cut around it, and counts it only if the flat check finds it too.
+
 The project's check of the macros' surroundings
 -----------------------------------------------
 
@@ -151,3 +187,19 @@ counted apart. The check stands in for sign-off on the macros' own
 shapes (signoff/pending, row macro_drc). ``make macro-drc-fails`` runs it
 on release 1.3's GDS, which must fail on NW.b and M2.b alone, and on a
 missing GDS, which must stop it.
+
+Run by scripts/macro_drc.py of commit 57533f1 on the working build, whose
+final database is the release run's, five runs side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - Result
+   * - release 1.6
+     - PASS: no marker within 15 um of the 14 macros; 30 markers of M2.c1
+       inside the macros, which the flat check of the same places does
+       not find, listed (34 minutes)
+   * - release 1.3
+     - FAIL: NW.b 20 and M2.b 420 markers within 15 um of the macros,
+       nothing else; the same 30 M2.c1 markers listed (34 minutes)

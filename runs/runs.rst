@@ -26,7 +26,9 @@ the scan_en repeaters of runs/scan_en15.rst, built by the release run of
 commit 6f0c7e0 (final database 0ac20f3df82e31c983f1820a808c7fec).
 
 Release 1.6 keeps the RTL of 1.4. Its layout is 1.5's final database with
-the macros of rows 2 and 3 pulled apart to 0.735 um (runs/macro_gap16.rst).
+the macros of rows 2 and 3 pulled apart to 0.735 um (runs/macro_gap16.rst),
+built by the release run of commit ecceadb (final database
+cdffc46c7e22da8e0dc1f144f07e71c5), which is not signed off.
 
 The layout flow of release 1.3 is frozen at commit 7af590c, on the RTL
 of 1.2. Its layout is the one that the second release run of 1.3 built
@@ -330,7 +332,7 @@ record in this folder.
      - 52,131 synthesized, 65,168 placed
      - 1.1471e6 (sign-off cell area)
    * - trials of the macro gap on 1.5's final database (macro_gap16.rst)
-     - 2c764d4 with changes, to bbbe34e
+     - 2c764d4 with changes, to bbbe34e, and 1.89 um split after ecceadb
      - ECO, views, sign-off subsets
      - +0.302 (first trial, 1.89 um, sign-off slack subset); +0.331
        (0.735 um, commit bbbe34e)
@@ -339,6 +341,17 @@ record in this folder.
      - 0
      - not run
      - 65,168 placed, as 1.3
+     - 1.1471e6 (sign-off cell area)
+   * - release run of 1.6 (release16.rst)
+     - ecceadb
+     - sign-off (SIGNOFF FAIL on drc, NW.b1)
+     - +0.331 (all modes)
+     - 0
+     - +0.147
+     - 0
+     - 660 NW.b1 markers of sign-off's DRC, all in the gaps between the
+       macros
+     - 52,131 synthesized, 65,168 placed
      - 1.1471e6 (sign-off cell area)
 
 

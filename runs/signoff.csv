@@ -7,15 +7,15 @@ bing_olivine,core_area_um2,4.68553e+06
 bing_olivine,die_area_um2,4.80662e+06
 bing_olivine,excepted_endpoints,15830
 bing_olivine,exceptions,8
-bing_olivine,hold_slack_ns,0.148068
+bing_olivine,hold_slack_ns,0.146805
 bing_olivine,max_delays_ns,7.352
 bing_olivine,outline_ratio,4
 bing_olivine,period_ns,7.352
-bing_olivine,power_mw,195.794
-bing_olivine,setup_slack_ns,0.331278
+bing_olivine,power_mw,195.773
+bing_olivine,setup_slack_ns,0.330648
 bing_olivine,synth_cells,52131
 bing_olivine,timed_endpoints,123087
-bing_olivine,wire_length_um,4.85937e+06
+bing_olivine,wire_length_um,4.88639e+06
 bing_olivine_eco1,bench_cycles_per_symbol,32
 bing_olivine_eco1,bench_workload_end_ns,212304
 bing_olivine_eco1,bench_workload_start_ns,71262.9

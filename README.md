@@ -9,36 +9,47 @@ SRAMs and the datapath on the switched supply VDD_EQ.
 
 ![Routed layout of release 1.6, the nets whose wires differ from release 1.3 in black](runs/layout16.png)
 
-**Status: release 1.6, in work; not yet signed off.** The macros of rows
-2 and 3 stood back to back, and the kit's SRAM draws NWell and Metal2 to
-the edges that met, so releases 1.3 to 1.5 broke the kit's NWell space
-(NW.b) and Metal2 space (M2.b) rules between the macros' own shapes, in
-all five columns. Sign-off's DRC reads the kit's macros as black boxes
-and passed them; the release run of 1.5 gave SIGNOFF PASS on a layout
-with these faults. Release 1.6 adds a third round to the ECO on 1.3's
-final database: it pulls each pair apart to 0.735 um, moving nine macros
-by 0.105 to 0.735 um, and routes the 1,533 nets that the moves touch with
-every other net held (runs/macro_gap16.rst). The floorplan script and the
-floorplan check keep the same gap for a new layout, and the project's own
-check runs the kit's main and extra rule decks on the surroundings of
-every macro (`make macro-drc`). Every figure below is from the working
-build of commit bbbe34e and its sign-off subsets, unless its row names
-another run; release 1.6 has not had its release run.
+**Status: release 1.6, not signed off.** The macros of rows 2 and 3
+stood back to back, and the kit's SRAM draws NWell and Metal2 to the edges
+that met, so releases 1.3 to 1.5 broke the kit's NWell space (NW.b) and
+Metal2 space (M2.b) rules between the macros' own shapes, in all five
+columns. Sign-off's DRC reads the kit's macros as black boxes and passed
+them; the release run of 1.5 gave SIGNOFF PASS on a layout with these
+faults. Release 1.6 adds a third round to the ECO on 1.3's final database:
+it pulls each pair apart to 0.735 um, moving nine macros by 0.105 to
+0.735 um so that no clock wire moves, and routes the 1,533 nets that the
+moves touch with every other net held (runs/macro_gap16.rst). The release
+run of 1.6 started `make signoff` in a clean clone of commit ecceadb
+(runs/release16.rst): it rebuilt 1.3 and 1.1 and matched their
+checksums, built 1.6 with the final database
+cdffc46c7e22da8e0dc1f144f07e71c5 (the same in the working build), and
+gave SIGNOFF FAIL (29 passed) on the DRC alone: sign-off's black boxes
+keep the macros' NWell but not the taps that tie it to VDD_EQ, so it holds
+the 0.735 um gaps to the 1.80 um of NWells of different nets (NW.b1, 660
+markers, all in the gaps). That item is open with a 'tool:' reason. The
+project's own check of the macros' surroundings, in the version of that
+commit, failed on markers that the decks' deep mode alone reports inside
+the hub's macros, and `make signoff` stopped there with exit code 2; the
+check was then changed to confirm such markers flat. Every figure below
+is that run's unless its row names another.
 
 | Target | Measured, release 1.6 | Run |
 |---|---|---|
-| No fault of the kit's rules between the macros | not yet known: `make macro-drc` runs the kit's decks around every macro, and `make macro-drc-fails` runs them on 1.3's GDS; neither had finished when this was written | working build |
+| No fault of the kit's rules between the macros | the kit's main and extra decks on the macros' full layout (scripts/macro_drc.py of commit 57533f1, five runs side by side, 34 minutes): PASS, no marker within 15 um of the 14 macros; 30 M2.c1 markers inside the macros that a flat check of the same place does not find are listed; on 1.3's GDS it fails on NW.b (20 markers) and M2.b (420) alone. Sign-off: NW.b1 in the five gaps, open with a 'tool:' reason (signoff/pending) | working build, the same final database; release run of 1.6 |
 | Macros apart by at least the flow's gap (0.735 um) | the five pairs 0.735 um apart in the final layout (the ECO's report); the placed layout of the flow passes `make check`, which fails two macros closer than the gap (`make check-fails`) | working build |
-| Port arcs against 1.3, port by port, within 0.01 ns but the patched ports | 0 figures beyond over the 12 models (`make model-arcs`) | working build |
-| Cells added, removed, moved or resized against 1.3 | none, but the nine listed macros (sign-off frozen) | working build |
-| GDS layers that differ from 1.3's | Metal2 to Metal5 and Via1 to Via4, and the nine macros where the listed moves put them; 1,912,357 placements of base cells equal (`make gds-layers`) | working build |
-| Setup and hold slack, every mode and corner, at least 0 / +0.09 ns | +0.331 / +0.147 ns (1.5: +0.331 / +0.148) | sign-off subset, working build |
-| Electrical limits, every mode and corner | 37 of 37 items (sign-off electrical) | sign-off subset, working build |
+| Port arcs against 1.3, port by port, within 0.01 ns but the patched ports | 0 figures beyond over the 12 models (`make model-arcs`) | working build, the same final database |
+| Cells added, removed, moved or resized against 1.3 | 0, 0, the nine listed macros moved, 0; 1,293 nets rerouted (sign-off frozen, 6 of 6 items) | release run of 1.6 |
+| GDS layers that differ from 1.3's | Metal2 to Metal5 and Via1 to Via4, and the nine macros where the listed moves put them; 1,912,357 placements of base cells equal (`make gds-layers`) | working build, the same final database |
+| Setup and hold slack, every mode and corner, at least 0 / +0.09 ns | +0.331 / +0.147 ns (1.5: +0.331 / +0.148) | release run of 1.6 |
+| Electrical limits, every mode and corner | 37 of 37 items | release run of 1.6 |
+| Power at the workload, target at most 192.7 mW (open) | 195.77 mW (1.5: 195.79) | release run of 1.6 |
+| Static IR, at most 1.6% | VDD_EQ 0.61%, VDD 0.41%, VSS 0.64% | release run of 1.6 |
+| `make signoff` from a clean checkout | exit code 2: SIGNOFF FAIL on drc (NW.b1) and the project's macro check of commit ecceadb | release run of 1.6 |
 
 The last release signed off is 1.5, on commit 6f0c7e0 (runs/release15.rst):
 SIGNOFF PASS (30 passed), but its layout has the faults above. CI (`make
-ci` through .ci/run) passed 18 of 18 steps in fresh clones of commit
-6f0c7e0 and commit 0b7a991.
+ci` through .ci/run) passed 18 of 18 steps in a fresh clone of commit
+744ed54 (914 s of steps).
 
 Release 1.5 was signed off on commit 6f0c7e0 (runs/release15.rst),
 release 1.4 on commit 40af9b4 (runs/release14.rst),
@@ -50,10 +61,11 @@ f01a97e (runs/release12.rst), release 1.1 on commit d813c80
 
 Closed:
 
-- The fault between the macros of rows 2 and 3 in the layout: release 1.6
-  pulls each pair apart to 0.735 um, above the 0.62 um that the kit asks
-  between NWells of one net, by a third round of the ECO on 1.5's final
-  database. For each pair it takes the split of the gap between the two
+- The fault between the macros of rows 2 and 3 in the layout, by the
+  kit's decks on the macros' full layout (sign-off's own DRC item stays
+  open, below): release 1.6 pulls each pair apart to 0.735 um, above the
+  0.62 um that the kit asks between NWells of one net, by a third round of
+  the ECO on 1.5's final database. For each pair it takes the split of the gap between the two
   macros whose moves meet the fewest wires and no clock wire, and routes
   the 1,533 nets that the moves touch with every other net held, so that
   the timing models stay within 0.01 ns of 1.3's. The floorplan script
@@ -98,7 +110,15 @@ Closed:
 
 Open (signoff/pending):
 
-- The release run of 1.6 has not run, so 1.6 is not signed off.
+- Release 1.6 is not signed off: sign-off's DRC fails NW.b1 in the five
+  gaps between the macros (below), and `make signoff` of commit ecceadb
+  stopped on the project's macro check.
+- Sign-off's DRC holds the 0.735 um gaps to NW.b1, the 1.80 um between
+  NWells of different nets, because its black boxes keep the macros' NWell
+  but not the taps that tie both to VDD_EQ; the kit asks 0.62 um between
+  NWells of one net (NW.b). The row begins with 'tool:'. Gaps of 1.89 um
+  moved the port arcs against 1.3 beyond 0.01 ns in three attempts (470
+  figures at best), so 1.6 keeps 0.735 um (runs/macro_gap16.rst).
 - Sign-off's DRC reads the kit's macros as black boxes, so it cannot judge
   the macros' own shapes against each other or against the block's
   shapes near them; it passed the faults of 1.3 to 1.5. The row begins
@@ -128,6 +148,9 @@ Known weaknesses, listed so that they are not lost:
   straps over both macros would find it.
 - The project's check of the macros' surroundings judges 15 um around each
   macro only; beyond that, the block's own shapes rest on sign-off's DRC.
+  It takes about 40 minutes on five runs side by side, most of it in the
+  kit's extra rules, and it counts a marker inside a macro only where a
+  flat check of a cut around it finds the same rule.
 - The ECO tries the splits of each pair's gap in steps of 0.105 um, and
   judges what a move meets by the macro's LEF obstructions and pins, not by
   its GDS.
