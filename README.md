@@ -44,12 +44,14 @@ is that run's unless its row names another.
 | Electrical limits, every mode and corner | 37 of 37 items | release run of 1.6 |
 | Power at the workload, target at most 192.7 mW (open) | 195.77 mW (1.5: 195.79) | release run of 1.6 |
 | Static IR, at most 1.6% | VDD_EQ 0.61%, VDD 0.41%, VSS 0.64% | release run of 1.6 |
+| Project checks and failing cases (the list that `make signoff` runs after the sign-off: gate-level simulations, domains, clock report, port latency, reset slack, port arcs, cell table, new paths, GDS layers, views) | all passed, exit code 0 | working build at commit ecceadb, with the later changes of documents and of the macro check, the same final database |
 | `make signoff` from a clean checkout | exit code 2: SIGNOFF FAIL on drc (NW.b1) and the project's macro check of commit ecceadb | release run of 1.6 |
 
 The last release signed off is 1.5, on commit 6f0c7e0 (runs/release15.rst):
 SIGNOFF PASS (30 passed), but its layout has the faults above. CI (`make
-ci` through .ci/run) passed 18 of 18 steps in a fresh clone of commit
-744ed54 (914 s of steps).
+ci` through .ci/run) passed 18 of 18 steps in fresh clones of commit
+434860c (1,029 s of steps) and commit 744ed54 (914 s) at five jobs; the
+later commits change documents only.
 
 Release 1.5 was signed off on commit 6f0c7e0 (runs/release15.rst),
 release 1.4 on commit 40af9b4 (runs/release14.rst),
