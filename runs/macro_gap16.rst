@@ -203,3 +203,8 @@ final database is the release run's, five runs side by side:
    * - release 1.3
      - FAIL: NW.b 20 and M2.b 420 markers within 15 um of the macros,
        nothing else; the same 30 M2.c1 markers listed (34 minutes)
+
+``make macro-drc`` and ``make macro-drc-fails`` then passed in the same
+build, judging these runs again (same windows, decks and command): 1.6
+PASS; 1.3 failed on NW.b and M2.b alone, and a missing GDS stopped the
+check, as the failing case requires.

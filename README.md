@@ -35,7 +35,7 @@ is that run's unless its row names another.
 
 | Target | Measured, release 1.6 | Run |
 |---|---|---|
-| No fault of the kit's rules between the macros | the kit's main and extra decks on the macros' full layout (scripts/macro_drc.py of commit 57533f1, five runs side by side, 34 minutes): PASS, no marker within 15 um of the 14 macros; 30 M2.c1 markers inside the macros that a flat check of the same place does not find are listed; on 1.3's GDS it fails on NW.b (20 markers) and M2.b (420) alone. Sign-off: NW.b1 in the five gaps, open with a 'tool:' reason (signoff/pending) | working build, the same final database; release run of 1.6 |
+| No fault of the kit's rules between the macros | the kit's main and extra decks on the macros' full layout (scripts/macro_drc.py of commit 57533f1, five runs side by side, 34 minutes): PASS, no marker within 15 um of the 14 macros; 30 M2.c1 markers inside the macros that a flat check of the same place does not find are listed; on 1.3's GDS it fails on NW.b (20 markers) and M2.b (420) alone; `make macro-drc` and `make macro-drc-fails` pass on these runs. Sign-off: NW.b1 in the five gaps, open with a 'tool:' reason (signoff/pending) | working build, the same final database; release run of 1.6 |
 | Macros apart by at least the flow's gap (0.735 um) | the five pairs 0.735 um apart in the final layout (the ECO's report); the placed layout of the flow passes `make check`, which fails two macros closer than the gap (`make check-fails`) | working build |
 | Port arcs against 1.3, port by port, within 0.01 ns but the patched ports | 0 figures beyond over the 12 models (`make model-arcs`) | working build, the same final database |
 | Cells added, removed, moved or resized against 1.3 | 0, 0, the nine listed macros moved, 0; 1,293 nets rerouted (sign-off frozen, 6 of 6 items) | release run of 1.6 |
